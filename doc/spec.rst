@@ -1,0 +1,385 @@
+.. ===========================================================================
+.. spec.rst: Himalia-CMC specification
+.. ===========================================================================
+
+==============================
+Himalia-CMC specification
+==============================
+
+1 Design
+========
+
+Himalia-CMC keeps the compression metadata of four L2 slices coherent. Each
+of four slice partitions (``cmc_slice``) caches metadata lines for its L2
+slice. One directory partition (``cmc_dir``) tracks every cached line, grants
+read and write permission, and sequences surface-use transitions. The top
+(``cmc_top``) holds the command and done queues, the AXI4-Lite registers, the
+thermal sensor and its readout, the clock and reset unit, and two register
+stages of the L2 crossbar's read-return bus, which passes through. Ports,
+formats and registers are given in the interface document (doc/interface.rst).
+
+The design is built hierarchically in ASAP7 at 900 MHz.
+
+The levels are given in the following table.
+
+===========  ======  =========  ================================  ==========
+Level        Copies  Cells      Macros                            Outline
+===========  ======  =========  ================================  ==========
+cmc_slice    4       22,000     4 fakeram_256x64,                 1.6:1,
+                                2 fakeram7_128x64                 52 %
+cmc_dir      1       20,000     8 fakeram7_256x32                 square,
+                                                                  54 %
+cmc_top      1       10,000     4 cmc_slice, 1 cmc_dir,           channels
+                                1 thermal_sensor                  <= 12 um
+===========  ======  =========  ================================  ==========
+
+Cell counts are the planning estimates. Measured counts are in runs/.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are given below.
+
+=========  ===============================  ==========  ======================
+Clock      Source                           Period      Registers
+=========  ===============================  ==========  ======================
+clk        port clk                         1.111 ns    every partition
+                                                        register, core logic
+                                                        of the top
+reg_clk    output of the register-clock     2.222 ns    AXI4-Lite registers,
+           ICG, generated from clk,                     sensor readout,
+           edges 1, 2, 5                                sensor clock pin
+=========  ===============================  ==========  ======================
+
+reg_clk is clk gated by an ICG whose enable toggles every core cycle. Its
+rising edges fall on every second rising edge of clk and it is high for
+0.555 ns. In test mode the ICG's test enable (test_mode) holds it open, so the
+register domain shifts and captures on clk without a clock multiplexer.
+``reg_phase`` is a clk register that is high in the core cycle that ends with
+a rising edge of reg_clk.
+
+Paths between clk and reg_clk are synchronous and timed. A reg_clk register
+read by clk logic is stable for two core cycles, and clk registers read by
+reg_clk logic are sampled only at reg_clk edges.
+
+2.2 Modes
+---------
+
+The modes are given below.
+
+=========  =========  =======  ==========  ====================================
+Mode       test_mode  scan_en  clk period  Levels
+=========  =========  =======  ==========  ====================================
+func       0          0        1.111 ns    all
+shift      1          1        10 ns       all
+capture    1          0        10 ns       top (partitions have no test_mode)
+=========  =========  =======  ==========  ====================================
+
+Scan is full scan with muxed scan flops (SDFH), inserted after synthesis by
+the project's own script. Each partition has four chains. The top stitches its
+own registers into four chains and exposes all 24. No chain exceeds 1,200
+flops or ends on a synchroniser's first stage.
+
+2.3 Resets
+----------
+
+Both reset inputs are asserted asynchronously at the port and synchronised to
+clk by a two-flop synchroniser in the top. Every register uses a synchronous
+reset, since the ASAP7 scan flops have no reset pin.
+
+- ``rst_n`` resets the core domain: slices, directory, command and done
+  queues and transition counters. The partitions receive it as a synchronous
+  input and register it again at their boundary. reg_clk and reg_phase keep
+  running through a core reset alone, and the register block keeps answering
+  AXI4-Lite transfers.
+- ``reg_rst_n`` resets the register domain.
+- The reg_clk enable toggle is reset only while both synchronised resets are
+  asserted, so the phase of reg_clk changes only at a full reset. The
+  register-domain reset is held until reg_clk has given two rising edges after
+  the toggle restarts, so a full reset also clears the register domain.
+
+No port accepts a transfer while the logic behind it is in reset: request
+ready, command ready and fill ready are low, and the link receivers return no
+credits. After a core reset, each slice writes every tag word to zero
+(128 words in each tag SRAM, written in parallel) and the directory writes
+every entry to zero (256 words in each of the eight banks, in parallel), so
+no stale or power-up content can hit. Only then are credits returned and
+ready raised.
+
+The minimum reset length is 16 clk cycles for each reset, alone or together.
+It covers the synchroniser (3 cycles), the partition boundary register
+(1 cycle), the link registers and receive buffers (2 cycles), and two
+reg_clk edges after the toggle restarts (up to 5 cycles).
+
+3 Slice partition
+=================
+
+3.1 Memories
+------------
+
+The slice caches 512 lines as 128 sets of 4 ways. The set index is line[6:0]
+and the tag is line[25:7] (19 bits).
+
+The memories are organised as follows.
+
+==============  ====================  ==========  ============================
+Memory          Instances             Address     Contents
+==============  ====================  ==========  ============================
+Tag and state   T0, T1                set         T0 ways 0-1, T1 ways 2-3;
+                (fakeram7_128x64)                 32 bits a way
+Line data       D0-D3                 {way[0],    D0/D1 low/high half of ways
+                (fakeram_256x64)      set}        0-1, D2/D3 of ways 2-3
+Replacement     flops                 set         tree pseudo-LRU, 3 bits
+Pending table   flops                 entry       PENDING_ENTRIES entries
+==============  ====================  ==========  ============================
+
+A way's 32-bit tag word holds the tag in [18:0], the state in [21:19]
+(0 invalid, 1 shared, 2 modified) and 10 reserved bits, written 0. The SRAMs
+have no write mask, so a tag write rewrites both ways of its word and a data
+write a whole 64-bit half pair, each formed from the newest word.
+
+3.2 Lookup pipeline
+-------------------
+
+The lookup pipeline has three stages.
+
+=======  =====================================================================
+Stage    Work
+=======  =====================================================================
+A        request register; pending-table compare on the line address;
+         hazard compare against T, D and queued writes; arbitration among
+         fill, snoop, walker, retry and lookup; tag SRAM address
+T        tag SRAM data; compare of 4 ways, state decode, way select; data
+         SRAM address for the hit way; snoop acknowledgment into the up link
+         register
+D        data SRAM data; response register (136 bits)
+=======  =====================================================================
+
+A read hit answers in the third cycle after acceptance. A read hit writes no
+SRAM, so read hits continue at one per cycle while the pending table is full.
+
+A write needs state M and is a read-modify-write of one data half pair. A
+one-line write-merge buffer holds the newest data of the last written line,
+so a run of writes to one line takes one data write slot each and every write
+reads the merged line.
+
+Arbitration at A takes, in order: a fill or writeback completion, a snoop or
+Range message, the range walker (at most every other cycle), a parked retry,
+a new lookup. Fills and snoops keep priority, so a full pending table can
+never block its own release.
+
+3.3 Hazards
+-----------
+
+Stage A compares the incoming set and line with the operations in T and D and
+with queued tag and data writes. Where the older operation changes the line
+or its set's tag word (a miss that allocates, a write, a fill, a snoop, a
+walker step), the younger operation is either forwarded the newest word or
+held in A until the write is done. The result is that every operation sees
+the tag word and line left by every older operation.
+
+3.4 Misses and the pending table
+--------------------------------
+
+A miss takes a free pending entry, which records the line, the request kind
+(GetS for a read, GetM for a write) and the waiting lookups. The entry sends
+GetS or GetM to the directory. When the grant arrives, the slice sends the
+memory read with the pending index on the writeback channel. When the fill
+arrives, the slice chooses a way (an invalid way, else the pseudo-LRU victim),
+evicts the victim if needed (section 3.6), installs the line in S or M,
+performs the waiting lookups in order, answers them, and only then sends
+GrantAck to the directory.
+
+A lookup that misses on a line that is already pending takes its own entry
+and is answered by the same fill when the primary request's permission covers
+it: any lookup joins a GetM entry, and a read joins a GetS entry. A write that
+meets a pending GetS entry is parked in the retry buffer until that entry
+frees, and then looks up again (it then finds the line in S and sends GetM).
+
+A miss that finds no free entry is parked in a two-entry retry buffer (the
+requests in A and T), request ready falls while the buffer is occupied, and
+the parked miss is reissued when an entry frees.
+
+The directory keeps a line's transaction open from the grant until GrantAck
+arrives, and sends no snoop for that line to any slice in that time.
+Snoops therefore never meet a granted pending entry, no pending entry is ever
+marked, and every fill installs its line.
+
+3.5 Snoops
+----------
+
+An Inv invalidates the line if present in S and is answered with InvAck at
+once. A Flush writes the line back if present in M (two flits on the
+writeback channel), invalidates it, and answers FlushAck after the writeback
+completion has returned. A snoop for a line that is absent, or present only as
+an ungranted pending entry, is answered at once. A snoop for a line in the
+slice's eviction buffer is answered after that eviction's writeback
+completion has returned.
+
+3.6 Evictions
+-------------
+
+An evicted line in M is written back through one of four writeback buffer
+entries. PutM is sent after the writeback completion has returned. An evicted
+line in S sends PutS at once. A lookup to a line that is in the eviction
+buffer is held in A until that line's PutS or PutM has been sent, so a later
+GetS or GetM for the line always follows the Put on the request class.
+
+3.7 Range messages
+------------------
+
+On a Range message the slice:
+
+1. stops accepting lookups to lines in the range (section 5.3 of the
+   interface document);
+2. waits until no pending entry, eviction or write-merge buffer content for a
+   line in the range remains;
+3. walks all 128 sets, at most one set every other cycle, and for each way in
+   the range writes the line back if it is in M and the command is a flush,
+   and invalidates it;
+4. waits for the walk's writeback completions, sends RangeAck, and accepts
+   lookups in the range again.
+
+Lines that the walk invalidates send no PutS or PutM, since the directory
+drops the range's entries itself.
+
+4 Directory partition
+=====================
+
+4.1 Entries and banks
+---------------------
+
+The directory holds 2,048 inclusive entries as 512 sets of 4 ways. The set
+index is line[8:0] and the tag is line[25:9] (17 bits). An entry is 32 bits:
+valid [31], tag [30:14], sharer vector [13:10], owner valid [9], owner id
+[8:7] and reserved [6:0], written 0.
+
+The eight SRAMs form two bank groups. The group is the parity of set[8:0],
+and bank w of a group holds way w of the group's 256 sets at word address
+set[8:1]. A request reads the four banks of one group. Allocation takes an
+invalid way, else the group's round-robin victim.
+
+Entry updates wait in a 4-entry write buffer, which merges updates to the
+same entry and which lookups bypass. Each cycle the buffer drains one write
+into every bank of the group that is not being read. When the buffer is full
+the issue stage stalls for one cycle, in which every bank is free for a
+drain. Requests spread over both groups are served at one per cycle. Traffic
+confined to one group is served at four requests in five cycles at worst.
+
+4.2 Pipeline
+------------
+
+The directory pipeline has three stages.
+
+=======  =====================================================================
+Stage    Work
+=======  =====================================================================
+I        arbitration among the four slices' request buffers, the replay
+         queue and the transition walker; bank read; set and line match
+         against the request in X
+L        tag compare; bypass from X, the write buffer and the transaction
+         table; decision
+X        write-buffer entry, transaction-table entry, down-link messages
+=======  =====================================================================
+
+Because the match against X is computed in I, the decision in L always sees
+the update of the request just ahead of it.
+
+4.3 Requests
+------------
+
+The decisions are given below. s is the requesting slice.
+
+=======  =====================================================================
+Request  Action
+=======  =====================================================================
+GetS     No owner other than s: add s to the sharers and send GrantS.
+         Owner o other than s: Flush to o; after FlushAck, sharers = {s},
+         no owner, send GrantS.
+GetM     Inv to every sharer other than s and Flush to an owner other than
+         s; after all acknowledgments, sharers = none, owner = s, send
+         GrantM.
+PutS     Remove s from the sharers; free the entry when no holder remains.
+PutM     If s is the owner, clear the owner; free the entry when no holder
+         remains. Otherwise ignore it (a Flush has already taken the line).
+=======  =====================================================================
+
+Every grant opens a transaction, which stays open until the slice's GrantAck
+arrives. A GetS or GetM whose set has no free way recalls the victim entry
+first: Inv to its sharers and Flush to its owner, then the new entry is
+allocated. The transaction table has 32 entries; the issue stage stalls a
+request that needs a transaction while the table is full.
+
+A request goes to the replay queue when its line has an open transaction,
+when the replay queue already holds a request for its line (so each slice's
+requests for one line stay in order), or when its line lies in an active
+transition's range and its slice has already sent RangeAck for that
+transition. Replayed requests re-enter at I in order once their condition
+clears.
+
+4.4 Transitions
+---------------
+
+Commands are taken one at a time, in order, from the top's command queue.
+A transition:
+
+1. starts only when no open transaction lies in its range;
+2. sends Range to all four slices, and goes on serving requests from slices
+   that have not yet acknowledged (they are earlier misses that the slices
+   are waiting for);
+3. once all four RangeAcks are in and no transaction in the range is open,
+   walks its own 512 sets through the pipeline and drops every entry in the
+   range;
+4. releases the range, which lets the replayed requests in, and returns the
+   command's tag on done.
+
+5 Links
+=======
+
+Each slice has one 72-bit link each way to the directory. Each link carries
+two message classes with separate 4-entry receive buffers and credits, so
+that responses can never be blocked behind requests. The directory consumes
+response-class flits in the cycle after they reach its receive buffer, and
+request-class flits no earlier than that, so a request sent after a response
+on one link is never decided before that response.
+
+Link registers sit at both partition boundaries with no logic between them
+and the pins. The top routes each link in one cycle with no register.
+
+The invalidation round trip is planned as follows.
+
+=====  =======================================================================
+Edge   Event
+=====  =======================================================================
+0      Inv leaves the directory's down register
+1      slice link input register
+2      tag SRAM address captured (snoops win arbitration)
+3      compare and state decode done, InvAck in the slice's up register
+4      directory link input register
+5      transaction table updated; for the last acknowledgment, the grant is
+       in the down register
+=====  =======================================================================
+
+6 Throughput
+============
+
+The figures below are printed by the top testbench and defined as follows.
+
+==============================  ==============================================
+Figure                          Definition
+==============================  ==============================================
+lookups_per_kcycle              lookups accepted per 1,000 cycles on one
+                                slice while its L2 offers a read every cycle,
+                                all reads hit and the pending table is full
+inval_round_trip_cycles         cycles that invalidating one clean line held
+                                only by slice 0 adds to slice 3's GetM
+lookups_mixed_per_kcycle        lookups accepted per 1,000 cycles on one
+                                slice with one miss in eight and fills
+                                returning
+dir_requests_per_kcycle         directory requests served per 1,000 cycles
+                                with all slices missing on lines spread over
+                                both bank groups
+==============================  ==============================================
