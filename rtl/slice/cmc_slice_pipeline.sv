@@ -1,0 +1,880 @@
+// ============================================================================
+// cmc_slice_pipeline.sv: lookup pipeline, fill engine and retry buffer
+// ============================================================================
+
+module cmc_slice_pipeline
+  import cmc_pkg::*;
+  import cmc_slice_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  clearing,
+  input  logic [SET_BITS-1:0]   clear_set,
+  input  logic                  accept_enable,
+
+  // Tag SRAMs
+  output logic                  tag_enable,
+  output logic                  tag_write,
+  output logic [SET_BITS-1:0]   tag_address,
+  output logic [63:0]           tag_write_data0,
+  output logic [63:0]           tag_write_data1,
+  input  logic [63:0]           tag_read_data0,
+  input  logic [63:0]           tag_read_data1,
+
+  // Data SRAM pairs
+  output logic [1:0]            data_enable,
+  output logic [1:0]            data_write,
+  output logic [7:0]            data_address0,
+  output logic [7:0]            data_address1,
+  output logic [127:0]          data_write_data,
+  input  logic [63:0]           data_read_data0,
+  input  logic [63:0]           data_read_data1,
+  input  logic [63:0]           data_read_data2,
+  input  logic [63:0]           data_read_data3,
+
+  // Fill channel
+  input  logic                  l2_fill_valid,
+  output logic                  l2_fill_ready,
+  input  logic [135:0]          l2_fill_data,
+
+  // Request queue
+  input  logic                  queue_valid,
+  input  lookup_t               queue_head,
+  output logic                  queue_pop,
+  output logic                  retry_busy_next,
+  input  logic                  queue_exempt_pending,
+
+  // Snoops and range messages from the down link
+  input  logic                  snoop_valid,
+  input  logic [70:0]           snoop_payload,
+  output logic                  snoop_ready,
+
+  // Pending table
+  output logic [25:0]           compare_line,
+  input  logic                  compare_match,
+  input  logic [INDEX_BITS-1:0] compare_tail,
+  input  logic                  compare_getm,
+  input  logic                  pend_any_free,
+  input  logic [INDEX_BITS-1:0] pend_free_index,
+  output logic                  pend_alloc_valid,
+  output lookup_t               pend_alloc_entry,
+  output logic                  pend_alloc_primary,
+  output logic                  pend_alloc_getm,
+  output logic                  pend_alloc_join,
+  output logic [INDEX_BITS-1:0] pend_alloc_join_tail,
+  output logic                  pend_release_valid,
+  output logic [INDEX_BITS-1:0] pend_release_index,
+  output logic [INDEX_BITS-1:0] pend_fill_index,
+  input  logic [25:0]           pend_fill_line,
+  input  logic                  pend_fill_grant_m,
+  input  logic [5:0]            pend_fill_txn,
+  output logic [INDEX_BITS-1:0] pend_replay_index,
+  input  lookup_t               pend_replay_entry,
+  input  logic [INDEX_BITS-1:0] pend_replay_next,
+  input  logic                  pend_replay_tail,
+  input  logic                  pend_read_sent,
+
+  // Writeback buffers
+  output logic [25:0]           wb_hold_line,
+  input  logic                  wb_hold_match,
+  output logic [25:0]           wb_snoop_line,
+  input  logic [WB_ENTRIES-1:0] wb_snoop_match,
+  input  logic [WB_ENTRIES-1:0] wb_waiting,
+  input  logic [2:0]            wb_free_count,
+  output logic                  wb_alloc_valid,
+  output logic [1:0]            wb_alloc_kind,
+  output logic [25:0]           wb_alloc_line,
+  output logic [5:0]            wb_alloc_txn,
+  input  logic [1:0]            wb_alloc_index,
+  output logic                  wb_owe_valid,
+  output logic [WB_ENTRIES-1:0] wb_owe_entry,
+  output logic                  wb_owe_flush,
+  output logic [5:0]            wb_owe_txn,
+  output logic                  wb_capture_valid,
+  output logic [1:0]            wb_capture_index,
+  output logic [127:0]          wb_capture_data,
+  output logic                  wb_complete_valid,
+  output logic [1:0]            wb_complete_index,
+  output logic                  wb_read_allowed,
+
+  // Responses
+  output logic                  rsp_push_valid,
+  output logic [135:0]          rsp_push_data,
+  input  logic [2:0]            rsp_occupancy,
+
+  // Replacement
+  output logic [SET_BITS-1:0]   plru_set,
+  input  logic [WAYS-1:0]       plru_victim,
+  output logic                  plru_update_valid,
+  output logic [WAYS-1:0]       plru_update_way,
+
+  // Range sequencer
+  output logic                  range_take,
+  output logic [25:0]           range_take_first,
+  output logic [25:0]           range_take_count,
+  output logic                  range_take_flush,
+  output logic [5:0]            range_take_txn,
+  input  logic                  range_idle,
+  input  logic                  range_active,
+  input  logic [26:0]           range_first,
+  input  logic [26:0]           range_last,
+  input  logic                  range_flush,
+  output logic                  range_alloc_exempt,
+  output logic                  range_exempt_pending,
+  input  logic                  walk_valid,
+  input  logic [SET_BITS-1:0]   walk_set,
+  output logic                  walk_issue,
+  output logic                  walk_result,
+  output logic                  walk_advance,
+
+  // Up link
+  input  logic                  up_response_ready,
+  input  logic                  deferred_ack_valid,
+  output logic                  snoop_in_t,
+  output logic                  snoop_ack_valid,
+  output logic                  snoop_ack_flush,
+  output logic [25:0]           snoop_ack_line,
+  output logic [5:0]            snoop_ack_txn,
+  output logic                  grant_ack_valid,
+  output logic [INDEX_BITS-1:0] grant_ack_index,
+  output logic [25:0]           grant_ack_line,
+  output logic [5:0]            grant_ack_txn,
+  input  logic                  grant_ack_sent
+);
+
+  // ==========================================================================
+  // Fill channel register
+  // ==========================================================================
+
+  logic         fill_valid;
+  logic [135:0] fill_data;
+  logic         fill_accept;
+  logic         fill_is_line;
+  logic         fill_consumed;
+  logic         fill_valid_next;
+  logic         fill_clk;
+  logic         d_fill;
+
+  assign fill_accept   = l2_fill_valid && l2_fill_ready;
+  assign fill_is_line  = (fill_data[135:134] == FILL_KIND_LINE);
+  assign fill_consumed = fill_valid && (!fill_is_line || d_fill);
+  assign fill_valid_next = fill_accept || (fill_valid && !fill_consumed);
+
+  assign wb_complete_valid = fill_valid && (fill_data[135:134] == FILL_KIND_DONE);
+  assign wb_complete_index = fill_data[129:128];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_valid    <= 1'b0;
+      l2_fill_ready <= 1'b0;
+    end
+    else begin
+      fill_valid    <= fill_valid_next;
+      l2_fill_ready <= accept_enable && !fill_valid_next;
+    end
+  end
+
+  cmc_icg u_fill_icg (
+    .clk         (clk),
+    .enable      (fill_accept),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_data <= l2_fill_data;
+  end
+
+  // ==========================================================================
+  // Fill engine
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    FILL_IDLE,
+    FILL_PREPARE,
+    FILL_READY,
+    FILL_INSTALL,
+    FILL_REPLAY,
+    FILL_DRAIN,
+    FILL_ACK
+  } fill_state_t;
+
+  fill_state_t           fill_state;
+  logic [INDEX_BITS-1:0] fill_index;
+  logic [25:0]           fill_line;
+  logic                  fill_grant_m;
+  logic [5:0]            fill_txn;
+  logic [WAYS-1:0]       fill_way;
+  logic [INDEX_BITS-1:0] replay_index;
+  logic                  fill_busy;
+  logic                  fill_go;
+  logic                  replay_go;
+  logic                  d_replay_last;
+  logic [WAYS-1:0]       fill_target;
+
+  assign fill_busy         = (fill_state != FILL_IDLE) && (fill_state != FILL_PREPARE);
+  assign pend_fill_index   = fill_index;
+  assign pend_replay_index = replay_index;
+  assign grant_ack_valid   = (fill_state == FILL_ACK);
+  assign grant_ack_index   = fill_index;
+  assign grant_ack_line    = fill_line;
+  assign grant_ack_txn     = fill_txn;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_state <= FILL_IDLE;
+    end
+    else begin
+      case (fill_state)
+        FILL_IDLE: begin
+          if (fill_valid && fill_is_line)
+            fill_state <= FILL_PREPARE;
+        end
+        FILL_PREPARE: begin
+          fill_state <= FILL_READY;
+        end
+        FILL_READY: begin
+          if (fill_go)
+            fill_state <= FILL_INSTALL;
+        end
+        FILL_INSTALL: begin
+          fill_state <= FILL_REPLAY;
+        end
+        FILL_REPLAY: begin
+          if (replay_go && pend_replay_tail)
+            fill_state <= FILL_DRAIN;
+        end
+        FILL_DRAIN: begin
+          if (d_replay_last)
+            fill_state <= FILL_ACK;
+        end
+        FILL_ACK: begin
+          if (grant_ack_sent)
+            fill_state <= FILL_IDLE;
+        end
+        default: begin
+          fill_state <= FILL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_state == FILL_IDLE)
+      fill_index <= fill_data[128 +: INDEX_BITS];
+    if (fill_state == FILL_PREPARE) begin
+      fill_line    <= pend_fill_line;
+      fill_grant_m <= pend_fill_grant_m;
+      fill_txn     <= pend_fill_txn;
+    end
+    if (fill_state == FILL_INSTALL) begin
+      fill_way     <= fill_target;
+      replay_index <= fill_index;
+    end
+    else if (replay_go) begin
+      replay_index <= pend_replay_next;
+    end
+  end
+
+  // ==========================================================================
+  // Stage registers
+  // ==========================================================================
+
+  // Stage T
+  logic                  t_lookup;
+  logic                  t_replay;
+  logic                  t_fill;
+  logic                  t_inv;
+  logic                  t_flush;
+  logic                  t_walk;
+  logic [SET_BITS-1:0]   t_set;
+  lookup_t               t_req;
+  logic                  t_pend_match;
+  logic [INDEX_BITS-1:0] t_pend_tail;
+  logic                  t_pend_getm;
+  logic                  t_same_line;
+  logic [WB_ENTRIES-1:0] t_wb_match;
+  logic [5:0]            t_txn;
+  logic [INDEX_BITS-1:0] t_replay_index;
+  logic                  t_replay_last;
+  logic                  t_writer;
+  logic                  t_snoop;
+  logic                  t_reserve;
+
+  // Stage D
+  logic                  d_respond;
+  logic                  d_write;
+  logic [5:0]            d_id;
+  logic [5:0]            d_tile;
+  logic [1:0]            d_state;
+  logic                  d_loads_merge;
+  logic [SET_BITS-1:0]   d_set;
+  logic [WAYS-1:0]       d_way;
+  logic                  d_pair;
+  logic                  d_forward;
+  logic                  d_capture;
+  logic [1:0]            d_capture_index;
+  logic                  d_release;
+  logic [INDEX_BITS-1:0] d_release_index;
+  logic                  d_alloc;
+  logic [INDEX_BITS-1:0] d_alloc_index;
+  logic                  d_alloc_getm;
+
+  // Merge buffer and its write-through
+  logic [127:0]          merge_data;
+  logic [SET_BITS-1:0]   merge_set;
+  logic [1:0]            merge_way;
+  logic                  merge_write;
+
+  assign t_writer   = t_fill || t_inv || t_flush || t_walk;
+  assign t_snoop    = t_inv || t_flush;
+  assign t_reserve  = t_lookup || t_replay;
+  assign snoop_in_t = t_snoop;
+
+  // ==========================================================================
+  // Retry buffer
+  // ==========================================================================
+
+  lookup_t    retry [2];
+  logic [1:0] retry_count;
+  logic       retry_wake;
+
+  // ==========================================================================
+  // Stage A: arbitration
+  // ==========================================================================
+
+  logic                from_retry;
+  logic                candidate_valid;
+  lookup_t             candidate;
+  logic                hold_fill;
+  logic                hold_range;
+  logic                hold;
+  logic                tag_free;
+  logic                data_free;
+  logic                reserve_ok;
+  logic [3:0]          reads_in_flight;
+  logic [3:0]          wb_claims;
+  logic                wb_room;
+  logic [3:0]          snoop_type;
+  logic                snoop_is_range;
+  logic                snoop_is_inv;
+  logic                snoop_go;
+  logic                walk_go;
+  logic                walk_last;
+  logic                lookup_go;
+  logic                park;
+  logic [SET_BITS-1:0] a_set;
+
+  assign from_retry      = (retry_count != 2'd0);
+  assign candidate_valid = from_retry ? retry_wake : queue_valid;
+  assign candidate       = from_retry ? retry[0] : queue_head;
+
+  assign compare_line = candidate.line;
+  assign wb_hold_line = candidate.line;
+  assign hold_fill    = fill_busy && (candidate.line == fill_line);
+  assign hold_range   = range_active && !candidate.exempt && line_in_range(candidate.line, range_first, range_last);
+  assign hold         = hold_fill || hold_range || wb_hold_match;
+
+  // Tag slot is taken by the write of stage T, data slot by the merge write-through
+  assign tag_free   = !t_writer && !clearing;
+  assign data_free  = !d_loads_merge;
+  assign reserve_ok = ({1'b0, rsp_occupancy} + {3'd0, t_reserve} + {3'd0, d_respond}) < 4'd4;
+
+  // Writeback buffers: reads in flight keep one each for their victim
+  assign wb_claims = reads_in_flight + {3'd0, t_flush || t_walk};
+  assign wb_room   = {1'b0, wb_free_count} > wb_claims;
+
+  assign snoop_type     = snoop_payload[FLIT_TYPE_HI:FLIT_TYPE_LO];
+  assign snoop_is_range = (snoop_type == DOWN_RANGE);
+  assign snoop_is_inv   = (snoop_type == DOWN_INV);
+  assign wb_snoop_line  = snoop_payload[FLIT_LINE_HI:FLIT_LINE_LO];
+
+  assign fill_go   = (fill_state == FILL_READY) && tag_free && data_free;
+  assign replay_go = (fill_state == FILL_REPLAY) && reserve_ok;
+
+  assign range_take       = snoop_valid && snoop_is_range && range_idle;
+  assign range_take_first = snoop_payload[FLIT_LINE_HI:FLIT_LINE_LO];
+  assign range_take_count = snoop_payload[FLIT_COUNT_HI:FLIT_COUNT_LO];
+  assign range_take_flush = snoop_payload[FLIT_RANGE_FLUSH];
+  assign range_take_txn   = snoop_payload[FLIT_TXN_HI:FLIT_TXN_LO];
+
+  // A snoop enters only when its acknowledgment is sure to find a credit in stage T
+  assign snoop_go = snoop_valid && !snoop_is_range && !fill_go && !replay_go && tag_free
+                    && (snoop_is_inv || (data_free && wb_room))
+                    && up_response_ready && !t_snoop && !deferred_ack_valid;
+
+  assign snoop_ready = snoop_go || range_take;
+
+  // The walker yields to a waiting lookup after each step
+  assign walk_go = walk_valid && !fill_go && !replay_go && !snoop_go && tag_free && data_free
+                   && (!range_flush || wb_room)
+                   && !(walk_last && candidate_valid && !hold && reserve_ok);
+
+  assign lookup_go = candidate_valid && !hold && !fill_go && !replay_go && !snoop_go && !walk_go
+                     && tag_free && data_free && reserve_ok;
+
+  assign walk_issue = walk_go;
+  assign queue_pop  = lookup_go && !from_retry;
+
+  always_comb begin
+    a_set = candidate.line[SET_BITS-1:0];
+    if (fill_go)
+      a_set = fill_line[SET_BITS-1:0];
+    else if (snoop_go)
+      a_set = wb_snoop_line[SET_BITS-1:0];
+    else if (walk_go)
+      a_set = walk_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      walk_last <= 1'b0;
+    else if (walk_go)
+      walk_last <= 1'b1;
+    else if (lookup_go)
+      walk_last <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Stage T: tag compare and decisions
+  // ==========================================================================
+
+  logic [31:0]         way_word [WAYS];
+  logic [TAG_BITS-1:0] way_tag [WAYS];
+  logic [2:0]          way_state [WAYS];
+  logic [WAYS-1:0]     way_valid;
+  logic [WAYS-1:0]     hit;
+  logic [WAYS-1:0]     hit_m;
+  logic                any_hit;
+  logic                any_hit_m;
+
+  assign way_word[0] = tag_read_data0[31:0];
+  assign way_word[1] = tag_read_data0[63:32];
+  assign way_word[2] = tag_read_data1[31:0];
+  assign way_word[3] = tag_read_data1[63:32];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_tag[w]   = way_word[w][TAG_BITS-1:0];
+      way_state[w] = way_word[w][21:19];
+      way_valid[w] = (way_state[w] != STATE_INVALID);
+      hit[w]       = way_valid[w] && (way_tag[w] == t_req.line[25:SET_BITS]);
+      hit_m[w]     = hit[w] && (way_state[w] == STATE_MODIFIED);
+    end
+  end
+
+  assign any_hit   = |hit;
+  assign any_hit_m = |hit_m;
+
+  // Lookup
+  logic                  chain_forward;
+  logic                  chain_match;
+  logic [INDEX_BITS-1:0] chain_tail;
+  logic                  chain_getm;
+  logic                  hit_ok;
+  logic                  write_after_gets;
+  logic                  need_entry;
+  logic                  alloc;
+  logic                  respond_hit;
+
+  assign chain_forward    = t_same_line && d_alloc;
+  assign chain_match      = t_pend_match || chain_forward;
+  assign chain_tail       = chain_forward ? d_alloc_index : t_pend_tail;
+  assign chain_getm       = chain_forward ? d_alloc_getm : t_pend_getm;
+  assign hit_ok           = t_req.write ? any_hit_m : any_hit;
+  assign write_after_gets = chain_match && !chain_getm && t_req.write;
+  assign need_entry       = chain_match || !hit_ok;
+  assign park             = t_lookup && (write_after_gets || (need_entry && !pend_any_free));
+  assign alloc            = t_lookup && need_entry && !park;
+  assign respond_hit      = t_lookup && !chain_match && hit_ok;
+
+  assign pend_alloc_valid     = alloc;
+  assign pend_alloc_entry     = t_req;
+  assign pend_alloc_primary   = !chain_match;
+  assign pend_alloc_getm      = chain_match ? chain_getm : t_req.write;
+  assign pend_alloc_join      = chain_match;
+  assign pend_alloc_join_tail = chain_tail;
+  assign range_alloc_exempt   = t_req.exempt;
+
+  // Fill: the line's own way, else an invalid way, else the pseudo-LRU victim
+  logic [WAYS-1:0]     first_invalid;
+  logic                victim_valid;
+  logic                victim_m;
+  logic [TAG_BITS-1:0] victim_tag;
+  logic [2:0]          victim_state;
+
+  always_comb begin
+    first_invalid = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (!way_valid[w])
+        first_invalid = WAYS'(1) << w;
+    end
+    victim_tag   = '0;
+    victim_state = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (plru_victim[w]) begin
+        victim_tag   = way_tag[w];
+        victim_state = way_state[w];
+      end
+    end
+  end
+
+  assign fill_target  = any_hit ? hit : ((~way_valid != '0) ? first_invalid : plru_victim);
+  assign victim_valid = t_fill && !any_hit && (~way_valid == '0);
+  assign victim_m     = victim_valid && (victim_state == STATE_MODIFIED);
+
+  // Snoop
+  logic snoop_writeback;
+  logic snoop_owe;
+
+  assign snoop_writeback = t_flush && any_hit_m;
+  assign snoop_owe       = !snoop_writeback && ((t_wb_match & wb_waiting) != '0);
+  assign snoop_ack_valid = t_snoop && !snoop_writeback && !snoop_owe;
+  assign snoop_ack_flush = t_flush;
+  assign snoop_ack_line  = t_req.line;
+  assign snoop_ack_txn   = t_txn;
+
+  assign wb_owe_valid = t_snoop && snoop_owe;
+  assign wb_owe_entry = t_wb_match & wb_waiting;
+  assign wb_owe_flush = t_flush;
+  assign wb_owe_txn   = t_txn;
+
+  // Walk step: one writeback a step, the set is visited again for the next
+  logic [WAYS-1:0] walk_in_range;
+  logic [WAYS-1:0] walk_writeback;
+  logic [WAYS-1:0] walk_first;
+  logic [WAYS-1:0] walk_invalidate;
+  logic [TAG_BITS-1:0] walk_tag;
+
+  always_comb begin
+    walk_first = '0;
+    walk_tag   = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      walk_in_range[w]  = way_valid[w] && line_in_range({way_tag[w], t_set}, range_first, range_last);
+      walk_writeback[w] = walk_in_range[w] && range_flush && (way_state[w] == STATE_MODIFIED);
+    end
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (walk_writeback[w]) begin
+        walk_first = WAYS'(1) << w;
+        walk_tag   = way_tag[w];
+      end
+    end
+    walk_invalidate = walk_in_range & ~(walk_writeback & ~walk_first);
+  end
+
+  assign walk_result  = t_walk;
+  assign walk_advance = ((walk_writeback & ~walk_first) == '0);
+
+  // New tag word
+  logic [31:0] new_word [WAYS];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      new_word[w] = way_word[w];
+      if (t_fill && fill_target[w])
+        new_word[w] = {10'd0, fill_grant_m ? STATE_MODIFIED : STATE_SHARED, t_req.line[25:SET_BITS]};
+      if (t_snoop && hit[w])
+        new_word[w] = '0;
+      if (t_walk && walk_invalidate[w])
+        new_word[w] = '0;
+    end
+  end
+
+  // Writeback buffer allocation
+  logic [WAYS-1:0] read_way;
+  logic            forward;
+
+  assign wb_alloc_valid = victim_valid || snoop_writeback || (t_walk && (walk_first != '0));
+  assign wb_alloc_txn   = t_txn;
+
+  always_comb begin
+    if (t_fill) begin
+      wb_alloc_kind = victim_m ? WB_MODIFIED_EVICT : WB_SHARED_EVICT;
+      wb_alloc_line = {victim_tag, t_set};
+    end
+    else if (t_walk) begin
+      wb_alloc_kind = WB_WALK;
+      wb_alloc_line = {walk_tag, t_set};
+    end
+    else begin
+      wb_alloc_kind = WB_FLUSH;
+      wb_alloc_line = t_req.line;
+    end
+  end
+
+  // Data read of stage T
+  always_comb begin
+    read_way = '0;
+    if (respond_hit)
+      read_way = hit;
+    if (victim_m)
+      read_way = plru_victim;
+    if (snoop_writeback)
+      read_way = hit;
+    if (t_walk)
+      read_way = walk_first;
+  end
+
+  assign forward = d_loads_merge && (d_set == t_set) && ((read_way & d_way) != '0);
+
+  // Replacement
+  assign plru_set          = t_set;
+  assign plru_update_valid = respond_hit || t_fill;
+  assign plru_update_way   = t_fill ? fill_target : hit;
+
+  // ==========================================================================
+  // SRAM control
+  // ==========================================================================
+
+  always_comb begin
+    tag_enable      = 1'b0;
+    tag_write       = 1'b0;
+    tag_address     = a_set;
+    tag_write_data0 = {new_word[1], new_word[0]};
+    tag_write_data1 = {new_word[3], new_word[2]};
+    if (clearing) begin
+      tag_enable      = 1'b1;
+      tag_write       = 1'b1;
+      tag_address     = clear_set;
+      tag_write_data0 = '0;
+      tag_write_data1 = '0;
+    end
+    else if (t_writer) begin
+      tag_enable  = 1'b1;
+      tag_write   = 1'b1;
+      tag_address = t_set;
+    end
+    else begin
+      tag_enable = fill_go || snoop_go || walk_go || lookup_go;
+    end
+  end
+
+  always_comb begin
+    data_write_data = merge_data;
+    if (merge_write) begin
+      data_enable   = {merge_way[1], !merge_way[1]};
+      data_write    = {merge_way[1], !merge_way[1]};
+      data_address0 = {merge_way[0], merge_set};
+      data_address1 = {merge_way[0], merge_set};
+    end
+    else begin
+      data_enable   = {read_way[3] || read_way[2], read_way[1] || read_way[0]};
+      data_write    = 2'b00;
+      data_address0 = {read_way[1], t_set};
+      data_address1 = {read_way[3], t_set};
+    end
+  end
+
+  // ==========================================================================
+  // Stage A to T
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      t_lookup <= 1'b0;
+      t_replay <= 1'b0;
+      t_fill   <= 1'b0;
+      t_inv    <= 1'b0;
+      t_flush  <= 1'b0;
+      t_walk   <= 1'b0;
+    end
+    else begin
+      t_lookup <= lookup_go && !park;
+      t_replay <= replay_go;
+      t_fill   <= fill_go;
+      t_inv    <= snoop_go && snoop_is_inv;
+      t_flush  <= snoop_go && !snoop_is_inv;
+      t_walk   <= walk_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_set          <= a_set;
+    t_pend_match   <= compare_match;
+    t_pend_tail    <= compare_tail;
+    t_pend_getm    <= compare_getm;
+    t_same_line    <= t_lookup && (candidate.line == t_req.line);
+    t_wb_match     <= wb_snoop_match;
+    t_txn          <= snoop_payload[FLIT_TXN_HI:FLIT_TXN_LO];
+    t_replay_index <= replay_index;
+    t_replay_last  <= pend_replay_tail;
+    if (replay_go) begin
+      t_req      <= pend_replay_entry;
+      t_req.line <= fill_line;
+    end
+    else if (fill_go) begin
+      t_req.line <= fill_line;
+    end
+    else if (snoop_go) begin
+      t_req.line <= wb_snoop_line;
+    end
+    else begin
+      t_req        <= candidate;
+      t_req.exempt <= candidate.exempt || range_take;
+    end
+  end
+
+  // ==========================================================================
+  // Retry buffer update
+  // ==========================================================================
+
+  logic       retry_pop;
+  lookup_t    retry_rest;
+  logic [1:0] retry_rest_count;
+  lookup_t    retry_next [2];
+  logic [1:0] retry_count_next;
+
+  assign retry_pop = lookup_go && from_retry;
+
+  always_comb begin
+    retry_rest       = retry_pop ? retry[1] : retry[0];
+    retry_rest_count = retry_count - {1'b0, retry_pop};
+    retry_next[0]    = retry_rest;
+    retry_next[1]    = retry[1];
+    retry_count_next = retry_rest_count;
+    if (park) begin
+      retry_next[0] = t_req;
+      if (lookup_go) begin
+        retry_next[1]    = candidate;
+        retry_count_next = 2'd2;
+      end
+      else if (retry_rest_count != 2'd0) begin
+        retry_next[1]    = retry_rest;
+        retry_count_next = 2'd2;
+      end
+      else begin
+        retry_count_next = 2'd1;
+      end
+    end
+    if (range_take) begin
+      retry_next[0].exempt = 1'b1;
+      retry_next[1].exempt = 1'b1;
+    end
+  end
+
+  assign retry_busy_next = (retry_count_next != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_count <= '0;
+      retry_wake  <= 1'b0;
+    end
+    else begin
+      retry_count <= retry_count_next;
+      if (park)
+        retry_wake <= pend_release_valid;
+      else if (pend_release_valid)
+        retry_wake <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retry[0] <= retry_next[0];
+    retry[1] <= retry_next[1];
+  end
+
+  assign range_exempt_pending = queue_exempt_pending
+                                || (retry_count != 2'd0 && retry[0].exempt)
+                                || (retry_count == 2'd2 && retry[1].exempt)
+                                || (t_lookup && t_req.exempt);
+
+  // ==========================================================================
+  // Stage T to D
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_respond     <= 1'b0;
+      d_loads_merge <= 1'b0;
+      d_fill        <= 1'b0;
+      d_capture     <= 1'b0;
+      d_release     <= 1'b0;
+      d_alloc       <= 1'b0;
+      d_replay_last <= 1'b0;
+      merge_write   <= 1'b0;
+    end
+    else begin
+      d_respond     <= respond_hit || t_replay;
+      d_loads_merge <= (respond_hit && t_req.write) || t_fill || (t_replay && t_req.write);
+      d_fill        <= t_fill;
+      d_capture     <= victim_m || snoop_writeback || (t_walk && (walk_first != '0));
+      d_release     <= t_replay;
+      d_alloc       <= alloc;
+      d_replay_last <= t_replay && t_replay_last;
+      merge_write   <= d_loads_merge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_write         <= t_req.write;
+    d_id            <= t_req.id;
+    d_tile          <= t_req.tile;
+    d_state         <= t_req.state;
+    d_set           <= t_set;
+    d_pair          <= read_way[3] || read_way[2];
+    d_forward       <= t_replay || forward;
+    d_capture_index <= wb_alloc_index;
+    d_release_index <= t_replay_index;
+    d_alloc_index   <= pend_free_index;
+    d_alloc_getm    <= pend_alloc_getm;
+    if (t_fill)
+      d_way <= fill_target;
+    else if (t_replay)
+      d_way <= fill_way;
+    else
+      d_way <= hit;
+  end
+
+  // ==========================================================================
+  // Stage D: data, merge and response
+  // ==========================================================================
+
+  logic [127:0] pair_data;
+  logic [127:0] line_data;
+  logic [127:0] merged;
+  logic         merge_clk;
+
+  assign pair_data = d_pair ? {data_read_data3, data_read_data2} : {data_read_data1, data_read_data0};
+  assign line_data = d_forward ? merge_data : pair_data;
+  assign merged    = write_tile(line_data, d_tile, d_state);
+
+  assign rsp_push_valid = d_respond;
+  assign rsp_push_data  = {d_write, 1'b0, d_id, d_write ? merged : line_data};
+
+  assign wb_capture_valid = d_capture;
+  assign wb_capture_index = d_capture_index;
+  assign wb_capture_data  = line_data;
+
+  assign pend_release_valid = d_release;
+  assign pend_release_index = d_release_index;
+
+  cmc_icg u_merge_icg (
+    .clk         (clk),
+    .enable      (d_loads_merge),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_data   <= d_fill ? fill_data[127:0] : merged;
+    merge_set    <= d_set;
+    merge_way[1] <= d_way[3] || d_way[2];
+    merge_way[0] <= d_way[3] || d_way[1];
+  end
+
+  // ==========================================================================
+  // Memory reads in flight
+  // ==========================================================================
+
+  // A read may go out only while a writeback buffer stays free for its victim
+  assign wb_read_allowed = {1'b0, wb_free_count} > (wb_claims + {3'd0, snoop_go && !snoop_is_inv} + {3'd0, walk_go});
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reads_in_flight <= '0;
+    else
+      reads_in_flight <= reads_in_flight + {3'd0, pend_read_sent} - {3'd0, t_fill};
+  end
+
+endmodule

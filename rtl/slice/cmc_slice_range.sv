@@ -1,0 +1,157 @@
+// ============================================================================
+// cmc_slice_range.sv: range message sequencer and tag walker
+// ============================================================================
+
+module cmc_slice_range
+  import cmc_slice_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Range message from the down link
+  input  logic                  take_valid,
+  input  logic [25:0]           take_first,
+  input  logic [25:0]           take_count,
+  input  logic                  take_flush,
+  input  logic [5:0]            take_txn,
+  output logic                  idle,
+  output logic                  active,
+  output logic [26:0]           first,
+  output logic [26:0]           last,
+  output logic                  flush,
+
+  // Drain of earlier misses
+  input  logic [ENTRIES-1:0]    pending_valid,
+  input  logic                  pending_alloc,
+  input  logic                  pending_alloc_exempt,
+  input  logic [INDEX_BITS-1:0] pending_alloc_index,
+  input  logic                  pending_release,
+  input  logic [INDEX_BITS-1:0] pending_release_index,
+  input  logic                  exempt_pending,
+
+  // Walk steps through the pipeline
+  output logic                  walk_valid,
+  output logic [SET_BITS-1:0]   walk_set,
+  input  logic                  walk_issue,
+  input  logic                  walk_result,
+  input  logic                  walk_advance,
+
+  // Writebacks started before the end of the walk
+  input  logic [WB_ENTRIES-1:0] wb_valid,
+  input  logic [WB_ENTRIES-1:0] wb_released,
+
+  // RangeAck
+  output logic                  ack_valid,
+  output logic [25:0]           ack_line,
+  output logic [25:0]           ack_count,
+  output logic [5:0]            ack_txn,
+  input  logic                  ack_sent
+);
+
+  typedef enum logic [2:0] {
+    RANGE_IDLE,
+    RANGE_DRAIN,
+    RANGE_WALK,
+    RANGE_SNAPSHOT,
+    RANGE_FINISH,
+    RANGE_ACK
+  } range_state_t;
+
+  range_state_t          state;
+  logic [ENTRIES-1:0]    pending_wait;
+  logic [WB_ENTRIES-1:0] wb_wait;
+  logic                  step_in_flight;
+  logic [25:0]           count;
+  logic [5:0]            txn;
+
+  assign idle       = (state == RANGE_IDLE);
+  assign active     = !idle;
+  assign walk_valid = (state == RANGE_WALK) && !step_in_flight;
+  assign ack_valid  = (state == RANGE_ACK);
+  assign ack_line   = first[25:0];
+  assign ack_count  = count;
+  assign ack_txn    = txn;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state          <= RANGE_IDLE;
+      step_in_flight <= 1'b0;
+    end
+    else begin
+      case (state)
+        RANGE_IDLE: begin
+          if (take_valid)
+            state <= RANGE_DRAIN;
+        end
+        RANGE_DRAIN: begin
+          if (pending_wait == '0 && !exempt_pending)
+            state <= RANGE_WALK;
+        end
+        RANGE_WALK: begin
+          if (walk_result && walk_advance && walk_set == '1)
+            state <= RANGE_SNAPSHOT;
+        end
+        RANGE_SNAPSHOT: begin
+          state <= RANGE_FINISH;
+        end
+        RANGE_FINISH: begin
+          if (wb_wait == '0)
+            state <= RANGE_ACK;
+        end
+        RANGE_ACK: begin
+          if (ack_sent)
+            state <= RANGE_IDLE;
+        end
+        default: begin
+          state <= RANGE_IDLE;
+        end
+      endcase
+      if (walk_issue)
+        step_in_flight <= 1'b1;
+      else if (walk_result)
+        step_in_flight <= 1'b0;
+    end
+  end
+
+  // Range and walk position
+  always_ff @(posedge clk) begin
+    if (idle && take_valid) begin
+      first    <= {1'b0, take_first};
+      last     <= {1'b0, take_first} + {1'b0, take_count};
+      count    <= take_count;
+      flush    <= take_flush;
+      txn      <= take_txn;
+      walk_set <= '0;
+    end
+    else if (walk_result && walk_advance) begin
+      walk_set <= walk_set + 1'b1;
+    end
+  end
+
+  // Entries allocated before the message, and those of exempt lookups
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (idle) begin
+        pending_wait[i] <= (pending_valid[i] && !(pending_release && pending_release_index == INDEX_BITS'(i)))
+                           || (pending_alloc && pending_alloc_index == INDEX_BITS'(i));
+      end
+      else begin
+        if (pending_alloc && pending_alloc_exempt && pending_alloc_index == INDEX_BITS'(i))
+          pending_wait[i] <= 1'b1;
+        if (pending_release && pending_release_index == INDEX_BITS'(i))
+          pending_wait[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Writebacks still open at the end of the walk
+  always_ff @(posedge clk) begin
+    if (state == RANGE_SNAPSHOT)
+      wb_wait <= wb_valid & ~wb_released;
+    else
+      wb_wait <= wb_wait & ~wb_released;
+  end
+
+endmodule
