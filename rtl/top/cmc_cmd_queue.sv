@@ -122,8 +122,13 @@ module cmc_cmd_queue
   // Front-end ready
   // ==========================================================================
 
+  // Written without the fill adder to keep the fe_cmd_valid path short
+  logic full_next;
+
+  assign full_next = ((fill == 4'(DEPTH)) | ((fill == 4'(DEPTH - 1)) & push)) & ~pop;
+
   always_ff @(posedge clk) begin
-    fe_cmd_ready_q <= ~core_reset_early & ~core_reset & ~core_clearing_q & (fill_next < 4'(DEPTH));
+    fe_cmd_ready_q <= ~core_reset_early & ~core_reset & ~core_clearing_q & ~full_next;
   end
 
   assign fe_cmd_ready = fe_cmd_ready_q;
@@ -169,23 +174,12 @@ module cmc_cmd_queue
   // Issue counter
   // ==========================================================================
 
-  logic        count_clk;
-  logic [31:0] issued_count_q;
-
-  cmc_icg u_count_gate (
+  cmc_event_counter u_issue_counter (
     .clk         (clk),
-    .enable      (push | core_reset),
+    .reset       (core_reset),
     .test_enable (test_enable),
-    .gated_clk   (count_clk)
+    .count_event (push),
+    .count       (issued_count)
   );
-
-  always_ff @(posedge count_clk) begin
-    if (core_reset)
-      issued_count_q <= 32'd0;
-    else
-      issued_count_q <= issued_count_q + 32'd1;
-  end
-
-  assign issued_count = issued_count_q;
 
 endmodule

@@ -99,23 +99,15 @@ module cmc_done_queue (
   // Done counter and event
   // ==========================================================================
 
-  logic        count_clk;
-  logic [31:0] done_count_q;
-  logic        done_event_q;
+  logic done_event_q;
 
-  cmc_icg u_count_gate (
+  cmc_event_counter u_done_counter (
     .clk         (clk),
-    .enable      (out_fire | core_reset),
+    .reset       (core_reset),
     .test_enable (test_enable),
-    .gated_clk   (count_clk)
+    .count_event (out_fire),
+    .count       (done_count)
   );
-
-  always_ff @(posedge count_clk) begin
-    if (core_reset)
-      done_count_q <= 32'd0;
-    else
-      done_count_q <= done_count_q + 32'd1;
-  end
 
   // Held until the next reg_clk edge has sampled it
   always_ff @(posedge clk) begin
@@ -127,7 +119,6 @@ module cmc_done_queue (
       done_event_q <= 1'b0;
   end
 
-  assign done_count = done_count_q;
   assign done_event = done_event_q;
 
 endmodule
