@@ -1,0 +1,211 @@
+// ============================================================================
+// cmc_dir_request_buffer.sv: one slice's requests and replay slots
+// ============================================================================
+
+module cmc_dir_request_buffer
+  import cmc_dir_pkg::*;
+#(
+  parameter logic [1:0] SLICE = 2'd0
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+
+  input  logic                   rx_valid,
+  output logic                   rx_ready,
+  input  logic [70:0]            rx_payload,
+
+  output candidate_t             candidate,
+  input  logic                   take,
+
+  input  op_t                    op_l,
+  input  logic                   x_line_match,
+  output logic [SLOTS-1:0]       pred,
+  output logic                   free_valid,
+  output logic [1:0]             free_slot,
+
+  input  x_stage_t               x,
+  input  logic [TXN_ENTRIES-1:0] txn_valid,
+  input  logic                   range_active
+);
+
+  // Slot state
+  logic [SLOTS-1:0]    slot_valid;
+  logic [SLOTS-1:0]    slot_in_flight;
+  logic [SLOTS-1:0]    slot_wait_txn_valid;
+  logic [TXN_BITS-1:0] slot_wait_txn [SLOTS];
+  logic [SLOTS-1:0]    slot_wait_range;
+  logic [SLOTS-1:0]    slot_pred [SLOTS];
+  logic [1:0]          slot_kind [SLOTS];
+  logic [25:0]         slot_line [SLOTS];
+  logic [5:0]          slot_pending [SLOTS];
+
+  logic [SLOTS-1:0]    slot_ready;
+  logic                ready_found;
+  logic [1:0]          ready_slot;
+  logic [2:0]          free_count;
+  logic [1:0]          reserved;
+  logic                new_allowed;
+  logic                x_mine;
+  logic                x_insert;
+  logic                x_keep;
+  logic                x_free;
+  logic                l_mine;
+  logic [SLOTS-1:0]    x_freeing;
+  logic [SLOTS-1:0]    write_static;
+
+  assign x_mine   = x.op.valid && !x.op.walker && (x.op.source == SLICE);
+  assign x_insert = x_mine && (x.action == REPLAY_INSERT);
+  assign x_keep   = x_mine && (x.action == REPLAY_KEEP);
+  assign x_free   = x_mine && (x.action == REPLAY_FREE);
+  assign l_mine   = op_l.valid && !op_l.walker && (op_l.source == SLICE);
+
+  // Readiness and the oldest-first pick
+  always_comb begin
+    ready_found = 1'b0;
+    ready_slot  = 2'd0;
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_ready[j] = slot_valid[j] && !slot_in_flight[j]
+                   && !(slot_wait_txn_valid[j] && txn_valid[slot_wait_txn[j]])
+                   && !(slot_wait_range[j] && range_active)
+                   && ((slot_pred[j] & slot_valid) == '0);
+    end
+    for (int j = SLOTS - 1; j >= 0; j--) begin
+      if (slot_ready[j]) begin
+        ready_found = 1'b1;
+        ready_slot  = 2'(j);
+      end
+    end
+  end
+
+  // New requests need a slot for each one that may still replay
+  always_comb begin
+    free_count = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      free_count = free_count + {2'b00, !slot_valid[j]};
+    end
+  end
+
+  assign reserved    = {1'b0, l_mine && !op_l.replay} + {1'b0, x_insert};
+  assign new_allowed = (free_count > {1'b0, reserved});
+
+  always_comb begin
+    candidate = '0;
+    if (ready_found) begin
+      candidate.valid   = 1'b1;
+      candidate.kind    = slot_kind[ready_slot];
+      candidate.line    = slot_line[ready_slot];
+      candidate.pending = slot_pending[ready_slot];
+      candidate.replay  = 1'b1;
+      candidate.slot    = ready_slot;
+    end
+    else if (rx_valid && new_allowed) begin
+      candidate.valid   = 1'b1;
+      candidate.kind    = rx_payload[67:66];
+      candidate.line    = rx_payload[59:34];
+      candidate.pending = rx_payload[65:60];
+    end
+  end
+
+  assign rx_ready = take && !candidate.replay;
+
+  // Older requests of this slice to the line in stage L
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      x_freeing[j] = x_free && (x.slot == 2'(j));
+      pred[j] = slot_valid[j] && !x_freeing[j] && (slot_line[j] == op_l.line);
+    end
+    if (x_insert && x_line_match)
+      pred[x.slot] = 1'b1;
+    if (op_l.replay)
+      pred = '0;
+  end
+
+  always_comb begin
+    free_valid = 1'b0;
+    free_slot  = 2'd0;
+    for (int j = SLOTS - 1; j >= 0; j--) begin
+      if (!slot_valid[j] && !(x_insert && (x.slot == 2'(j)))) begin
+        free_valid = 1'b1;
+        free_slot  = 2'(j);
+      end
+    end
+  end
+
+  // Slot updates
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    logic gated_clk;
+
+    assign write_static[j] = x_insert && (x.slot == 2'(j));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid[j]          <= 1'b0;
+        slot_in_flight[j]      <= 1'b0;
+        slot_wait_txn_valid[j] <= 1'b0;
+        slot_wait_range[j]     <= 1'b0;
+        slot_pred[j]           <= '0;
+      end
+      else begin
+        if (write_static[j]) begin
+          slot_valid[j]          <= 1'b1;
+          slot_in_flight[j]      <= 1'b0;
+          slot_wait_txn_valid[j] <= x.wait_txn_valid;
+          slot_wait_range[j]     <= x.wait_range;
+          slot_pred[j]           <= x.pred & slot_valid;
+        end
+        else if (x_keep && (x.slot == 2'(j))) begin
+          slot_in_flight[j]      <= 1'b0;
+          slot_wait_txn_valid[j] <= x.wait_txn_valid;
+          slot_wait_range[j]     <= x.wait_range;
+        end
+        else if (x_free && (x.slot == 2'(j))) begin
+          slot_valid[j]          <= 1'b0;
+          slot_in_flight[j]      <= 1'b0;
+          slot_wait_txn_valid[j] <= 1'b0;
+          slot_wait_range[j]     <= 1'b0;
+          slot_pred[j]           <= '0;
+        end
+        else if (take && candidate.replay && (ready_slot == 2'(j))) begin
+          slot_in_flight[j] <= 1'b1;
+        end
+
+        // A freed slot is no longer anyone's predecessor
+        if (x_free && !write_static[j])
+          slot_pred[j][x.slot] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_static[j] || x_keep)
+        slot_wait_txn[j] <= x.wait_txn;
+    end
+
+    // Request fields change only on insertion
+    cmc_icg u_icg (
+      .clk         (clk),
+      .enable      (write_static[j]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [1:0]  kind_q;
+    logic [25:0] line_q;
+    logic [5:0]  pending_q;
+
+    always_ff @(posedge gated_clk) begin
+      kind_q    <= x.op.kind;
+      line_q    <= x.op.line;
+      pending_q <= x.op.pending;
+    end
+
+    assign slot_kind[j]    = kind_q;
+    assign slot_line[j]    = line_q;
+    assign slot_pending[j] = pending_q;
+  end
+
+  logic unused_inputs;
+
+  assign unused_inputs = ^{rx_payload[70:68], rx_payload[33:0], op_l, x};
+
+endmodule
