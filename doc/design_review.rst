@@ -1,0 +1,115 @@
+.. ===========================================================================
+.. design_review.rst: review findings and what covers them
+.. ===========================================================================
+
+==============================
+Himalia-CMC design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``) and are described in tb/README.rst.
+
+1.1 First review of the plan
+----------------------------
+
+The findings below were fixed in the plan before the RTL was written.
+
+====  ========  ==============================  ==============================  ==============================
+No.   Severity  Failing case                    Fix                             Covered by
+====  ========  ==============================  ==============================  ==============================
+R1    high      Two GetS to one line one cycle  The set and line match against  Directory pipeline model;
+                apart: the second decides in L  X is computed in I and X        bench ``test=hazards``
+                before the first's update       bypasses into L
+                leaves X, so a sharer bit is
+                lost and a later GetM leaves a
+                stale copy
+R2    high      A transition, Inv or recall     Grants are acknowledged after   Message model; bench
+                meets a line whose fill is      the fill is installed, and the  ``test=transitions``
+                still in flight; the fill then  directory sends no snoop and
+                installs an untracked copy      starts no transition on a line
+                                                with an open transaction
+R3    high      Two writes to one line at       Stage A compares set and line   Bench ``test=hazards``;
+                edges 0 and 1 lose the first    with T, D and queued writes,    mutants on the hazard logic
+                tile; two misses to one cold    forwards or holds; writes are
+                line allocate two ways; a fill  formed from the newest word;
+                and an Inv interleave one tag   one-line write-merge buffer
+                word
+R4    high      Updates drained only into the   Group is set parity; the        ``FIGURE
+                idle bank group: a one-group    buffer merges, drains into      dir_requests_per_kcycle``;
+                stride ran at 1 request in 2    every idle bank and into every  bench ``test=hazards``
+                cycles; a cold directory put    bank in a stall; allocation     (one-group stride, at least
+                every entry in way 0            round robin. One-group traffic  4 in 5)
+                                                stays at 4 in 5 at worst
+R5    medium    Memory reads shared the         Memory reads go on the          ``FIGURE
+                response channel, capping       writeback channel               lookups_mixed_per_kcycle``
+                lookups near 890 per 1,000
+                cycles at one miss in eight
+R6    high      A miss with the pending table   Two-entry retry buffer, ready   Bench ``test=backpressure``
+                full holds T, so no fill or     low while occupied, fills and
+                snoop enters and a recall       snoops keep priority at A
+                waiting on the slice stops
+                every slice
+R7    high      A core reset stopped reg_clk    The reg_clk toggle is reset     Bench ``test=resets``
+                while the AXI4-Lite master ran  only while both resets are
+                on, losing or repeating a       asserted
+                transfer and shifting its phase
+R8    high      Directory SRAM columns on the   SRAMs in two inner columns of   Directory placement run; CI
+                east and west edges left 18 um  back-to-back pairs; cmd and     floorplan check (pin sides,
+                for 220 east pins               done on the south edge          macro orientation)
+R9    medium    done ran from the directory     Two-entry done queue in the     Top timing; flat timing
+                straight to the fe_ pins with   top
+                0.5 ps of top wire
+R10   medium    The sensor's FF Liberty gave    Every corner's Liberty gives    Top hold at FF in every mode
+                200 ps as the earliest output   0 ps earliest and 200 ps
+                change, hiding hold misses      latest
+====  ========  ==============================  ==============================  ==============================
+
+1.2 Second review of the plan
+-----------------------------
+
+The cases below were worked through the plan after the first review. Each
+held for the plan as written and is answered by the specification as it now
+stands.
+
+====  ========  ==============================  ==============================  ==============================
+No.   Severity  Failing case                    Fix                             Covered by
+====  ========  ==============================  ==============================  ==============================
+C1    high      A write misses, GetM is granted A transition drains: each       Bench ``test=transitions``
+                at once and the memory read is  slice holds new in-range
+                outstanding when a flush        lookups and completes earlier
+                starts. Range marked the entry  in-range misses before its
+                and the fill dropped the write  walk; an Inv never meets a
+                before fe_done. Two slices'     granted entry, since the
+                GetM on a shared line lost a    transaction stays open until
+                write the same way              GrantAck
+C2    high      A Flush for an old ownership    GrantAck keeps the transaction  Message model; bench
+                waited for a fill whose GetM    open, so snoops never overtake  ``test=races``
+                waited in the replay queue      grants; a slice answers a
+                behind that Flush               Flush at once for an ungranted
+                                                entry
+C3    high      A late PutM cleared the         Lookups to a line in the        Message model; bench
+                ownership that the same slice   eviction buffer wait until its  ``test=races``
+                had just regained, so two       Put is sent; the replay queue
+                slices owned the line           keeps each slice's requests
+                                                for one line in order
+C4    high      A read after a transition       No entry is ever marked, since  Bench ``test=transitions``
+                joined a marked fill of the     a transition starts only when
+                old use and returned stale      no transaction in its range is
+                data                            open and grants stay open
+                                                until installed
+C5    high      A core reset left tags and      The slices and the directory    Bench ``test=reset_l2``
+                directory entries valid and     clear their SRAMs before ready
+                old fills in flight             or credits rise; the L2 side
+                                                cancels outstanding reads and
+                                                writebacks on the same reset
+C6    high      The slice's l2_ budgets         The top's clock insertion       Slice and top timing; flat
+                omitted the top's clock delay   delay to the slice is added to  timing
+                to the slice, failing setup by  the l2_ external output delay
+                50 ps and hold on about 204     and its negative is the
+                inputs                          minimum input delay
+====  ========  ==============================  ==============================  ==============================
