@@ -1,0 +1,136 @@
+# ============================================================================
+# cmc_slice.sdc: timing constraints of the slice partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+# Delays outside the partition, counted from the mean clock arrival at its
+# registers. Times in ps.
+set l2_budget           475
+set link_budget_pct     70
+set reset_budget_pct    70
+set scan_budget_pct     40
+set shift_budget_pct    40
+
+# The top's clock reaches this partition's clk pin later than the top's own
+# port registers, by about 80 ps at SS for a slice 122 um from the clock pin.
+# The figure is a starting estimate until the top's tree is built. It is added
+# to the l2_ output delay and taken as the negative minimum l2_ input delay.
+set top_insertion {slow 80 typical 60 fast 50}
+
+# ----------------------------------------------------------------------------
+# Mode and corner
+# ----------------------------------------------------------------------------
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# A session with several corners takes the largest insertion
+set insertion [tcl::mathfunc::max {*}[dict values $top_insertion]]
+if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $top_insertion $::env(SIGNOFF_ROLE)]} {
+  set insertion [dict get $top_insertion $::env(SIGNOFF_ROLE)]
+}
+
+# ----------------------------------------------------------------------------
+# Clock clk
+# ----------------------------------------------------------------------------
+switch $mode {
+  func    { set period 1111 }
+  shift   { set period 10000 }
+  default { error "cmc_slice.sdc: unknown mode $mode" }
+}
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+# Hold scan_en to its mode's value so that each mode times only its own paths.
+# The flow leaves it free (FLOW_SCAN_EN_FREE) so that placement and repair also
+# see the shift paths at the functional period and fix their hold.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)] || !$::env(FLOW_SCAN_EN_FREE)} {
+  if {$mode eq "shift"} {
+    # Shift mode: scan_en is held high for the whole shift
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    # Functional mode: scan_en is held low
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+# Timing models are written without a driver, since write_timing_model would
+# fold the clock port's driver into every arc.
+if {![info exists ::env(SDC_TIMING_MODEL)] || !$::env(SDC_TIMING_MODEL)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAMs have a typical view only, so they carry twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+# Port delays
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc port_group {direction pattern} {
+  return [get_ports -quiet -filter "direction == $direction" $pattern]
+}
+
+set l2_inputs     [port_group input  l2_*]
+set l2_outputs    [port_group output l2_*]
+set link_inputs   [port_group input  {up_* down_*}]
+set link_outputs  [port_group output {up_* down_*}]
+set scan_inputs   [port_group input  {scan_en scan_in*}]
+set scan_outputs  [port_group output scan_out*]
+set reset_input   [get_ports rst_n]
+
+if {$mode eq "shift"} {
+  set shift_delay [expr {$period * $shift_budget_pct / 100.0}]
+  set functional_inputs [concat $l2_inputs $link_inputs $reset_input $scan_inputs]
+  set functional_outputs [concat $l2_outputs $link_outputs $scan_outputs]
+  set_input_delay  {*}$outside -max $shift_delay $functional_inputs
+  set_input_delay  {*}$outside -min 0 $functional_inputs
+  set_output_delay {*}$outside -max $shift_delay $functional_outputs
+  set_output_delay {*}$outside -min 0 $functional_outputs
+} else {
+  set link_delay  [expr {$period * $link_budget_pct / 100.0}]
+  set reset_delay [expr {$period * $reset_budget_pct / 100.0}]
+  set scan_delay  [expr {$period * $scan_budget_pct / 100.0}]
+
+  # L2 channels
+  set_input_delay  {*}$outside -max $l2_budget $l2_inputs
+  set_input_delay  {*}$outside -min [expr {-$insertion}] $l2_inputs
+  set_output_delay {*}$outside -max [expr {$l2_budget + $insertion}] $l2_outputs
+  set_output_delay {*}$outside -min 0 $l2_outputs
+
+  # Links to the directory
+  set_input_delay  {*}$outside -max $link_delay $link_inputs
+  set_input_delay  {*}$outside -min 0 $link_inputs
+  set_output_delay {*}$outside -max $link_delay $link_outputs
+  set_output_delay {*}$outside -min 0 $link_outputs
+
+  # Reset and scan
+  set_input_delay  {*}$outside -max $reset_delay $reset_input
+  set_input_delay  {*}$outside -min 0 $reset_input
+  set_input_delay  {*}$outside -max $scan_delay $scan_inputs
+  set_input_delay  {*}$outside -min 0 $scan_inputs
+  set_output_delay {*}$outside -max $scan_delay $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
+}

@@ -1,0 +1,93 @@
+# ============================================================================
+# config.mk: ORFS settings of the top level
+# ============================================================================
+
+LEVEL_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR   := $(abspath $(LEVEL_DIR)/../..)
+COMMON_DIR := $(REPO_DIR)/flow/common
+
+export DESIGN_NAME     = cmc_top
+export DESIGN_NICKNAME = cmc_top
+export PLATFORM        = asap7
+
+# Partition abstracts, as the partitions' flow writes them
+ABSTRACT_HOME ?= $(REPO_DIR)/build/flow
+SLICE_VIEWS    = $(ABSTRACT_HOME)/cmc_slice/abstract/cmc_slice
+DIR_VIEWS      = $(ABSTRACT_HOME)/cmc_dir/abstract/cmc_dir
+SENSOR_VIEWS   = $(REPO_DIR)/views/thermal_sensor
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export VERILOG_FILES       = $(REPO_DIR)/rtl/common/cmc_pkg.sv \
+                             $(REPO_DIR)/rtl/common/cmc_icg.sv \
+                             $(REPO_DIR)/rtl/common/cmc_sync2.sv \
+                             $(sort $(wildcard $(REPO_DIR)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(REPO_DIR)/constraints/cmc_top.sdc
+export LEVEL_SDC_FILE      = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+export ADDER_MAP_FILE      =
+export SYNTH_ARGS          = -noabc
+
+# Partitions and the sensor are hardened macros
+export ADDITIONAL_LEFS     = $(SLICE_VIEWS).lef $(DIR_VIEWS).lef $(SENSOR_VIEWS).lef
+export ADDITIONAL_LIBS     = $(SLICE_VIEWS)_slow.lib $(DIR_VIEWS)_slow.lib $(SENSOR_VIEWS)_ss.lib
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) \
+                             $(SLICE_VIEWS)_fast.lib $(DIR_VIEWS)_fast.lib $(SENSOR_VIEWS)_ff.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die is sized from the partitions' outlines in floorplan.tcl, which sets
+# DIE_AREA and CORE_AREA before the floorplan is initialised.
+export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
+export FLOORPLAN_EDGE      = 5.0
+export FLOORPLAN_NORTH     = 4.32
+export FLOORPLAN_SOUTH     = 8.64
+export FLOORPLAN_CHANNEL   = 12.0
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export SENSOR_HALO         = 5.0
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed.tcl
+export FLOW_SCAN_EN_FREE   = 1
+export SCAN_FIRST_CHAIN    = 20
+export SCAN_CHAINS         = 4
+export SCAN_MAX_LENGTH     = 1200
+export PORT_BUFFER_CELL    = BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN   = 15
+export SETUP_SLACK_MARGIN  = 0
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

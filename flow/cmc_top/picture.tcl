@@ -1,0 +1,22 @@
+# ============================================================================
+# picture.tcl: layout picture of the placed top
+# ============================================================================
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Cells, macros, pins and fences, without the supply grid and the wires
+set hidden {
+  "Nets/Power" "Nets/Ground" "Shape Types/Routing/*" "Shape Types/Special Routing/*"
+}
+set shown {
+  "Instances/*" "Misc/Instances/Names" "Misc/Regions" "Misc/Scale bar" "Misc/Detailed view"
+}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+foreach control $shown {
+  lappend options -display_option [list $control true]
+}
+
+save_image -width 1600 {*}$options $::env(PICTURE_FILE)

@@ -1,0 +1,159 @@
+# ============================================================================
+# flow_partitions.mk: physical flow of the slice and directory partitions
+# ============================================================================
+# Each stage keeps a checksum of its inputs. When the checksum changes, the
+# stage's ORFS results are removed, so that ORFS rebuilds it and, by date,
+# every later stage. When nothing changed, ORFS finds its results up to date.
+
+FLOW_THREADS  ?= 4
+FLOW_BUILD    ?= build/flow
+FLOW_CHECKSUM  = sha256sum
+
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
+ABSTRACT_SOURCE   ?= 3_place
+
+# ----------------------------------------------------------------------------
+# Per-level settings
+# ----------------------------------------------------------------------------
+cmc_slice_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+cmc_dir_RTL   = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/dir/*.sv))
+
+flow_config = flow/$(1)/config.mk
+flow_sdc    = constraints/$(1).sdc
+flow_work   = $(abspath $(FLOW_BUILD)/$(1))
+flow_result = $(call flow_work,$(1))/results/asap7/$(1)/base
+
+# ORFS with this project's settings; VERILOG_FILES may be given on the
+# command line to run the flow on other sources.
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(call flow_config,$(1))) \
+  WORK_HOME=$(call flow_work,$(1)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
+  $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+# Inputs of each stage, by content: files, and the sections of config.mk
+# that the stage reads
+flow_files_synth     = $(if $(VERILOG_FILES),$(VERILOG_FILES),$($(1)_RTL)) $(call flow_sdc,$(1))
+flow_files_floorplan = $(call flow_sdc,$(1)) flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
+                       flow/common/edge_pins.tcl flow/common/scan_swap.tcl flow/common/pdn_block.tcl
+flow_files_place     = $(call flow_sdc,$(1)) flow/common/scan_stitch.tcl flow/common/check_placed.tcl
+flow_files_cts       = $(call flow_sdc,$(1)) flow/common/post_cts.tcl
+
+flow_sections_synth     = Synthesis
+flow_sections_floorplan = Corners Floorplan
+flow_sections_place     = Corners Placement
+flow_sections_cts       = Corners Clock
+
+# $(1) level, $(2) stage, $(3) ORFS clean target
+define flow_stage_checksum
+	@mkdir -p $(call flow_work,$(1))/checksums
+	@( echo "$(PARTITION_DONT_USE)"; \
+	   $(FLOW_CHECKSUM) $(call flow_files_$(2),$(1)); \
+	   for section in $(flow_sections_$(2)); do \
+	     awk -v section="$$$$section" -f flow/common/config_section.awk $(call flow_config,$(1)); \
+	   done ) > $(call flow_work,$(1))/checksums/$(2).new
+	@if ! cmp -s $(call flow_work,$(1))/checksums/$(2).new $(call flow_work,$(1))/checksums/$(2); then \
+	  echo "$(1): inputs of $(2) changed, rebuilding it"; \
+	  $(call flow_orfs,$(1)) $(3) >/dev/null; \
+	  mv $(call flow_work,$(1))/checksums/$(2).new $(call flow_work,$(1))/checksums/$(2); \
+	else \
+	  rm $(call flow_work,$(1))/checksums/$(2).new; \
+	fi
+endef
+
+# $(1) level, $(2) short name
+define flow_level_rules
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-abstract $(2)-settings $(2)-picture
+
+$(2)-synth:
+	$(call flow_stage_checksum,$(1),synth,clean_synth)
+	$(call flow_orfs,$(1)) synth
+
+$(2)-floorplan: $(2)-synth
+	$(call flow_stage_checksum,$(1),floorplan,clean_floorplan)
+	$(call flow_orfs,$(1)) floorplan
+
+$(2)-place: $(2)-floorplan
+	$(call flow_stage_checksum,$(1),place,clean_place)
+	$(call flow_orfs,$(1)) place
+
+$(2)-cts: $(2)-place
+	$(call flow_stage_checksum,$(1),cts,clean_cts)
+	$(call flow_orfs,$(1)) cts
+
+# Timing views and abstract for the top, one corner a session
+$(2)-abstract: $(2)-place
+	@mkdir -p $(call flow_work,$(1))/abstract
+	for corner in slow fast; do \
+	  $(call flow_orfs,$(1)) run \
+	    RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	    ABSTRACT_CORNER=$$$$corner \
+	    ABSTRACT_DIR=$(call flow_work,$(1))/abstract || exit 1; \
+	done
+
+# Flow settings that the floorplan check holds to their targets
+$(2)-settings: $(2)-place
+	$(call flow_orfs,$(1)) $(foreach v,DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS SCAN_MAX_LENGTH,print-$(v)) \
+	  > $(call flow_work,$(1))/settings.txt
+
+# Layout picture of the placed level
+$(2)-picture: $(2)-place
+	$(call flow_orfs,$(1)) run \
+	  RUN_SCRIPT=$(abspath flow/common/save_picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture \
+	  PICTURE_SOURCE=3_place \
+	  PICTURE_FILE=$(call flow_work,$(1))/$(1)_placed.png
+
+endef
+
+$(eval $(call flow_level_rules,cmc_slice,slice))
+$(eval $(call flow_level_rules,cmc_dir,dir))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) short name, $(3) extra environment
+define flow_check
+	CHECK_LEVEL=$(1) \
+	CHECK_DB=$(call flow_result,$(1))/3_place.odb \
+	CHECK_SETTINGS=$(call flow_work,$(1))/settings.txt \
+	CHECK_CHAINS=$(call flow_result,$(1))/scan_chains.txt \
+	CHECK_TARGETS=$(abspath flow/$(1)/floorplan_targets.tcl) \
+	$(3) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-dir check-floorplan-bad slice-ci
+
+check-floorplan-slice: slice-settings
+	$(call flow_check,cmc_slice,slice)
+
+check-floorplan-dir: dir-settings
+	$(call flow_check,cmc_dir,dir)
+
+check-floorplan: check-floorplan-slice check-floorplan-dir
+
+# The bad case breaks the placed slice in memory and must be caught on every
+# item that it lists.
+check-floorplan-bad: slice-settings
+	@mkdir -p $(call flow_work,cmc_slice)
+	@if $(call flow_check,cmc_slice,slice,CHECK_PATCH=tests/cases/floorplan/bad_slice.tcl) \
+	    > $(call flow_work,cmc_slice)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
+	fi
+	@missing=0; while read -r item; do \
+	  case "$$item" in ''|'#'*) continue;; esac; \
+	  if ! grep -qF "FAIL $$item" $(call flow_work,cmc_slice)/check_floorplan_bad.log; then \
+	    echo "check-floorplan-bad: not caught: $$item"; missing=1; \
+	  fi; \
+	done < tests/cases/floorplan/bad_slice.expect; \
+	if [ $$missing -ne 0 ]; then exit 1; fi
+	@echo "check-floorplan-bad: every planted fault was caught"
+
+# CI: the slice through placement, whose last step stops on unconstrained
+# endpoints, unmatched constraints, illegal macros and open supplies, then
+# the floorplan check on it and on the bad case
+slice-ci: slice-place check-floorplan-slice check-floorplan-bad

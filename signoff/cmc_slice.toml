@@ -1,0 +1,42 @@
+# ============================================================================
+# cmc_slice.toml: sign-off configuration of the slice partition
+# ============================================================================
+
+include = ["signoff/cmc_slice.limits.toml", "signoff/cmc_slice.budgets.toml"]
+design  = "designs/cmc_slice.json"
+
+[files]
+synth = "build/flow/cmc_slice/results/asap7/cmc_slice/base/1_2_yosys.v"
+odb   = "build/flow/cmc_slice/results/asap7/cmc_slice/base/6_final.odb"
+gds   = "build/flow/cmc_slice/results/asap7/cmc_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cmc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cmc_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into four chains after synthesis"
