@@ -255,7 +255,9 @@ Bits     Field         Description
 65:60    pending       Slice pending index (GetS, GetM and both grants)
 59:34    line          Line address
 33:8     count         Range line count (Range only)
-7:6      reserved      0
+7        reserved      0
+6        flush         Range only: 1 for a flush and invalidate, 0 for an
+                       invalidate
 5:0      txn           Directory transaction index (snoops, grants, and the
                        acknowledgments that answer them)
 =======  ============  =======================================================

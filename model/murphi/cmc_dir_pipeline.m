@@ -9,10 +9,11 @@ const
   SLICE_COUNT : 2;
   LINE_COUNT  : 3;
   WAY_COUNT   : 2;
-  TXN_COUNT   : 2;
+  TXN_COUNT   : 4;
   SLOT_COUNT  : 2;
   FIFO_DEPTH  : 2;
   GET_BUDGET  : 4;
+  WIDE_BUDGET : 3;
 
 type
   slice_t : 0..SLICE_COUNT-1;
@@ -141,6 +142,7 @@ var
   -- Slices
   slice        : array [slice_t] of array [line_t] of slice_line_t;
   gets_left    : 0..GET_BUDGET;
+  txn_limit    : 2..TXN_COUNT;
 
   -- Reference: entries and open transactions as the decisions left them
   arch_words   : words_t;
@@ -261,6 +263,13 @@ begin
   return w.owned | exists s : slice_t do w.sharers[s] end;
 end;
 
+-- A slot that stage X frees at this edge is no longer an older request
+function freed_by_x(s : slice_t; j : slot_t) : boolean;
+begin
+  return stage_x.op.valid & stage_x.action = RA_FREE
+       & stage_x.op.source = s & stage_x.slot = j;
+end;
+
 function slot_ready(s : slice_t; j : slot_t) : boolean;
 begin
   if !replay[s][j].valid | replay[s][j].in_flight then
@@ -279,7 +288,7 @@ var n : 0..TXN_COUNT;
 begin
   n := 0;
   for k : txn_t do
-    if !txn[k].valid then
+    if !txn[k].valid & k < txn_limit then
       n := n + 1;
     end;
   end;
@@ -336,8 +345,18 @@ end;
 -- Start
 -- ============================================================================
 
+-- Two tables: two entries, which fill, and four, where Gets wait for ways
+ruleset wide : boolean do
+
 startstate "reset"
 begin
+  if wide then
+    txn_limit := TXN_COUNT;
+    gets_left := WIDE_BUDGET;
+  else
+    txn_limit := 2;
+    gets_left := GET_BUDGET;
+  end;
   for w : way_t do
     clear_word(sram[w]);
     clear_word(wb_words[w]);
@@ -377,8 +396,9 @@ begin
   end;
   arbiter_next := 0;
   alloc_next   := 0;
-  gets_left    := GET_BUDGET;
   idle_toggle  := false;
+end;
+
 end;
 
 -- ============================================================================
@@ -602,7 +622,9 @@ begin
         if stage_x.waits then
           e.wait_txn := stage_x.wait_txn;
         end;
-        e.pred      := stage_x.pred;
+        for j : slot_t do
+          e.pred[j] := stage_x.pred[j] & replay[s][j].valid;
+        end;
       end;
     case RA_KEEP:
       alias e : next_replay[s][stage_x.slot] do
@@ -683,6 +705,7 @@ begin
     else
       older := exists j : slot_t do
                  replay[s][j].valid & replay[s][j].req.line = r.line
+                 & !freed_by_x(s, j)
                end;
       if stage_x.op.valid & stage_x.action = RA_INSERT & stage_x.op.source = s & l_match_x then
         older := true;
@@ -745,7 +768,8 @@ begin
         end;
         assert found "replay slots overflow";
         for j : slot_t do
-          next_x.pred[j] := replay[s][j].valid & replay[s][j].req.line = r.line;
+          next_x.pred[j] := replay[s][j].valid & replay[s][j].req.line = r.line
+                          & !freed_by_x(s, j);
         end;
         if stage_x.op.valid & stage_x.action = RA_INSERT & stage_x.op.source = s & l_match_x then
           next_x.pred[stage_x.slot] := true;
@@ -771,7 +795,7 @@ begin
       undefine index_a;
       undefine index_b;
       for k : txn_t do
-        if !txn[k].valid
+        if !txn[k].valid & k < txn_limit
            & !(stage_x.op.valid & stage_x.alloc & stage_x.alloc_index = k)
            & !(stage_x.op.valid & stage_x.recall & stage_x.recall_index = k) then
           if !free_a then
@@ -1001,6 +1025,33 @@ invariant "single writer, multiple readers"
     forall s : slice_t do
       slice[s][l].copy = COPY_M ->
         forall t : slice_t do t = s | slice[t][l].copy = COPY_I end
+    end
+  end;
+
+-- Scenarios that the run must reach
+cover "a recall opens beside the request"
+  stage_x.op.valid & stage_x.recall;
+
+cover "the write buffer is full while X writes it"
+  wb_valid & stage_x.op.valid & exists v : way_t do stage_x.changed[v] end;
+
+cover "an operation in L depends on X"
+  stage_l.valid & stage_x.op.valid & exists v : way_t do stage_x.changed[v] end;
+
+cover "two replay slots of one slice hold one line"
+  exists s : slice_t do
+    replay[s][0].valid & replay[s][1].valid
+    & replay[s][0].req.line = replay[s][1].req.line
+  end;
+
+cover "the transaction table is full"
+  forall k : txn_t do txn[k].valid | k >= txn_limit end;
+
+cover "a Get waits for a way"
+  exists s : slice_t do
+    exists j : slot_t do
+      replay[s][j].valid & replay[s][j].waits & is_get(replay[s][j].req.kind)
+      & !arch_open[replay[s][j].req.line]
     end
   end;
 

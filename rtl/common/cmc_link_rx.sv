@@ -2,7 +2,10 @@
 // cmc_link_rx.sv: credited link receiver with class buffers
 // ============================================================================
 
-module cmc_link_rx (
+module cmc_link_rx #(
+  // 0 where the receiver takes every response in the cycle it arrives
+  parameter bit RESPONSE_BUFFER = 1'b1
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        credit_enable,
@@ -30,6 +33,7 @@ module cmc_link_rx (
   logic [70:0] payload [2];
   logic [2:0]  owed [2];
   logic        initial_done;
+  logic        unused_pop;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -47,32 +51,57 @@ module cmc_link_rx (
 
   // Class buffers; an empty buffer passes the input register through
   for (genvar c = 0; c < 2; c++) begin : g_class
-    assign arrives[c] = flit[71] && (flit[70] == c[0]);
-    assign valid[c]   = (count[c] != 3'd0) || arrives[c];
-    assign payload[c] = (count[c] != 3'd0) ? entry[c][head[c]] : flit[70:0];
-    assign consume[c] = valid[c] && ready[c];
-    assign push[c]    = arrives[c] && !((count[c] == 3'd0) && consume[c]);
-    assign pop[c]     = consume[c] && (count[c] != 3'd0);
+    localparam bit BUFFERED = (c == 0) || RESPONSE_BUFFER;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        count[c] <= 3'd0;
-        head[c]  <= 2'd0;
-        tail[c]  <= 2'd0;
+    assign arrives[c] = flit[71] && (flit[70] == c[0]);
+    assign consume[c] = valid[c] && ready[c];
+
+    if (BUFFERED) begin : g_buffer
+      assign valid[c]   = (count[c] != 3'd0) || arrives[c];
+      assign payload[c] = (count[c] != 3'd0) ? entry[c][head[c]] : flit[70:0];
+      assign push[c]    = arrives[c] && !((count[c] == 3'd0) && consume[c]);
+      assign pop[c]     = consume[c] && (count[c] != 3'd0);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          count[c] <= 3'd0;
+          head[c]  <= 2'd0;
+          tail[c]  <= 2'd0;
+        end
+        else begin
+          count[c] <= count[c] + {2'b00, push[c]} - {2'b00, pop[c]};
+          if (push[c])
+            tail[c] <= tail[c] + 2'd1;
+          if (pop[c])
+            head[c] <= head[c] + 2'd1;
+        end
       end
-      else begin
-        count[c] <= count[c] + {2'b00, push[c]} - {2'b00, pop[c]};
-        if (push[c])
-          tail[c] <= tail[c] + 2'd1;
-        if (pop[c])
-          head[c] <= head[c] + 2'd1;
+
+      for (genvar i = 0; i < 4; i++) begin : g_entry
+        always_ff @(posedge clk) begin
+          if (push[c] && (tail[c] == i[1:0]))
+            entry[c][i] <= flit[70:0];
+        end
       end
     end
+    else begin : g_direct
+      assign valid[c]   = arrives[c];
+      assign payload[c] = flit[70:0];
+      assign push[c]    = 1'b0;
+      assign pop[c]     = 1'b0;
+      assign count[c]   = 3'd0;
+      assign head[c]    = 2'd0;
+      assign tail[c]    = 2'd0;
 
-    for (genvar i = 0; i < 4; i++) begin : g_entry
+      for (genvar i = 0; i < 4; i++) begin : g_entry
+        assign entry[c][i] = '0;
+      end
+
       always_ff @(posedge clk) begin
-        if (push[c] && (tail[c] == i[1:0]))
-          entry[c][i] <= flit[70:0];
+        if (!reset) begin
+          assert (!arrives[c] || ready[c])
+            else $error("cmc_link_rx: unbuffered response not taken");
+        end
       end
     end
 
@@ -106,6 +135,8 @@ module cmc_link_rx (
     else if (credit_enable)
       initial_done <= 1'b1;
   end
+
+  assign unused_pop = ^pop;
 
   // Outputs
   assign request_valid    = valid[0];

@@ -91,7 +91,10 @@ module cmc_dir
   assign s3_down_flit   = down_flit[3];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_link
-    cmc_link_rx u_rx (
+    // Every response is taken in the cycle it arrives
+    cmc_link_rx #(
+      .RESPONSE_BUFFER (1'b0)
+    ) u_rx (
       .clk              (clk),
       .reset            (reset),
       .credit_enable    (credit_enable),

@@ -145,7 +145,7 @@ module cmc_dir_txn_table
       if (range_send[j]) begin
         down_request_valid[j]           = 1'b1;
         down_request_payload[j][69:66]  = cmc_pkg::DOWN_RANGE;
-        down_request_payload[j][60]     = range_flush;
+        down_request_payload[j][6]      = range_flush;
         down_request_payload[j][59:34]  = range_first;
         down_request_payload[j][33:8]   = range_count;
       end

@@ -154,6 +154,7 @@ module cmc_slice
   logic [70:0] snoop_payload;
   logic        grant_valid;
   logic [70:0] grant_payload;
+  logic        grant_m;
 
   cmc_link_tx u_up_tx (
     .clk              (clk),
@@ -182,6 +183,8 @@ module cmc_slice
     .response_ready   (1'b1),
     .response_payload (grant_payload)
   );
+
+  assign grant_m = (grant_payload[FLIT_TYPE_HI:FLIT_TYPE_LO] == DOWN_GRANT_M);
 
   // ==========================================================================
   // Request queue
@@ -276,7 +279,7 @@ module cmc_slice
     .replay_tail     (pend_replay_tail),
     .grant_valid     (grant_valid),
     .grant_index     (grant_payload[FLIT_PEND_HI:FLIT_PEND_LO]),
-    .grant_m         (grant_payload[FLIT_TYPE_HI:FLIT_TYPE_LO] == DOWN_GRANT_M),
+    .grant_m         (grant_m),
     .grant_txn       (grant_payload[FLIT_TXN_HI:FLIT_TXN_LO]),
     .get_valid       (get_valid),
     .get_index       (get_index),
@@ -309,6 +312,7 @@ module cmc_slice
   logic [WB_ENTRIES-1:0] wb_owe_entry;
   logic                  wb_owe_flush;
   logic [5:0]            wb_owe_txn;
+  logic [WB_ENTRIES-1:0] wb_cancel_put;
   logic                  wb_capture_valid;
   logic [1:0]            wb_capture_index;
   logic [127:0]          wb_capture_data;
@@ -346,6 +350,7 @@ module cmc_slice
     .owe_entry      (wb_owe_entry),
     .owe_flush      (wb_owe_flush),
     .owe_txn        (wb_owe_txn),
+    .cancel_put     (wb_cancel_put),
     .capture_valid  (wb_capture_valid),
     .capture_index  (wb_capture_index),
     .capture_data   (wb_capture_data),
@@ -421,6 +426,7 @@ module cmc_slice
   logic [5:0]          range_take_txn;
   logic                range_idle;
   logic                range_active;
+  logic                range_starting;
   logic [26:0]         range_first;
   logic [26:0]         range_last;
   logic                range_flush;
@@ -428,6 +434,8 @@ module cmc_slice
   logic                range_exempt_pending;
   logic                walk_valid;
   logic [SET_BITS-1:0] walk_set;
+  logic [1:0]          walk_way;
+  logic [1:0]          walk_next_way;
   logic                walk_issue;
   logic                walk_result;
   logic                walk_advance;
@@ -449,6 +457,7 @@ module cmc_slice
     .take_txn              (range_take_txn),
     .idle                  (range_idle),
     .active                (range_active),
+    .starting              (range_starting),
     .first                 (range_first),
     .last                  (range_last),
     .flush                 (range_flush),
@@ -461,9 +470,11 @@ module cmc_slice
     .exempt_pending        (range_exempt_pending),
     .walk_valid            (walk_valid),
     .walk_set              (walk_set),
+    .walk_way              (walk_way),
     .walk_issue            (walk_issue),
     .walk_result           (walk_result),
     .walk_advance          (walk_advance),
+    .walk_next_way         (walk_next_way),
     .wb_valid              (wb_valid),
     .wb_released           (wb_released),
     .ack_valid             (range_ack_valid),
@@ -545,6 +556,7 @@ module cmc_slice
     .pend_replay_entry    (pend_replay_entry),
     .pend_replay_next     (pend_replay_next),
     .pend_replay_tail     (pend_replay_tail),
+    .pend_read_valid      (read_valid),
     .pend_read_sent       (read_sent),
     .wb_hold_line         (wb_hold_line),
     .wb_hold_match        (wb_hold_match),
@@ -561,6 +573,7 @@ module cmc_slice
     .wb_owe_entry         (wb_owe_entry),
     .wb_owe_flush         (wb_owe_flush),
     .wb_owe_txn           (wb_owe_txn),
+    .wb_cancel_put        (wb_cancel_put),
     .wb_capture_valid     (wb_capture_valid),
     .wb_capture_index     (wb_capture_index),
     .wb_capture_data      (wb_capture_data),
@@ -581,6 +594,7 @@ module cmc_slice
     .range_take_txn       (range_take_txn),
     .range_idle           (range_idle),
     .range_active         (range_active),
+    .range_starting       (range_starting),
     .range_first          (range_first),
     .range_last           (range_last),
     .range_flush          (range_flush),
@@ -588,9 +602,11 @@ module cmc_slice
     .range_exempt_pending (range_exempt_pending),
     .walk_valid           (walk_valid),
     .walk_set             (walk_set),
+    .walk_way             (walk_way),
     .walk_issue           (walk_issue),
     .walk_result          (walk_result),
     .walk_advance         (walk_advance),
+    .walk_next_way        (walk_next_way),
     .up_response_ready    (up_response_ready),
     .deferred_ack_valid   (deferred_ack_valid),
     .snoop_in_t           (snoop_in_t),

@@ -76,6 +76,7 @@ module cmc_slice_pending
   logic [INDEX_BITS-1:0] next [ENTRIES];
   logic [5:0]            txn [ENTRIES];
   lookup_t               entry [ENTRIES];
+  logic [25:0]           entry_line [ENTRIES];
   logic [ENTRIES-1:0]    load;
   logic [ENTRIES-1:0]    match;
 
@@ -113,9 +114,16 @@ module cmc_slice_pending
     end
   end
 
-  assign get_line  = entry[get_index[SELECT_BITS-1:0]].line;
+  lookup_t get_entry;
+  lookup_t read_entry;
+  lookup_t fill_entry;
+
+  assign get_entry  = entry[get_index[SELECT_BITS-1:0]];
+  assign read_entry = entry[read_index[SELECT_BITS-1:0]];
+  assign fill_entry = entry[fill_index[SELECT_BITS-1:0]];
+  assign get_line   = get_entry.line;
   assign get_getm  = chain_getm[get_index[SELECT_BITS-1:0]];
-  assign read_line = entry[read_index[SELECT_BITS-1:0]].line;
+  assign read_line = read_entry.line;
 
   // Chain compare
   always_comb begin
@@ -123,7 +131,7 @@ module cmc_slice_pending
     compare_tail  = '0;
     compare_getm  = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = valid[i] && (entry[i].line == compare_line);
+      match[i] = valid[i] && (entry_line[i] == compare_line);
       if (match[i] && tail[i]) begin
         compare_match = 1'b1;
         compare_tail  = INDEX_BITS'(i);
@@ -133,7 +141,7 @@ module cmc_slice_pending
   end
 
   // Read ports
-  assign fill_line    = entry[fill_index[SELECT_BITS-1:0]].line;
+  assign fill_line    = fill_entry.line;
   assign fill_grant_m = granted_m[fill_index[SELECT_BITS-1:0]];
   assign fill_txn     = txn[fill_index[SELECT_BITS-1:0]];
   assign replay_entry = entry[replay_index[SELECT_BITS-1:0]];
@@ -193,7 +201,8 @@ module cmc_slice_pending
       stored <= alloc_entry;
     end
 
-    assign entry[i] = stored;
+    assign entry[i]      = stored;
+    assign entry_line[i] = stored.line;
   end
 
 endmodule

@@ -73,6 +73,7 @@ module cmc_slice_pipeline
   input  lookup_t               pend_replay_entry,
   input  logic [INDEX_BITS-1:0] pend_replay_next,
   input  logic                  pend_replay_tail,
+  input  logic                  pend_read_valid,
   input  logic                  pend_read_sent,
 
   // Writeback buffers
@@ -91,6 +92,7 @@ module cmc_slice_pipeline
   output logic [WB_ENTRIES-1:0] wb_owe_entry,
   output logic                  wb_owe_flush,
   output logic [5:0]            wb_owe_txn,
+  output logic [WB_ENTRIES-1:0] wb_cancel_put,
   output logic                  wb_capture_valid,
   output logic [1:0]            wb_capture_index,
   output logic [127:0]          wb_capture_data,
@@ -117,6 +119,7 @@ module cmc_slice_pipeline
   output logic [5:0]            range_take_txn,
   input  logic                  range_idle,
   input  logic                  range_active,
+  input  logic                  range_starting,
   input  logic [26:0]           range_first,
   input  logic [26:0]           range_last,
   input  logic                  range_flush,
@@ -124,9 +127,11 @@ module cmc_slice_pipeline
   output logic                  range_exempt_pending,
   input  logic                  walk_valid,
   input  logic [SET_BITS-1:0]   walk_set,
+  input  logic [1:0]            walk_way,
   output logic                  walk_issue,
   output logic                  walk_result,
   output logic                  walk_advance,
+  output logic [1:0]            walk_next_way,
 
   // Up link
   input  logic                  up_response_ready,
@@ -304,10 +309,9 @@ module cmc_slice_pipeline
 
   // Stage D
   logic                  d_respond;
-  logic                  d_write;
-  logic [5:0]            d_id;
-  logic [5:0]            d_tile;
-  logic [1:0]            d_state;
+  lookup_t               d_req;
+  logic                  d_park;
+  logic                  t_parked;
   logic                  d_loads_merge;
   logic [SET_BITS-1:0]   d_set;
   logic [WAYS-1:0]       d_way;
@@ -336,9 +340,17 @@ module cmc_slice_pipeline
   // Retry buffer
   // ==========================================================================
 
-  lookup_t    retry [2];
+  lookup_t    retry_slot [2];
+  logic [1:0] retry_exempt;
+  logic       retry_head;
   logic [1:0] retry_count;
   logic       retry_wake;
+  lookup_t    retry_entry;
+
+  always_comb begin
+    retry_entry        = retry_slot[retry_head];
+    retry_entry.exempt = retry_exempt[retry_head];
+  end
 
   // ==========================================================================
   // Stage A: arbitration
@@ -368,12 +380,13 @@ module cmc_slice_pipeline
 
   assign from_retry      = (retry_count != 2'd0);
   assign candidate_valid = from_retry ? retry_wake : queue_valid;
-  assign candidate       = from_retry ? retry[0] : queue_head;
+  assign candidate       = from_retry ? retry_entry : queue_head;
 
   assign compare_line = candidate.line;
   assign wb_hold_line = candidate.line;
   assign hold_fill    = fill_busy && (candidate.line == fill_line);
-  assign hold_range   = range_active && !candidate.exempt && line_in_range(candidate.line, range_first, range_last);
+  assign hold_range   = range_active && !candidate.exempt
+                        && (range_starting || line_in_range(candidate.line, range_first, range_last));
   assign hold         = hold_fill || hold_range || wb_hold_match;
 
   // Tag slot is taken by the write of stage T, data slot by the merge write-through
@@ -381,9 +394,11 @@ module cmc_slice_pipeline
   assign data_free  = !d_loads_merge;
   assign reserve_ok = ({1'b0, rsp_occupancy} + {3'd0, t_reserve} + {3'd0, d_respond}) < 4'd4;
 
-  // Writeback buffers: reads in flight keep one each for their victim
+  // Writeback buffers: reads in flight keep one each for their victim. A memory read and a
+  // flush or walk step can claim in the same cycle, so the last free buffer goes to a
+  // flush or walk step only while no read is waiting.
   assign wb_claims = reads_in_flight + {3'd0, t_flush || t_walk};
-  assign wb_room   = {1'b0, wb_free_count} > wb_claims;
+  assign wb_room   = ({1'b0, wb_free_count} > wb_claims + 4'd1) || (!pend_read_valid && ({1'b0, wb_free_count} > wb_claims));
 
   assign snoop_type     = snoop_payload[FLIT_TYPE_HI:FLIT_TYPE_LO];
   assign snoop_is_range = (snoop_type == DOWN_RANGE);
@@ -406,20 +421,19 @@ module cmc_slice_pipeline
 
   assign snoop_ready = snoop_go || range_take;
 
-  // The walker yields to a waiting lookup after each step
+  // The walker leaves the cycle after its tag write free, so lookups keep one slot in three
   assign walk_go = walk_valid && !fill_go && !replay_go && !snoop_go && tag_free && data_free
-                   && (!range_flush || wb_room)
-                   && !(walk_last && candidate_valid && !hold && reserve_ok);
+                   && (!range_flush || wb_room) && !walk_last;
 
   assign lookup_go = candidate_valid && !hold && !fill_go && !replay_go && !snoop_go && !walk_go
-                     && tag_free && data_free && reserve_ok;
+                     && tag_free && data_free && reserve_ok && !d_park;
 
   assign walk_issue = walk_go;
   assign queue_pop  = lookup_go && !from_retry;
 
   always_comb begin
     a_set = candidate.line[SET_BITS-1:0];
-    if (fill_go)
+    if (fill_go || replay_go)
       a_set = fill_line[SET_BITS-1:0];
     else if (snoop_go)
       a_set = wb_snoop_line[SET_BITS-1:0];
@@ -427,13 +441,17 @@ module cmc_slice_pipeline
       a_set = walk_set;
   end
 
+  logic walk_recent;
+
   always_ff @(posedge clk) begin
-    if (reset)
-      walk_last <= 1'b0;
-    else if (walk_go)
-      walk_last <= 1'b1;
-    else if (lookup_go)
-      walk_last <= 1'b0;
+    if (reset) begin
+      walk_recent <= 1'b0;
+      walk_last   <= 1'b0;
+    end
+    else begin
+      walk_recent <= walk_go;
+      walk_last   <= walk_recent;
+    end
   end
 
   // ==========================================================================
@@ -540,31 +558,37 @@ module cmc_slice_pipeline
   assign wb_owe_flush = t_flush;
   assign wb_owe_txn   = t_txn;
 
-  // Walk step: one writeback a step, the set is visited again for the next
-  logic [WAYS-1:0] walk_in_range;
-  logic [WAYS-1:0] walk_writeback;
-  logic [WAYS-1:0] walk_first;
-  logic [WAYS-1:0] walk_invalidate;
+  // A snoop answered at once for a line whose eviction has completed drops the stale put
+  assign wb_cancel_put = t_snoop ? (t_wb_match & ~wb_waiting) : '0;
+
+  // Walk step: the way under the walker's pointer is read and written back if needed. Other
+  // modified ways in the range stay valid, and the set is visited again with the pointer on
+  // the next of them, which keeps the range compare off the data SRAM address.
+  logic [WAYS-1:0]     walk_in_range;
+  logic [WAYS-1:0]     walk_writeback;
+  logic [WAYS-1:0]     walk_first;
+  logic [WAYS-1:0]     walk_left;
+  logic [WAYS-1:0]     walk_invalidate;
   logic [TAG_BITS-1:0] walk_tag;
 
   always_comb begin
-    walk_first = '0;
-    walk_tag   = '0;
+    walk_first    = WAYS'(1) << walk_way;
+    walk_tag      = way_tag[walk_way];
+    walk_next_way = '0;
     for (int w = 0; w < WAYS; w++) begin
       walk_in_range[w]  = way_valid[w] && line_in_range({way_tag[w], t_set}, range_first, range_last);
       walk_writeback[w] = walk_in_range[w] && range_flush && (way_state[w] == STATE_MODIFIED);
     end
+    walk_left = walk_writeback & ~walk_first;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (walk_writeback[w]) begin
-        walk_first = WAYS'(1) << w;
-        walk_tag   = way_tag[w];
-      end
+      if (walk_left[w])
+        walk_next_way = 2'(w);
     end
-    walk_invalidate = walk_in_range & ~(walk_writeback & ~walk_first);
+    walk_invalidate = walk_in_range & ~walk_left;
   end
 
   assign walk_result  = t_walk;
-  assign walk_advance = ((walk_writeback & ~walk_first) == '0);
+  assign walk_advance = (walk_left == '0);
 
   // New tag word
   logic [31:0] new_word [WAYS];
@@ -585,7 +609,7 @@ module cmc_slice_pipeline
   logic [WAYS-1:0] read_way;
   logic            forward;
 
-  assign wb_alloc_valid = victim_valid || snoop_writeback || (t_walk && (walk_first != '0));
+  assign wb_alloc_valid = victim_valid || snoop_writeback || (t_walk && ((walk_writeback & walk_first) != '0));
   assign wb_alloc_txn   = t_txn;
 
   always_comb begin
@@ -603,17 +627,13 @@ module cmc_slice_pipeline
     end
   end
 
-  // Data read of stage T
+  // Data read of stage T. The way is picked by the one-hot operation kind alone, and a lookup
+  // that joins a chain or a fill that needs no victim reads a pair it will not use. This keeps
+  // the pending and permission checks off the path from the tag SRAM to the data SRAM address.
   always_comb begin
-    read_way = '0;
-    if (respond_hit)
-      read_way = hit;
-    if (victim_m)
-      read_way = plru_victim;
-    if (snoop_writeback)
-      read_way = hit;
-    if (t_walk)
-      read_way = walk_first;
+    read_way = ({WAYS{t_lookup || t_flush}} & hit)
+               | ({WAYS{t_fill}} & plru_victim)
+               | ({WAYS{t_walk}} & walk_first);
   end
 
   assign forward = d_loads_merge && (d_set == t_set) && ((read_way & d_way) != '0);
@@ -646,7 +666,7 @@ module cmc_slice_pipeline
       tag_address = t_set;
     end
     else begin
-      tag_enable = fill_go || snoop_go || walk_go || lookup_go;
+      tag_enable = fill_go || snoop_go || walk_go || candidate_valid;
     end
   end
 
@@ -719,65 +739,83 @@ module cmc_slice_pipeline
   // Retry buffer update
   // ==========================================================================
 
+  // A lookup parked in stage T moves to the buffer from stage D, and the lookup behind it,
+  // stopped at the same edge, from stage T. No lookup issues in that cycle, so the parked
+  // lookups go in front of a waiting one by moving the head back.
   logic       retry_pop;
-  lookup_t    retry_rest;
-  logic [1:0] retry_rest_count;
-  lookup_t    retry_next [2];
+  logic       release_last;
+  logic [1:0] retry_load;
+  logic       retry_head_next;
   logic [1:0] retry_count_next;
 
   assign retry_pop = lookup_go && from_retry;
 
   always_comb begin
-    retry_rest       = retry_pop ? retry[1] : retry[0];
-    retry_rest_count = retry_count - {1'b0, retry_pop};
-    retry_next[0]    = retry_rest;
-    retry_next[1]    = retry[1];
-    retry_count_next = retry_rest_count;
-    if (park) begin
-      retry_next[0] = t_req;
-      if (lookup_go) begin
-        retry_next[1]    = candidate;
+    retry_load       = 2'b00;
+    retry_head_next  = retry_head ^ retry_pop;
+    retry_count_next = retry_count - {1'b0, retry_pop};
+    if (d_park) begin
+      if (t_parked) begin
+        retry_load       = 2'b11;
+        retry_head_next  = 1'b0;
         retry_count_next = 2'd2;
       end
-      else if (retry_rest_count != 2'd0) begin
-        retry_next[1]    = retry_rest;
-        retry_count_next = 2'd2;
+      else if (retry_count != 2'd0) begin
+        retry_load[!retry_head] = 1'b1;
+        retry_head_next         = !retry_head;
+        retry_count_next        = 2'd2;
       end
       else begin
-        retry_count_next = 2'd1;
+        retry_load[retry_head] = 1'b1;
+        retry_count_next       = 2'd1;
       end
-    end
-    if (range_take) begin
-      retry_next[0].exempt = 1'b1;
-      retry_next[1].exempt = 1'b1;
     end
   end
 
-  assign retry_busy_next = (retry_count_next != 2'd0);
+  assign retry_busy_next = (retry_count_next != 2'd0) || park;
 
+  // An entry released while the park was decided counts as a wake
   always_ff @(posedge clk) begin
     if (reset) begin
-      retry_count <= '0;
-      retry_wake  <= 1'b0;
+      retry_count  <= '0;
+      retry_head   <= 1'b0;
+      retry_wake   <= 1'b0;
+      d_park       <= 1'b0;
+      t_parked     <= 1'b0;
+      release_last <= 1'b0;
     end
     else begin
-      retry_count <= retry_count_next;
-      if (park)
-        retry_wake <= pend_release_valid;
+      retry_count  <= retry_count_next;
+      retry_head   <= retry_head_next;
+      d_park       <= park;
+      t_parked     <= park && lookup_go;
+      release_last <= pend_release_valid;
+      if (d_park)
+        retry_wake <= pend_release_valid || release_last;
       else if (pend_release_valid)
         retry_wake <= 1'b1;
     end
   end
 
+  // The second slot takes the stopped lookup from stage T only when both arrive together
   always_ff @(posedge clk) begin
-    retry[0] <= retry_next[0];
-    retry[1] <= retry_next[1];
+    for (int i = 0; i < 2; i++) begin
+      if (retry_load[i]) begin
+        retry_slot[i]   <= (t_parked && i == 1) ? t_req : d_req;
+        retry_exempt[i] <= ((t_parked && i == 1) ? t_req.exempt : d_req.exempt) || range_take;
+      end
+      else if (range_take) begin
+        retry_exempt[i] <= 1'b1;
+      end
+    end
   end
 
   assign range_exempt_pending = queue_exempt_pending
-                                || (retry_count != 2'd0 && retry[0].exempt)
-                                || (retry_count == 2'd2 && retry[1].exempt)
-                                || (t_lookup && t_req.exempt);
+                                || (retry_count != 2'd0 && retry_exempt[retry_head])
+                                || (retry_count == 2'd2 && retry_exempt[!retry_head])
+                                || (t_lookup && t_req.exempt)
+                                || (d_park && d_req.exempt)
+                                || (t_parked && t_req.exempt);
 
   // ==========================================================================
   // Stage T to D
@@ -798,7 +836,7 @@ module cmc_slice_pipeline
       d_respond     <= respond_hit || t_replay;
       d_loads_merge <= (respond_hit && t_req.write) || t_fill || (t_replay && t_req.write);
       d_fill        <= t_fill;
-      d_capture     <= victim_m || snoop_writeback || (t_walk && (walk_first != '0));
+      d_capture     <= victim_m || snoop_writeback || (t_walk && ((walk_writeback & walk_first) != '0));
       d_release     <= t_replay;
       d_alloc       <= alloc;
       d_replay_last <= t_replay && t_replay_last;
@@ -807,10 +845,8 @@ module cmc_slice_pipeline
   end
 
   always_ff @(posedge clk) begin
-    d_write         <= t_req.write;
-    d_id            <= t_req.id;
-    d_tile          <= t_req.tile;
-    d_state         <= t_req.state;
+    d_req           <= t_req;
+    d_req.exempt    <= t_req.exempt || range_take;
     d_set           <= t_set;
     d_pair          <= read_way[3] || read_way[2];
     d_forward       <= t_replay || forward;
@@ -837,10 +873,10 @@ module cmc_slice_pipeline
 
   assign pair_data = d_pair ? {data_read_data3, data_read_data2} : {data_read_data1, data_read_data0};
   assign line_data = d_forward ? merge_data : pair_data;
-  assign merged    = write_tile(line_data, d_tile, d_state);
+  assign merged    = write_tile(line_data, d_req.tile, d_req.state);
 
   assign rsp_push_valid = d_respond;
-  assign rsp_push_data  = {d_write, 1'b0, d_id, d_write ? merged : line_data};
+  assign rsp_push_data  = {d_req.write, 1'b0, d_req.id, d_req.write ? merged : line_data};
 
   assign wb_capture_valid = d_capture;
   assign wb_capture_index = d_capture_index;
@@ -868,7 +904,7 @@ module cmc_slice_pipeline
   // ==========================================================================
 
   // A read may go out only while a writeback buffer stays free for its victim
-  assign wb_read_allowed = {1'b0, wb_free_count} > (wb_claims + {3'd0, snoop_go && !snoop_is_inv} + {3'd0, walk_go});
+  assign wb_read_allowed = {1'b0, wb_free_count} > wb_claims;
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -18,6 +18,7 @@ module cmc_slice_range
   input  logic [5:0]            take_txn,
   output logic                  idle,
   output logic                  active,
+  output logic                  starting,
   output logic [26:0]           first,
   output logic [26:0]           last,
   output logic                  flush,
@@ -34,9 +35,11 @@ module cmc_slice_range
   // Walk steps through the pipeline
   output logic                  walk_valid,
   output logic [SET_BITS-1:0]   walk_set,
+  output logic [1:0]            walk_way,
   input  logic                  walk_issue,
   input  logic                  walk_result,
   input  logic                  walk_advance,
+  input  logic [1:0]            walk_next_way,
 
   // Writebacks started before the end of the walk
   input  logic [WB_ENTRIES-1:0] wb_valid,
@@ -52,6 +55,7 @@ module cmc_slice_range
 
   typedef enum logic [2:0] {
     RANGE_IDLE,
+    RANGE_START,
     RANGE_DRAIN,
     RANGE_WALK,
     RANGE_SNAPSHOT,
@@ -60,6 +64,8 @@ module cmc_slice_range
   } range_state_t;
 
   range_state_t          state;
+  logic                  low_done;
+  logic                  low_carry;
   logic [ENTRIES-1:0]    pending_wait;
   logic [WB_ENTRIES-1:0] wb_wait;
   logic                  step_in_flight;
@@ -68,6 +74,7 @@ module cmc_slice_range
 
   assign idle       = (state == RANGE_IDLE);
   assign active     = !idle;
+  assign starting   = (state == RANGE_START);
   assign walk_valid = (state == RANGE_WALK) && !step_in_flight;
   assign ack_valid  = (state == RANGE_ACK);
   assign ack_line   = first[25:0];
@@ -83,6 +90,10 @@ module cmc_slice_range
       case (state)
         RANGE_IDLE: begin
           if (take_valid)
+            state <= RANGE_START;
+        end
+        RANGE_START: begin
+          if (low_done)
             state <= RANGE_DRAIN;
         end
         RANGE_DRAIN: begin
@@ -119,14 +130,30 @@ module cmc_slice_range
   always_ff @(posedge clk) begin
     if (idle && take_valid) begin
       first    <= {1'b0, take_first};
-      last     <= {1'b0, take_first} + {1'b0, take_count};
       count    <= take_count;
       flush    <= take_flush;
       txn      <= take_txn;
       walk_set <= '0;
+      walk_way <= '0;
     end
-    else if (walk_result && walk_advance) begin
-      walk_set <= walk_set + 1'b1;
+    else if (walk_result) begin
+      walk_way <= walk_next_way;
+      if (walk_advance)
+        walk_set <= walk_set + 1'b1;
+    end
+  end
+
+  // The end of the range is summed in two halves over two cycles
+  always_ff @(posedge clk) begin
+    if (!starting) begin
+      low_done <= 1'b0;
+    end
+    else if (!low_done) begin
+      {low_carry, last[13:0]} <= {1'b0, first[13:0]} + {1'b0, count[13:0]};
+      low_done                <= 1'b1;
+    end
+    else begin
+      last[26:14] <= first[26:14] + {1'b0, count[25:14]} + {12'd0, low_carry};
     end
   end
 

@@ -17,10 +17,29 @@ module cmc_slice_replace
 );
 
   // Bit 0 points to the half holding the victim, bits 1 and 2 inside each half
-  logic [2:0] tree [1 << SET_BITS];
-  logic [2:0] bits;
+  logic [2:0]          tree [1 << SET_BITS];
+  logic [2:0]          bits;
+  logic                pending_valid;
+  logic [SET_BITS-1:0] pending_set;
+  logic [WAYS-1:0]     pending_way;
 
-  assign bits = tree[read_set];
+  function automatic logic [2:0] touch(input logic [2:0] old, input logic [WAYS-1:0] way);
+    logic [2:0] result;
+    result = old;
+    if (way[0] || way[1]) begin
+      result[0] = 1'b1;
+      result[1] = way[0];
+    end
+    else begin
+      result[0] = 1'b0;
+      result[2] = way[2];
+    end
+    touch = result;
+  endfunction
+
+  // The update is written a cycle late to keep the hit decode off the 384 flops, so a read of
+  // the same set sees it through this bypass
+  assign bits = (pending_valid && pending_set == read_set) ? touch(tree[read_set], pending_way) : tree[read_set];
 
   always_comb begin
     victim = '0;
@@ -31,20 +50,20 @@ module cmc_slice_replace
   end
 
   always_ff @(posedge clk) begin
+    if (reset)
+      pending_valid <= 1'b0;
+    else
+      pending_valid <= update_valid;
+    pending_set <= update_set;
+    pending_way <= update_way;
+  end
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < (1 << SET_BITS); s++) begin
-      if (reset) begin
+      if (reset)
         tree[s] <= '0;
-      end
-      else if (update_valid && update_set == SET_BITS'(s)) begin
-        if (update_way[0] || update_way[1]) begin
-          tree[s][0] <= 1'b1;
-          tree[s][1] <= update_way[0];
-        end
-        else begin
-          tree[s][0] <= 1'b0;
-          tree[s][2] <= update_way[2];
-        end
-      end
+      else if (pending_valid && pending_set == SET_BITS'(s))
+        tree[s] <= touch(tree[s], pending_way);
     end
   end
 

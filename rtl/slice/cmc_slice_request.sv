@@ -33,6 +33,7 @@ module cmc_slice_request
   logic    input_valid_next;
   logic    older_valid_next;
   logic    older_load;
+  logic    older_capture;
   logic [1:0] count_next;
 
   assign accept = l2_req_valid && l2_req_ready;
@@ -44,6 +45,10 @@ module cmc_slice_request
 
   // The input entry moves behind when a new request arrives before it issues
   assign older_load = input_valid && !input_pop && accept;
+
+  // The older entry copies the input entry on every arrival behind a valid one. When the input
+  // entry issues in that cycle the copy stays invalid, so the pop stays off the load enable.
+  assign older_capture = input_valid && accept;
 
   always_comb begin
     older_valid_next = older_valid;
@@ -85,7 +90,7 @@ module cmc_slice_request
     else if (mark_exempt) begin
       input_entry.exempt <= 1'b1;
     end
-    if (older_load) begin
+    if (older_capture) begin
       older_entry        <= input_entry;
       older_entry.exempt <= input_entry.exempt || mark_exempt;
     end

@@ -69,10 +69,13 @@ module cmc_slice_response (
   // Skid entries, loaded only while the L2 holds off
   for (genvar i = 0; i < SKID; i++) begin : g_skid
     logic gated_clk;
+    logic load;
+
+    assign load = skid_push && (write_pointer == 2'(i));
 
     cmc_icg u_icg (
       .clk         (clk),
-      .enable      (skid_push && write_pointer == 2'(i)),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

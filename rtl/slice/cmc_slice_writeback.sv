@@ -28,6 +28,7 @@ module cmc_slice_writeback
   input  logic [WB_ENTRIES-1:0] owe_entry,
   input  logic                  owe_flush,
   input  logic [5:0]            owe_txn,
+  input  logic [WB_ENTRIES-1:0] cancel_put,
 
   // Line data from stage D
   input  logic                  capture_valid,
@@ -164,12 +165,35 @@ module cmc_slice_writeback
   always_ff @(posedge clk) begin
     if (send_address)
       active <= address_pick;
-    if (send_data)
-      l2_wb_data <= {WB_KIND_DATA, 4'd0, active, data[active]};
-    else if (send_address)
-      l2_wb_data <= {WB_KIND_ADDRESS, 4'd0, address_pick, 102'd0, line[address_pick]};
-    else if (read_sent)
-      l2_wb_data <= {WB_KIND_READ, read_index, 102'd0, read_line};
+  end
+
+  // The next flit is chosen from registers alone, and the ready input only opens the clock gate
+  logic [135:0] next_flit;
+  logic         next_valid;
+  logic         output_load;
+  logic         output_clk;
+
+  assign next_valid  = data_owed || address_pick_valid || (read_valid && read_allowed);
+  assign output_load = output_free && next_valid;
+
+  always_comb begin
+    if (data_owed)
+      next_flit = {WB_KIND_DATA, 4'd0, active, data[active]};
+    else if (address_pick_valid)
+      next_flit = {WB_KIND_ADDRESS, 4'd0, address_pick, 102'd0, line[address_pick]};
+    else
+      next_flit = {WB_KIND_READ, read_index, 102'd0, read_line};
+  end
+
+  cmc_icg u_output_icg (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    l2_wb_data <= next_flit;
   end
 
   // Entry control
@@ -210,12 +234,13 @@ module cmc_slice_writeback
           address_owed[i] <= 1'b1;
         if (send_address && address_pick == 2'(i))
           address_owed[i] <= 1'b0;
+        // A snoop answered from this entry has already taken the line, so no PutM follows
         if (complete_valid && complete_index == 2'(i)) begin
           done[i] <= 1'b1;
-          if (kind[i] == WB_MODIFIED_EVICT)
+          if (kind[i] == WB_MODIFIED_EVICT && !ack_owed[i] && !(owe_valid && owe_entry[i]))
             put_owed[i] <= 1'b1;
         end
-        if (put_sent && put_pick == 2'(i))
+        if ((put_sent && put_pick == 2'(i)) || cancel_put[i])
           put_owed[i] <= 1'b0;
         if (ack_sent && ack_pick == 2'(i))
           ack_owed[i] <= 1'b0;
@@ -226,10 +251,13 @@ module cmc_slice_writeback
   // Line data, clocked only on capture
   for (genvar i = 0; i < WB_ENTRIES; i++) begin : g_data
     logic gated_clk;
+    logic load;
+
+    assign load = capture_valid && (capture_index == 2'(i));
 
     cmc_icg u_icg (
       .clk         (clk),
-      .enable      (capture_valid && capture_index == 2'(i)),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
