@@ -339,6 +339,12 @@ Every partition port is driven by a register or drives a register directly,
 with no logic between the register and the pin, except ``rst_n``, which is
 re-registered at the boundary, and the scan ports.
 
+Because both ends of the command and done ports are registered, the directory
+raises ``cmd_ready`` for one cycle at a time, never in the cycle after a
+transfer, and raises ``done_valid`` for one cycle only when ``done_ready`` was
+high in the cycle before. The top's done queue therefore holds ``done_ready``
+high whenever it has a free entry.
+
 5 Ordering and outcomes
 =======================
 
@@ -408,7 +414,8 @@ takes about 260 ``clk`` cycles (section 7 of the specification).
 ===========
 
 The registers are 32 bits wide at 4-byte aligned addresses. Unused bits read
-0 and ignore writes. Byte strobes apply to read-write registers. An access to
+0 and ignore writes. Byte strobes apply to every writable register, and the
+strobe of byte 0 also qualifies writes to IRQ_STATUS and SENSOR_START. An access to
 an unmapped address or with an unaligned address completes with SLVERR
 (response 2) and reads 0. Every other access completes with OKAY.
 
@@ -440,9 +447,17 @@ Offset   Name             Type  Reset        Description
 IRQ_STATUS[0] is set when a conversion completes with a code at or above
 THRESHOLD. IRQ_STATUS[1] is set when TRANS_DONE changes while the core domain
 is out of reset. Setting has priority over a write-one-to-clear in the same
-cycle. The two transition counters belong to the core domain and clear on a
-core reset. With periodic sampling enabled, a conversion starts every 1,024
-``reg_clk`` cycles.
+cycle. STATUS[1] compares the last code with THRESHOLD continuously and reads
+0 until a code has been read. The two transition counters belong to the core
+domain and clear on a core reset, which sets no interrupt. With periodic
+sampling enabled, the first conversion starts 1,024 ``reg_clk`` cycles after
+CTRL[1] is set and one more every 1,024 cycles after that. A start, written
+or periodic, is dropped while the sensor is disabled or busy.
+
+An AXI4-Lite write is accepted one ``reg_clk`` edge after both AWVALID and
+WVALID are seen (AWREADY and WREADY rise together), and a read one edge after
+ARVALID. The response is registered on the transfer edge, so a master that is
+always ready completes one access every three ``reg_clk`` cycles.
 
 8 Thermal sensor
 ================
@@ -465,4 +480,6 @@ code     out    10     Conversion result, valid while done is high
 The behavioural model completes a conversion 12 clock cycles after start and
 returns code = (256 + 16 x trim + n) mod 1024, where n counts the model's
 earlier conversions from the start of simulation. A start while a conversion
-is in progress, or while enable is low, is ignored.
+is in progress, or while enable is low, is ignored. Note that from a random
+power-up state the readout can start one conversion before its reset takes
+effect, so a testbench learns n from the first code it reads.

@@ -109,10 +109,40 @@ every entry to zero (256 words in each of the eight banks, in parallel), so
 no stale or power-up content can hit. Only then are credits returned and
 ready raised.
 
+Each domain drops its ports' ready and valid signals one edge before its
+logic enters reset, from an early copy of the synchronised reset, so that no
+transfer completes on a reset edge. On a full reset the toggle stops only
+after the register domain holds its reset with the AXI4-Lite outputs and
+``irq`` low, so the last reg_clk edge before the stop is the one that drops
+them. The top holds ``fe_cmd_ready`` low, and STATUS[2] high, until every
+partition has returned a link credit, which marks the end of its memory
+clear.
+
+The reset timing is given below, counting edge 1 as the first rising edge of
+clk after the port changes.
+
+============  ================================  ==============================
+Reset         Assertion                         Release
+============  ================================  ==============================
+rst_n alone   synchronised at edge 2; ports     partitions out of reset after
+              quiet and partition rst_n low     edge 3; ``fe_cmd_ready`` high
+              after edge 3                      after the clear, about 268
+                                                edges
+reg_rst_n     AXI4-Lite ready, valid and        register domain released two
+alone         ``irq`` low at the next reg_clk   reg_clk edges after the port;
+              edge (4 or 5)                     first transfer by edge 12
+both          as above; reg_clk stops after     toggle restarts after edge 3,
+              the edge that drops the AXI4-     so reg_clk rises at edges 4,
+              Lite outputs                      6, 8; first AXI4-Lite transfer
+                                                at edge 12
+============  ================================  ==============================
+
 The minimum reset length is 16 clk cycles for each reset, alone or together.
-It covers the synchroniser (3 cycles), the partition boundary register
-(1 cycle), the link registers and receive buffers (2 cycles), and two
-reg_clk edges after the toggle restarts (up to 5 cycles).
+It covers the synchroniser (3 cycles), the early port quieting and the
+partition boundary register (2 cycles), the link registers and receive
+buffers (2 cycles), and the reg_clk edge that quiets the AXI4-Lite port
+before the toggle stops (up to 2 cycles), with margin. The bench applies
+every reset at exactly this length.
 
 3 Slice partition
 =================
@@ -314,11 +344,26 @@ allocated. The transaction table has 32 entries; the issue stage stalls a
 request that needs a transaction while the table is full.
 
 A request goes to the replay queue when its line has an open transaction,
-when the replay queue already holds a request for its line (so each slice's
-requests for one line stay in order), or when its line lies in an active
-transition's range and its slice has already sent RangeAck for that
-transition. Replayed requests re-enter at I in order once their condition
-clears.
+when the replay queue already holds a request of the same slice for its line
+(so each slice's requests for one line stay in order), or when its line lies
+in an active transition's range and its slice has already sent RangeAck for
+that transition. Order is kept per slice and line only: holding a request
+behind another slice's replayed request for the same line deadlocks a
+transition, which the message model showed. Replayed requests re-enter at I
+in order once their condition clears.
+
+The replay queue has four slots for each slice. A new request issues only
+while its slice has more free slots than it has new requests in L and X, and
+a replayed request keeps its slot until it is decided. A GetS or GetM issues
+only while at least two transaction entries are free beyond those that the
+operations in L and X may still take.
+
+A recall takes two transaction entries. The new line is allocated and granted
+at once, and the victim line is blocked by its own recall transaction until
+every holder has acknowledged. A victim must have no open transaction; if all
+four ways of the set are held by transactions, the request waits in its
+replay slot. A decision writes the entry's final state, and the
+acknowledgments only close the transaction.
 
 4.4 Transitions
 ---------------
@@ -335,6 +380,12 @@ A transition:
    range;
 4. releases the range, which lets the replayed requests in, and returns the
    command's tag on done.
+
+A transition starts only after every transaction that was open when its
+command was accepted has closed, and any in-range transaction opened since.
+The walker issues a set only into an empty L, X and write buffer, and takes
+priority after waiting 8 cycles, so an idle directory walks a set in about
+3 cycles and a transition takes about 1,550 cycles after its acknowledgments.
 
 5 Links
 =======
