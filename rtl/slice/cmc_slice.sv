@@ -401,19 +401,26 @@ module cmc_slice
   // Replacement
   // ==========================================================================
 
-  logic [SET_BITS-1:0] plru_set;
-  logic [WAYS-1:0]     plru_victim;
+  logic [SET_BITS-1:0] plru_read_set;
+  logic [2:0]          plru_read_bits;
+  logic [SET_BITS-1:0] plru_update_set;
   logic                plru_update_valid;
   logic [WAYS-1:0]     plru_update_way;
+  logic                plru_recent_valid;
+  logic [SET_BITS-1:0] plru_recent_set;
+  logic [WAYS-1:0]     plru_recent_way;
 
   cmc_slice_replace u_replace (
     .clk          (clk),
     .reset        (reset),
-    .read_set     (plru_set),
-    .victim       (plru_victim),
+    .read_set     (plru_read_set),
+    .read_bits    (plru_read_bits),
     .update_valid (plru_update_valid),
-    .update_set   (plru_set),
-    .update_way   (plru_update_way)
+    .update_set   (plru_update_set),
+    .update_way   (plru_update_way),
+    .recent_valid (plru_recent_valid),
+    .recent_set   (plru_recent_set),
+    .recent_way   (plru_recent_way)
   );
 
   // ==========================================================================
@@ -583,10 +590,14 @@ module cmc_slice
     .rsp_push_valid       (rsp_push_valid),
     .rsp_push_data        (rsp_push_data),
     .rsp_occupancy        (rsp_occupancy),
-    .plru_set             (plru_set),
-    .plru_victim          (plru_victim),
+    .plru_read_set        (plru_read_set),
+    .plru_read_bits       (plru_read_bits),
+    .plru_update_set      (plru_update_set),
     .plru_update_valid    (plru_update_valid),
     .plru_update_way      (plru_update_way),
+    .plru_recent_valid    (plru_recent_valid),
+    .plru_recent_set      (plru_recent_set),
+    .plru_recent_way      (plru_recent_way),
     .range_take           (range_take),
     .range_take_first     (range_take_first),
     .range_take_count     (range_take_count),

@@ -106,10 +106,14 @@ module cmc_slice_pipeline
   input  logic [2:0]            rsp_occupancy,
 
   // Replacement
-  output logic [SET_BITS-1:0]   plru_set,
-  input  logic [WAYS-1:0]       plru_victim,
+  output logic [SET_BITS-1:0]   plru_read_set,
+  input  logic [2:0]            plru_read_bits,
+  output logic [SET_BITS-1:0]   plru_update_set,
   output logic                  plru_update_valid,
   output logic [WAYS-1:0]       plru_update_way,
+  input  logic                  plru_recent_valid,
+  input  logic [SET_BITS-1:0]   plru_recent_set,
+  input  logic [WAYS-1:0]       plru_recent_way,
 
   // Range sequencer
   output logic                  range_take,
@@ -220,6 +224,7 @@ module cmc_slice_pipeline
 
   assign fill_busy         = (fill_state != FILL_IDLE) && (fill_state != FILL_PREPARE);
   assign pend_fill_index   = fill_index;
+  assign plru_read_set     = fill_line[SET_BITS-1:0];
   assign pend_replay_index = replay_index;
   assign grant_ack_valid   = (fill_state == FILL_ACK);
   assign grant_ack_index   = fill_index;
@@ -306,6 +311,7 @@ module cmc_slice_pipeline
   logic                  t_writer;
   logic                  t_snoop;
   logic                  t_reserve;
+  logic [2:0]            t_plru_bits;
 
   // Stage D
   logic                  d_respond;
@@ -515,7 +521,15 @@ module cmc_slice_pipeline
   assign pend_alloc_join_tail = chain_tail;
   assign range_alloc_exempt   = t_req.exempt;
 
-  // Fill: the line's own way, else an invalid way, else the pseudo-LRU victim
+  // Fill: the line's own way, else an invalid way, else the pseudo-LRU victim. The bits are
+  // read in stage A for the waiting fill, and the update made by the lookup just ahead is
+  // applied here.
+  logic [2:0]          plru_bits;
+  logic [WAYS-1:0]     plru_victim;
+
+  assign plru_bits   = (plru_recent_valid && plru_recent_set == t_set) ? plru_touch(t_plru_bits, plru_recent_way) : t_plru_bits;
+  assign plru_victim = plru_victim_of(plru_bits);
+
   logic [WAYS-1:0]     first_invalid;
   logic                victim_valid;
   logic                victim_m;
@@ -639,7 +653,7 @@ module cmc_slice_pipeline
   assign forward = d_loads_merge && (d_set == t_set) && ((read_way & d_way) != '0);
 
   // Replacement
-  assign plru_set          = t_set;
+  assign plru_update_set   = t_set;
   assign plru_update_valid = respond_hit || t_fill;
   assign plru_update_way   = t_fill ? fill_target : hit;
 
@@ -718,6 +732,7 @@ module cmc_slice_pipeline
     t_wb_match     <= wb_snoop_match;
     t_txn          <= snoop_payload[FLIT_TXN_HI:FLIT_TXN_LO];
     t_replay_index <= replay_index;
+    t_plru_bits    <= plru_read_bits;
     t_replay_last  <= pend_replay_tail;
     if (replay_go) begin
       t_req      <= pend_replay_entry;

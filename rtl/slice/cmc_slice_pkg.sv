@@ -40,6 +40,31 @@ package cmc_slice_pkg;
     line_in_range = ({1'b0, line} >= first) && ({1'b0, line} < last);
   endfunction
 
+  // Tree pseudo-LRU: bit 0 points to the half holding the victim, bits 1 and 2 inside each half
+  function automatic logic [2:0] plru_touch(input logic [2:0] bits, input logic [WAYS-1:0] way);
+    logic [2:0] result;
+    result = bits;
+    if (way[0] || way[1]) begin
+      result[0] = 1'b1;
+      result[1] = way[0];
+    end
+    else begin
+      result[0] = 1'b0;
+      result[2] = way[2];
+    end
+    plru_touch = result;
+  endfunction
+
+  function automatic logic [WAYS-1:0] plru_victim_of(input logic [2:0] bits);
+    logic [WAYS-1:0] result;
+    result = '0;
+    if (!bits[0])
+      result[{1'b0, bits[1]}] = 1'b1;
+    else
+      result[{1'b1, bits[2]}] = 1'b1;
+    plru_victim_of = result;
+  endfunction
+
   function automatic logic [127:0] write_tile(input logic [127:0] data,
                                               input logic [5:0]   tile,
                                               input logic [1:0]   state);

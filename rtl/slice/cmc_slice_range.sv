@@ -64,8 +64,8 @@ module cmc_slice_range
   } range_state_t;
 
   range_state_t          state;
-  logic                  low_done;
-  logic                  low_carry;
+  logic [1:0]            sum_step;
+  logic                  sum_carry;
   logic [ENTRIES-1:0]    pending_wait;
   logic [WB_ENTRIES-1:0] wb_wait;
   logic                  step_in_flight;
@@ -93,7 +93,7 @@ module cmc_slice_range
             state <= RANGE_START;
         end
         RANGE_START: begin
-          if (low_done)
+          if (sum_step == 2'd2)
             state <= RANGE_DRAIN;
         end
         RANGE_DRAIN: begin
@@ -143,17 +143,32 @@ module cmc_slice_range
     end
   end
 
-  // The end of the range is summed in two halves over two cycles
+  // The end of the range is summed nine bits a cycle
+  logic [26:0] count_wide;
+  logic [9:0]  sum_part;
+
+  assign count_wide = {1'b0, count};
+
+  always_comb begin
+    case (sum_step)
+      2'd0:    sum_part = {1'b0, first[8:0]} + {1'b0, count_wide[8:0]};
+      2'd1:    sum_part = {1'b0, first[17:9]} + {1'b0, count_wide[17:9]} + {9'd0, sum_carry};
+      default: sum_part = {1'b0, first[26:18]} + {1'b0, count_wide[26:18]} + {9'd0, sum_carry};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (!starting) begin
-      low_done <= 1'b0;
-    end
-    else if (!low_done) begin
-      {low_carry, last[13:0]} <= {1'b0, first[13:0]} + {1'b0, count[13:0]};
-      low_done                <= 1'b1;
-    end
-    else begin
-      last[26:14] <= first[26:14] + {1'b0, count[25:14]} + {12'd0, low_carry};
+    if (!starting)
+      sum_step <= 2'd0;
+    else
+      sum_step <= sum_step + 2'd1;
+    sum_carry <= sum_part[9];
+    if (starting) begin
+      case (sum_step)
+        2'd0:    last[8:0]   <= sum_part[8:0];
+        2'd1:    last[17:9]  <= sum_part[8:0];
+        default: last[26:18] <= sum_part[8:0];
+      endcase
     end
   end
 
