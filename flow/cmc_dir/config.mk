@@ -39,8 +39,8 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export DIE_AREA            = 0 0 119.232 119.34
-export CORE_AREA           = 1.08 1.08 118.152 118.26
+export DIE_AREA            = 0 0 123.174 123.39
+export CORE_AREA           = 1.08 1.08 122.094 122.31
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5

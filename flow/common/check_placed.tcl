@@ -3,7 +3,6 @@
 # ============================================================================
 
 set block    [ord::get_db_block]
-set dbu      [$block getDbUnitsPerMicron]
 set failures {}
 
 # ----------------------------------------------------------------------------
@@ -56,6 +55,40 @@ if {[catch {check_placement -verbose} result]} {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# A macro pin is on track when its centre across the layer's direction lies
+# on one of that layer's tracks.
+proc pins_off_track {block inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        set pin [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set tracks [$grid getGridY]
+          set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } else {
+          set tracks [$grid getGridX]
+          set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        }
+        set first [lindex $tracks 0]
+        set pitch [expr {[lindex $tracks 1] - $first}]
+        if {($centre - $first) % $pitch} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
 set core  [$block getCoreArea]
 set grid  [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
@@ -77,6 +110,10 @@ foreach macro $macros {
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
     lappend failures "macro/$name: off the manufacturing grid"
+  }
+  set off_track [pins_off_track $block $macro]
+  if {$off_track} {
+    lappend failures "macro/$name: $off_track signal pins off their layer's tracks"
   }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
@@ -116,6 +153,52 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 5} {
   lappend failures "supply: [expr {$open_supplies - 5}] more supply pins without a net"
 }
+# Every supply pin of a macro must carry at least one via of the grid
+set vias {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+      dict lappend vias "[$net getName] [[$via getBottomLayer] getName]" \
+        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set reached 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      set key "[[$iterm getNet] getName] [$layer getName]"
+      if {![dict exists $vias $key]} {
+        continue
+      }
+      foreach cut [dict get $vias $key] {
+        lassign $cut x0 y0 x1 y1
+        if {$x0 < [$rect xMax] && [$rect xMin] < $x1 && $y0 < [$rect yMax] && [$rect yMin] < $y1} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} {
+        break
+      }
+    }
+    if {!$reached} {
+      lappend failures "supply/[$macro getName]/[[$iterm getMTerm] getName]: no via of the grid reaches it"
+    }
+  }
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue

@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 }
 set count [llength $flops]
 set length [expr {($count + $chains - 1) / $chains}]
+
 # Chains over the limit are still stitched, so that placement goes on, and
 # the floorplan check fails them.
 if {$length > $max_length} {
