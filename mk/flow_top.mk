@@ -25,7 +25,7 @@ top_inputs_synth     = flow/cmc_top/config.mk $(TOP_CONFIG) constraints/cmc_top.
 top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow/cmc_top/pins.tcl \
                        flow/cmc_top/macros.tcl flow/cmc_top/pdn.tcl \
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl
-top_inputs_place     = flow/common/scan_stitch.tcl flow/common/check_placed.tcl
+top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 
 # $(1) stage, $(2) ORFS clean target
 define top_stage_checksum
@@ -52,9 +52,8 @@ top-place: top-floorplan
 	$(call top_stage_checksum,place,clean_place)
 	$(top_orfs) place
 
-# Layout picture of the placed top
+# Layout picture of the placed top, drawn off screen
 top-picture: top-place
-	$(top_orfs) run \
-	  RUN_SCRIPT=$(abspath flow/cmc_top/picture.tcl) \
-	  RUN_LOG_NAME_STEM=picture \
-	  PICTURE_FILE=$(TOP_WORK)/cmc_top_placed.png
+	RESULTS_DIR=$(TOP_RESULTS) PICTURE_FILE=$(TOP_WORK)/cmc_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl
+	test -s $(TOP_WORK)/cmc_top_placed.png

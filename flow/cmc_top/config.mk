@@ -49,7 +49,9 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) \
 # Floorplan
 # ----------------------------------------------------------------------------
 # The die is sized from the partitions' outlines in floorplan.tcl, which sets
-# DIE_AREA and CORE_AREA before the floorplan is initialised.
+# DIE_AREA and CORE_AREA before the floorplan is initialised. The north margin
+# holds the L2 port buffers above the slices, and the south margin the command
+# and done queues below the directory.
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
 export FLOORPLAN_EDGE      = 5.0
 export FLOORPLAN_NORTH     = 4.32
@@ -71,9 +73,12 @@ export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.60
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed.tcl
 export FLOW_SCAN_EN_FREE   = 1
+
+# The partitions' chains 0 to 19 pass through the top on their own pins, so
+# the top's registers take chains 20 to 23
 export SCAN_FIRST_CHAIN    = 20
 export SCAN_CHAINS         = 4
 export SCAN_MAX_LENGTH     = 1200

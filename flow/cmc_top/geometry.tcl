@@ -57,8 +57,15 @@ proc floorplan_geometry {} {
   set slice_y [snap_down [expr {$dir_y + $dir_height + $channel}] $row]
   set die_height [snap_up [expr {$slice_y + $slice_height + $north}] $row]
 
-  # Sensor centre at 30% of the width and 20% of the height
-  set sensor_x [snap_near [expr {0.30 * $die_width - $sensor_width / 2.0}] $x_grid]
+  # Sensor centre at 30% of the width and 20% of the height. Its pins do not
+  # lie on a multiple of the M5 pitch, so its origin is moved until its clk
+  # pin stands on one of the top's M5 tracks (offset 0.012, pitch 0.048).
+  set clk_pin  [[[ord::get_db] findMaster thermal_sensor] findMTerm clk]
+  set dbu      [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set pin_box  [$clk_pin getBBox]
+  set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set target   [expr {0.30 * $die_width - $sensor_width / 2.0}]
+  set sensor_x [expr {[snap_near [expr {$target + $pin_x - 0.012}] 0.048] + 0.012 - $pin_x}]
   set sensor_y [snap_near [expr {0.20 * $die_height - $sensor_height / 2.0}] $row]
 
   return [dict create \

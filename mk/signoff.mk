@@ -1,0 +1,27 @@
+# ============================================================================
+# signoff.mk: early sign-off runs of every level
+# ============================================================================
+# Each level is judged early on the database that the flow placed, or on
+# its synthesised netlist where it has not been placed.
+
+EARLY_CORES ?= 8
+SLICE_BASE   = build/flow/cmc_slice/results/asap7/cmc_slice/base
+DIR_BASE     = build/flow/cmc_dir/results/asap7/cmc_dir/base
+TOP_BASE     = build/flow/cmc_top/results/asap7/cmc_top/base
+
+.PHONY: early-cmc_slice early-cmc_dir early-cmc_top early
+
+early-cmc_slice: slice-place
+	signoff run signoff/cmc_slice.toml -j $(EARLY_CORES) --early $(SLICE_BASE)/3_place.odb --out build/signoff/cmc_slice.early
+
+early-cmc_dir: dir-synth
+	signoff run signoff/cmc_dir.toml -j $(EARLY_CORES) \
+	  --early $(if $(wildcard $(DIR_BASE)/3_place.odb),$(DIR_BASE)/3_place.odb,$(DIR_BASE)/1_2_yosys.v) \
+	  --out build/signoff/cmc_dir.early
+
+# The top's synthesis reads the partitions' abstracts
+early-cmc_top: slice-abstract dir-abstract
+	$(MAKE) top-synth
+	signoff run signoff/cmc_top.toml -j $(EARLY_CORES) --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/cmc_top.early
+
+early: early-cmc_slice early-cmc_dir early-cmc_top
