@@ -335,9 +335,11 @@ done_ready        in     1      Done ready
 done_tag          out    4      Tag of the completed command
 ================  =====  =====  =============================================
 
-Every partition port is driven by a register or drives a register directly,
-with no logic between the register and the pin, except ``rst_n``, which is
-re-registered at the boundary, and the scan ports.
+Every partition output is driven by a register and every data and valid
+input drives a register directly, with no logic between the register and the
+pin. The exceptions are the ready inputs (``l2_rsp_ready``, ``l2_wb_ready``,
+``done_ready``), which gate the register that holds the transfer, ``rst_n``,
+which is re-registered at the boundary, and the scan ports.
 
 Because both ends of the command and done ports are registered, the directory
 raises ``cmd_ready`` for one cycle at a time, never in the cycle after a

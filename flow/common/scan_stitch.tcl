@@ -160,8 +160,13 @@ puts $chain_file "# INDEX POSITION INSTANCE (position 0 is next to scan_in, name
 
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $chain_lists $chain]
-  set in_port  [$block findBTerm "scan_in\[$chain\]"]
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  # The top's own chains follow the partitions' on the scan ports
+  set port_index $chain
+  if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+    set port_index [expr {$chain + $::env(SCAN_FIRST_CHAIN)}]
+  }
+  set in_port  [$block findBTerm "scan_in\[$port_index\]"]
+  set out_port [$block findBTerm "scan_out\[$port_index\]"]
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     utl::error FLW 913 "scan_stitch: scan_in\[$chain\] or scan_out\[$chain\] is missing"
   }
@@ -190,7 +195,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $out_port connect $out_net
   add_port_buffer $block $buffer_master "scan_out_buffer_$chain" $out_port $previous $out_net
 
-  puts $chain_file "chain $chain scan_in scan_in\[$chain\] scan_out scan_out\[$chain\] length [llength $order]"
+  puts $chain_file "chain $port_index scan_in scan_in\[$port_index\] scan_out scan_out\[$port_index\] length [llength $order]"
   set position 0
   foreach flop $order {
     puts $chain_file "$chain $position [string map {\\ {}} [$flop getName]]"
