@@ -287,7 +287,8 @@ index is line[8:0] and the tag is line[25:9] (17 bits). An entry is 32 bits:
 valid [31], tag [30:14], sharer vector [13:10], owner valid [9], owner id
 [8:7] and reserved [6:0], written 0.
 
-The eight SRAMs form two bank groups. The group is the parity of set[8:0],
+The eight SRAMs form two bank groups. The group is the parity (XOR) of
+set[8:0],
 and bank w of a group holds way w of the group's 256 sets at word address
 set[8:1]. A request reads the four banks of one group. Allocation takes an
 invalid way, else the group's round-robin victim.
@@ -296,8 +297,13 @@ Entry updates wait in a 4-entry write buffer, which merges updates to the
 same entry and which lookups bypass. Each cycle the buffer drains one write
 into every bank of the group that is not being read. When the buffer is full
 the issue stage stalls for one cycle, in which every bank is free for a
-drain. Requests spread over both groups are served at one per cycle. Traffic
-confined to one group is served at four requests in five cycles at worst.
+drain. Requests spread over both groups are served at one per cycle while
+each slice finishes a fill every 4 cycles and returns GrantAck within about
+22 cycles of its grant, which is what the 32-entry transaction table allows.
+Traffic confined to one group is served at four requests in five cycles at
+worst. That rate is a hard limit, since each request needs five accesses of
+four single-port banks. The group travels with the request as a bit from
+arbitration onward, so no parity gate lies on the path to the SRAMs.
 
 4.2 Pipeline
 ------------

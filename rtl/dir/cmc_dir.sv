@@ -222,7 +222,7 @@ module cmc_dir
     .read_valid    (read_valid),
     .read_group    (read_group),
     .read_address  (read_address),
-    .l_group       (op_l.line[0]),
+    .l_group       (op_l.group),
     .read_data     (sram_words),
     .drain_valid   (drain_valid),
     .drain_address (drain_address),

@@ -74,7 +74,7 @@ module cmc_dir_decide
   assign source     = op_l.source;
   assign source_bit = 4'b0001 << source;
   assign is_get     = !op_l.kind[1];
-  assign pointer    = alloc_next[set[0]];
+  assign pointer    = alloc_next[op_l.group];
 
   // Entry as the decision sees it: X, then the write buffer, then the bank
   always_comb begin
@@ -312,6 +312,7 @@ module cmc_dir_decide
     x.op.source      <= next_x.op.source;
     x.op.kind        <= next_x.op.kind;
     x.op.line        <= next_x.op.line;
+    x.op.group       <= next_x.op.group;
     x.op.pending     <= next_x.op.pending;
     x.op.replay      <= next_x.op.replay;
     x.op.slot        <= next_x.op.slot;
@@ -338,7 +339,7 @@ module cmc_dir_decide
       alloc_next[1] <= 2'd0;
     end
     else if (op_l.valid && !op_l.walker && !blocked && is_get && !hit) begin
-      alloc_next[set[0]] <= alloc_way + 2'd1;
+      alloc_next[op_l.group] <= alloc_way + 2'd1;
     end
   end
 

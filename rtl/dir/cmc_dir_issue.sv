@@ -90,12 +90,14 @@ module cmc_dir_issue
       op_i.valid  = 1'b1;
       op_i.walker = 1'b1;
       op_i.line   = {17'd0, walker_set};
+      op_i.group  = bank_group(walker_set);
     end
     else begin
       op_i.valid   = issue;
       op_i.source  = slice_chosen;
       op_i.kind    = candidate[slice_chosen].kind;
       op_i.line    = candidate[slice_chosen].line;
+      op_i.group   = candidate[slice_chosen].group;
       op_i.pending = candidate[slice_chosen].pending;
       op_i.replay  = candidate[slice_chosen].replay;
       op_i.slot    = candidate[slice_chosen].slot;
@@ -108,7 +110,7 @@ module cmc_dir_issue
 
   // Bank read
   assign read_valid   = issue;
-  assign read_group   = op_i.line[0];
+  assign read_group   = op_i.group;
   assign read_address = op_i.line[8:1];
 
   // Stage L register, with the match against the operation that moves to X

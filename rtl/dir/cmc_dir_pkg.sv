@@ -35,6 +35,7 @@ package cmc_dir_pkg;
     logic [1:0]  source;
     logic [1:0]  kind;
     logic [25:0] line;
+    logic        group;
     logic [5:0]  pending;
     logic        replay;
     logic [1:0]  slot;
@@ -78,11 +79,18 @@ package cmc_dir_pkg;
     logic [SLOTS-1:0]     pred;
   } x_stage_t;
 
+  // Bank group of a set. Parity over all nine bits spreads power-of-two
+  // strides of sets over both groups.
+  function automatic logic bank_group(input logic [8:0] set);
+    bank_group = ^set;
+  endfunction
+
   // Candidate of one slice's request buffer
   typedef struct packed {
     logic        valid;
     logic [1:0]  kind;
     logic [25:0] line;
+    logic        group;
     logic [5:0]  pending;
     logic        replay;
     logic [1:0]  slot;

@@ -38,6 +38,7 @@ module cmc_dir_request_buffer
   logic [SLOTS-1:0]    slot_pred [SLOTS];
   logic [1:0]          slot_kind [SLOTS];
   logic [25:0]         slot_line [SLOTS];
+  logic [SLOTS-1:0]    slot_group;
   logic [5:0]          slot_pending [SLOTS];
 
   logic [SLOTS-1:0]    slot_ready;
@@ -95,6 +96,7 @@ module cmc_dir_request_buffer
       candidate.valid   = 1'b1;
       candidate.kind    = slot_kind[ready_slot];
       candidate.line    = slot_line[ready_slot];
+      candidate.group   = slot_group[ready_slot];
       candidate.pending = slot_pending[ready_slot];
       candidate.replay  = 1'b1;
       candidate.slot    = ready_slot;
@@ -103,6 +105,7 @@ module cmc_dir_request_buffer
       candidate.valid   = 1'b1;
       candidate.kind    = rx_payload[67:66];
       candidate.line    = rx_payload[59:34];
+      candidate.group   = bank_group(rx_payload[42:34]);
       candidate.pending = rx_payload[65:60];
     end
   end
@@ -177,7 +180,7 @@ module cmc_dir_request_buffer
     end
 
     always_ff @(posedge clk) begin
-      if (write_static[j] || x_keep)
+      if (write_static[j] || (x_keep && (x.slot == 2'(j))))
         slot_wait_txn[j] <= x.wait_txn;
     end
 
@@ -191,16 +194,19 @@ module cmc_dir_request_buffer
 
     logic [1:0]  kind_q;
     logic [25:0] line_q;
+    logic        group_q;
     logic [5:0]  pending_q;
 
     always_ff @(posedge gated_clk) begin
       kind_q    <= x.op.kind;
       line_q    <= x.op.line;
+      group_q   <= x.op.group;
       pending_q <= x.op.pending;
     end
 
     assign slot_kind[j]    = kind_q;
     assign slot_line[j]    = line_q;
+    assign slot_group[j]   = group_q;
     assign slot_pending[j] = pending_q;
   end
 

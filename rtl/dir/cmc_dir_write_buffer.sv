@@ -29,6 +29,7 @@ module cmc_dir_write_buffer
   // One entry holds the pending words of one set
   logic [WB_ENTRIES-1:0] entry_valid;
   logic [8:0]            entry_set [WB_ENTRIES];
+  logic [WB_ENTRIES-1:0] entry_group;
   logic [3:0]            entry_mask [WB_ENTRIES];
   entry_t [3:0]          entry_words [WB_ENTRIES];
 
@@ -55,7 +56,7 @@ module cmc_dir_write_buffer
       drain_data[b]    = '0;
       drain_entry[b]   = '0;
       for (int e = WB_ENTRIES - 1; e >= 0; e--) begin
-        if (entry_valid[e] && entry_mask[e][b % 4] && (entry_set[e][0] == b[2])) begin
+        if (entry_valid[e] && entry_mask[e][b % 4] && (entry_group[e] == b[2])) begin
           drain_valid[b] = 1'b1;
           drain_entry[b] = 2'(e);
         end
@@ -117,8 +118,10 @@ module cmc_dir_write_buffer
     end
 
     always_ff @(posedge clk) begin
-      if (target[e] && !insert_match[e])
-        entry_set[e] <= x.op.line[8:0];
+      if (target[e] && !insert_match[e]) begin
+        entry_set[e]   <= x.op.line[8:0];
+        entry_group[e] <= x.op.group;
+      end
     end
 
     // Words change only on insertion
