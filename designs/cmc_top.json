@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=hazards",
       "+test=races",
-      "+test=reset_l2"
+      "+test=reset_l2",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

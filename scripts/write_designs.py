@@ -12,7 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 PLUSARGS = ["+test=workload", "+test=inval", "+test=coherence", "+test=transitions", "+test=backpressure",
-            "+test=axi", "+test=resets", "+test=hazards", "+test=races", "+test=reset_l2"]
+            "+test=axi", "+test=resets", "+test=hazards", "+test=races", "+test=reset_l2",
+            "+test=protocol"]
 
 
 def sources(pattern, first=()):
