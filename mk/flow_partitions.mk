@@ -86,7 +86,7 @@ $(2)-cts: $(2)-place
 # Timing views and abstract for the top, one corner a session
 $(2)-abstract: $(2)-place
 	@mkdir -p $(call flow_work,$(1))/abstract
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call flow_orfs,$(1)) run \
 	    RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_$$$$corner \

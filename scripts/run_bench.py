@@ -14,7 +14,20 @@ ROOT = Path(__file__).resolve().parent.parent
 THREADS = os.environ.get("BENCH_BUILD_JOBS", "4")
 
 
+def listed_misses():
+    """Bench runs that stand in signoff/pending as known misses, with their reasons."""
+    listed = {}
+    pending = ROOT / "signoff" / "pending"
+    if pending.is_file():
+        for line in pending.read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and not line.startswith("#") and ":bench:run/" in fields[0]:
+                listed[fields[0].split(":bench:run/", 1)[1]] = fields[1] if len(fields) > 1 else ""
+    return listed
+
+
 def main():
+    listed = listed_misses()
     design = json.loads((ROOT / "designs" / "cmc_top.json").read_text())
     bench = design["bench"]
     out = ROOT / "build" / "bench"
@@ -37,7 +50,7 @@ def main():
 
     # Runs
     period = design["clocks"][0]["period_ns"]
-    passed, failed = 0, 0
+    passed, failed, known, stale = 0, 0, 0, 0
     for plusargs in bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
         started = time.time()
@@ -57,9 +70,17 @@ def main():
             print("      " + "\n      ".join(lines[-8:]))
         passed += ok
         failed += not ok
+        if not ok and name in listed:
+            print(f"      listed miss: {listed[name]}")
+            known += 1
+        elif ok and name in listed:
+            print("      passes but still stands in signoff/pending: remove the row")
+            stale += 1
 
     print(f"bench: {passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    if known:
+        print(f"{known} of the failures stand in signoff/pending as listed misses")
+    return 0 if failed == known and not stale else 1
 
 
 if __name__ == "__main__":

@@ -32,13 +32,13 @@ sdc  = ["constraints/cmc_top.sdc"]
 name = "cmc_slice"
 lef  = "build/flow/cmc_slice/abstract/cmc_slice.lef"
 gds  = "build/flow/cmc_slice/results/asap7/cmc_slice/base/6_final.gds"
-lib  = { slow = "build/flow/cmc_slice/abstract/cmc_slice_slow.lib", fast = "build/flow/cmc_slice/abstract/cmc_slice_fast.lib" }
+lib  = { slow = "build/flow/cmc_slice/abstract/cmc_slice_slow.lib", typical = "build/flow/cmc_slice/abstract/cmc_slice_typical.lib", fast = "build/flow/cmc_slice/abstract/cmc_slice_fast.lib" }
 
 [[macro]]
 name = "cmc_dir"
 lef  = "build/flow/cmc_dir/abstract/cmc_dir.lef"
 gds  = "build/flow/cmc_dir/results/asap7/cmc_dir/base/6_final.gds"
-lib  = { slow = "build/flow/cmc_dir/abstract/cmc_dir_slow.lib", fast = "build/flow/cmc_dir/abstract/cmc_dir_fast.lib" }
+lib  = { slow = "build/flow/cmc_dir/abstract/cmc_dir_slow.lib", typical = "build/flow/cmc_dir/abstract/cmc_dir_typical.lib", fast = "build/flow/cmc_dir/abstract/cmc_dir_fast.lib" }
 
 [[macro]]
 name  = "thermal_sensor"

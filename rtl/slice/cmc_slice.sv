@@ -6,7 +6,7 @@ module cmc_slice
   import cmc_pkg::*;
   import cmc_slice_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 32
+  parameter int PENDING_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
