@@ -6,7 +6,6 @@
     "rtl/common/cmc_link_rx.sv",
     "rtl/common/cmc_link_tx.sv",
     "rtl/common/cmc_sram_128x64.sv",
-    "rtl/common/cmc_sram_256x32.sv",
     "rtl/common/cmc_sram_256x64.sv",
     "rtl/common/cmc_sync2.sv",
     "rtl/slice/cmc_slice_pkg.sv",
@@ -36,6 +35,7 @@
   "bench": {
     "top": "cmc_top_tb",
     "files": [
+      "rtl/common/cmc_sram_256x32.sv",
       "rtl/dir/cmc_dir_pkg.sv",
       "rtl/dir/cmc_dir.sv",
       "rtl/dir/cmc_dir_banks.sv",

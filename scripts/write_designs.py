@@ -48,12 +48,16 @@ def main():
                  {"figure": "bench_inval_round_trip_cycles", "claimed": None},
                  more_resets=[{"port": "reg_rst_n", "active": "low", "sync": False}])
     partition_reset = {"port": "rst_n", "active": "low", "sync": True}
-    slice_ = design("cmc_slice", common + slice_files, partition_reset,
-                    {"top": "cmc_top_tb", "files": dir_files + top_files + bench, "inc": [],
+    # Each partition's files hold only its own SRAM wrappers; the others go with the rest of the RTL
+    slice_common = [name for name in common if "sram_256x32" not in name]
+    dir_common = [name for name in common if "sram_256x64" not in name and "sram_128x64" not in name]
+    slice_ = design("cmc_slice", slice_common + slice_files, partition_reset,
+                    {"top": "cmc_top_tb", "files": ["rtl/common/cmc_sram_256x32.sv"] + dir_files + top_files + bench, "inc": [],
                      "instance": "dut.u_slice0", "plusargs": PLUSARGS},
                     sram[:2], {"figure": "bench_lookups_per_kcycle", "claimed": None})
-    dir_ = design("cmc_dir", common + dir_files, partition_reset,
-                  {"top": "cmc_top_tb", "files": slice_files + top_files + bench, "inc": [],
+    dir_ = design("cmc_dir", dir_common + dir_files, partition_reset,
+                  {"top": "cmc_top_tb", "files": ["rtl/common/cmc_sram_128x64.sv", "rtl/common/cmc_sram_256x64.sv"]
+                   + slice_files + top_files + bench, "inc": [],
                    "instance": "dut.u_dir", "plusargs": PLUSARGS},
                   sram[2:], None)
 

@@ -28,6 +28,16 @@ sdc  = ["constraints/cmc_dir.sdc"]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# Inside the other partition, for the bench at the top
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Inside the other partition, for the bench at the top
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

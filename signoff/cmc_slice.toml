@@ -32,6 +32,11 @@ model = ["sim/fakeram_256x64.sv"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# Inside the other partition, for the bench at the top
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
