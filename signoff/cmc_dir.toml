@@ -38,6 +38,11 @@ model = ["sim/fakeram_256x64.sv"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The top's black box, for the bench at the top
+[[macro]]
+name  = "thermal_sensor"
+model = ["sim/thermal_sensor.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

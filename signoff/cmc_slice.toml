@@ -37,6 +37,11 @@ model = ["sim/fakeram7_128x64.sv"]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# The top's black box, for the bench at the top
+[[macro]]
+name  = "thermal_sensor"
+model = ["sim/thermal_sensor.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -238,16 +238,32 @@ module cmc_slice
   lookup_t               pend_replay_entry;
   logic [INDEX_BITS-1:0] pend_replay_next;
   logic                  pend_replay_tail;
+  logic                  pend_evict_match;
+  logic                  pend_writeback_match;
+  logic [INDEX_BITS-1:0] pend_writeback_index;
+  logic                  pend_writeback_any;
+  logic [INDEX_BITS-1:0] pend_watch_index;
+  logic                  pend_watch_waiting;
+  logic                  pend_evict_done;
+  logic                  pend_victim_valid;
+  logic [25:0]           pend_victim_line;
+  logic                  pend_victim_modified;
+  logic                  evict_complete_valid;
+  logic [INDEX_BITS-1:0] evict_complete_entry;
   logic                  get_valid;
   logic [INDEX_BITS-1:0] get_index;
-  logic [25:0]           get_line;
   logic                  get_getm;
   logic                  get_sent;
+  logic                  put_valid;
+  logic                  put_modified;
+  logic                  put_sent;
+  logic [25:0]           message_line;
   logic                  read_valid;
   logic [INDEX_BITS-1:0] read_index;
   logic [25:0]           read_line;
   logic                  read_sent;
   logic [PENDING_ENTRIES-1:0] pend_valid;
+  logic [PENDING_ENTRIES-1:0] pend_evicting;
 
   cmc_slice_pending #(
     .ENTRIES (PENDING_ENTRIES)
@@ -259,6 +275,9 @@ module cmc_slice
     .compare_match   (compare_match),
     .compare_tail    (compare_tail),
     .compare_getm    (compare_getm),
+    .evict_match     (pend_evict_match),
+    .writeback_match (pend_writeback_match),
+    .writeback_index (pend_writeback_index),
     .any_free        (pend_any_free),
     .free_index      (pend_free_index),
     .alloc_valid     (pend_alloc_valid),
@@ -267,6 +286,12 @@ module cmc_slice
     .alloc_getm      (pend_alloc_getm),
     .alloc_join      (pend_alloc_join),
     .alloc_join_tail (pend_alloc_join_tail),
+    .victim_valid    (pend_victim_valid),
+    .victim_entry    (pend_fill_index),
+    .victim_line     (pend_victim_line),
+    .victim_modified (pend_victim_modified),
+    .complete_valid  (evict_complete_valid),
+    .complete_entry  (evict_complete_entry),
     .release_valid   (pend_release_valid),
     .release_index   (pend_release_index),
     .fill_index      (pend_fill_index),
@@ -283,98 +308,107 @@ module cmc_slice
     .grant_txn       (grant_payload[FLIT_TXN_HI:FLIT_TXN_LO]),
     .get_valid       (get_valid),
     .get_index       (get_index),
-    .get_line        (get_line),
     .get_getm        (get_getm),
     .get_sent        (get_sent),
+    .put_valid       (put_valid),
+    .put_modified    (put_modified),
+    .put_sent        (put_sent),
+    .message_line    (message_line),
     .read_valid      (read_valid),
     .read_index      (read_index),
     .read_line       (read_line),
     .read_sent       (read_sent),
-    .valid           (pend_valid)
+    .valid           (pend_valid),
+    .evicting        (pend_evicting),
+    .evict_done      (pend_evict_done),
+    .writeback_any   (pend_writeback_any),
+    .watch_index     (pend_watch_index),
+    .watch_waiting   (pend_watch_waiting)
   );
 
   // ==========================================================================
-  // Writeback buffers
+  // Writeback buffers and trackers
   // ==========================================================================
 
-  logic [25:0]           wb_hold_line;
-  logic                  wb_hold_match;
-  logic [25:0]           wb_snoop_line;
-  logic [WB_ENTRIES-1:0] wb_snoop_match;
-  logic [WB_ENTRIES-1:0] wb_waiting;
-  logic [2:0]            wb_free_count;
-  logic                  wb_alloc_valid;
-  logic [1:0]            wb_alloc_kind;
-  logic [25:0]           wb_alloc_line;
-  logic [5:0]            wb_alloc_txn;
-  logic [1:0]            wb_alloc_index;
-  logic                  wb_owe_valid;
-  logic [WB_ENTRIES-1:0] wb_owe_entry;
-  logic                  wb_owe_flush;
-  logic [5:0]            wb_owe_txn;
-  logic [WB_ENTRIES-1:0] wb_cancel_put;
-  logic                  wb_capture_valid;
-  logic [1:0]            wb_capture_index;
-  logic [127:0]          wb_capture_data;
-  logic                  wb_complete_valid;
-  logic [1:0]            wb_complete_index;
-  logic                  wb_read_allowed;
-  logic                  put_valid;
-  logic                  put_modified;
-  logic [25:0]           put_line;
-  logic                  put_sent;
-  logic                  wb_ack_valid;
-  logic                  wb_ack_flush;
-  logic [25:0]           wb_ack_line;
-  logic [5:0]            wb_ack_txn;
-  logic                  wb_ack_sent;
-  logic [WB_ENTRIES-1:0] wb_valid;
-  logic [WB_ENTRIES-1:0] wb_released;
+  logic [25:0]         wb_hold_line;
+  logic                wb_hold_match;
+  logic [25:0]         wb_snoop_line;
+  logic [TRACKERS-1:0] wb_snoop_match;
+  logic [TRACKERS-1:0] wb_waiting;
+  logic                wb_buffer_free_one;
+  logic                wb_buffer_free_two;
+  logic                wb_tracker_free_one;
+  logic                wb_tracker_free_two;
+  logic                wb_track_valid;
+  logic                wb_track_flush;
+  logic                wb_evict_valid;
+  logic [25:0]         wb_alloc_line;
+  logic [5:0]          wb_alloc_txn;
+  logic                wb_buffer_index;
+  logic                wb_owe_valid;
+  logic [TRACKERS-1:0] wb_owe_entry;
+  logic                wb_owe_flush;
+  logic [5:0]          wb_owe_txn;
+  logic                wb_capture_valid;
+  logic                wb_capture_index;
+  logic [127:0]        wb_capture_data;
+  logic                wb_complete_valid;
+  logic [5:0]          wb_complete_tag;
+  logic                wb_ack_valid;
+  logic                wb_ack_flush;
+  logic [25:0]         wb_ack_line;
+  logic [5:0]          wb_ack_txn;
+  logic                wb_ack_sent;
+  logic [TRACKERS-1:0] wb_valid;
+  logic [TRACKERS-1:0] wb_released;
 
-  cmc_slice_writeback u_writeback (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .hold_line      (wb_hold_line),
-    .hold_match     (wb_hold_match),
-    .snoop_line     (wb_snoop_line),
-    .snoop_match    (wb_snoop_match),
-    .waiting        (wb_waiting),
-    .free_count     (wb_free_count),
-    .alloc_valid    (wb_alloc_valid),
-    .alloc_kind     (wb_alloc_kind),
-    .alloc_line     (wb_alloc_line),
-    .alloc_txn      (wb_alloc_txn),
-    .alloc_index    (wb_alloc_index),
-    .owe_valid      (wb_owe_valid),
-    .owe_entry      (wb_owe_entry),
-    .owe_flush      (wb_owe_flush),
-    .owe_txn        (wb_owe_txn),
-    .cancel_put     (wb_cancel_put),
-    .capture_valid  (wb_capture_valid),
-    .capture_index  (wb_capture_index),
-    .capture_data   (wb_capture_data),
-    .complete_valid (wb_complete_valid),
-    .complete_index (wb_complete_index),
-    .read_valid     (read_valid),
-    .read_index     (read_index),
-    .read_line      (read_line),
-    .read_allowed   (wb_read_allowed),
-    .read_sent      (read_sent),
-    .l2_wb_valid    (l2_wb_valid),
-    .l2_wb_ready    (l2_wb_ready),
-    .l2_wb_data     (l2_wb_data),
-    .put_valid      (put_valid),
-    .put_modified   (put_modified),
-    .put_line       (put_line),
-    .put_sent       (put_sent),
-    .ack_valid      (wb_ack_valid),
-    .ack_flush      (wb_ack_flush),
-    .ack_line       (wb_ack_line),
-    .ack_txn        (wb_ack_txn),
-    .ack_sent       (wb_ack_sent),
-    .valid          (wb_valid),
-    .released       (wb_released)
+  cmc_slice_writeback #(
+    .ENTRIES (PENDING_ENTRIES)
+  ) u_writeback (
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .hold_line            (wb_hold_line),
+    .hold_match           (wb_hold_match),
+    .snoop_line           (wb_snoop_line),
+    .snoop_match          (wb_snoop_match),
+    .waiting              (wb_waiting),
+    .buffer_free_one      (wb_buffer_free_one),
+    .buffer_free_two      (wb_buffer_free_two),
+    .tracker_free_one     (wb_tracker_free_one),
+    .tracker_free_two     (wb_tracker_free_two),
+    .track_valid          (wb_track_valid),
+    .track_flush          (wb_track_flush),
+    .track_txn            (wb_alloc_txn),
+    .evict_valid          (wb_evict_valid),
+    .evict_entry          (pend_fill_index),
+    .alloc_line           (wb_alloc_line),
+    .buffer_index         (wb_buffer_index),
+    .owe_valid            (wb_owe_valid),
+    .owe_entry            (wb_owe_entry),
+    .owe_flush            (wb_owe_flush),
+    .owe_txn              (wb_owe_txn),
+    .capture_valid        (wb_capture_valid),
+    .capture_index        (wb_capture_index),
+    .capture_data         (wb_capture_data),
+    .complete_valid       (wb_complete_valid),
+    .complete_tag         (wb_complete_tag),
+    .evict_complete_valid (evict_complete_valid),
+    .evict_complete_entry (evict_complete_entry),
+    .read_valid           (read_valid),
+    .read_index           (read_index),
+    .read_line            (read_line),
+    .read_sent            (read_sent),
+    .l2_wb_valid          (l2_wb_valid),
+    .l2_wb_ready          (l2_wb_ready),
+    .l2_wb_data           (l2_wb_data),
+    .ack_valid            (wb_ack_valid),
+    .ack_flush            (wb_ack_flush),
+    .ack_line             (wb_ack_line),
+    .ack_txn              (wb_ack_txn),
+    .ack_sent             (wb_ack_sent),
+    .valid                (wb_valid),
+    .released             (wb_released)
   );
 
   // ==========================================================================
@@ -475,6 +509,7 @@ module cmc_slice
     .pending_release       (pend_release_valid),
     .pending_release_index (pend_release_index),
     .exempt_pending        (range_exempt_pending),
+    .pending_evicting      (pend_evicting),
     .walk_valid            (walk_valid),
     .walk_set              (walk_set),
     .walk_way              (walk_way),
@@ -496,6 +531,11 @@ module cmc_slice
   // ==========================================================================
 
   logic                  deferred_ack_valid;
+  logic                  owed_ack_valid;
+  logic                  owed_ack_flush;
+  logic [25:0]           owed_ack_line;
+  logic [5:0]            owed_ack_txn;
+  logic                  owed_ack_sent;
   logic                  snoop_in_t;
   logic                  snoop_ack_valid;
   logic                  snoop_ack_flush;
@@ -563,30 +603,40 @@ module cmc_slice
     .pend_replay_entry    (pend_replay_entry),
     .pend_replay_next     (pend_replay_next),
     .pend_replay_tail     (pend_replay_tail),
-    .pend_read_valid      (read_valid),
-    .pend_read_sent       (read_sent),
+    .pend_evict_match     (pend_evict_match),
+    .pend_writeback_match (pend_writeback_match),
+    .pend_writeback_index (pend_writeback_index),
+    .pend_writeback_any   (pend_writeback_any),
+    .pend_watch_index     (pend_watch_index),
+    .pend_watch_waiting   (pend_watch_waiting),
+    .pend_evict_done      (pend_evict_done),
+    .pend_victim_valid    (pend_victim_valid),
+    .pend_victim_line     (pend_victim_line),
+    .pend_victim_modified (pend_victim_modified),
     .wb_hold_line         (wb_hold_line),
     .wb_hold_match        (wb_hold_match),
     .wb_snoop_line        (wb_snoop_line),
     .wb_snoop_match       (wb_snoop_match),
     .wb_waiting           (wb_waiting),
-    .wb_free_count        (wb_free_count),
-    .wb_alloc_valid       (wb_alloc_valid),
-    .wb_alloc_kind        (wb_alloc_kind),
+    .wb_buffer_free_one   (wb_buffer_free_one),
+    .wb_buffer_free_two   (wb_buffer_free_two),
+    .wb_tracker_free_one  (wb_tracker_free_one),
+    .wb_tracker_free_two  (wb_tracker_free_two),
+    .wb_track_valid       (wb_track_valid),
+    .wb_track_flush       (wb_track_flush),
+    .wb_evict_valid       (wb_evict_valid),
     .wb_alloc_line        (wb_alloc_line),
     .wb_alloc_txn         (wb_alloc_txn),
-    .wb_alloc_index       (wb_alloc_index),
+    .wb_buffer_index      (wb_buffer_index),
     .wb_owe_valid         (wb_owe_valid),
     .wb_owe_entry         (wb_owe_entry),
     .wb_owe_flush         (wb_owe_flush),
     .wb_owe_txn           (wb_owe_txn),
-    .wb_cancel_put        (wb_cancel_put),
     .wb_capture_valid     (wb_capture_valid),
     .wb_capture_index     (wb_capture_index),
     .wb_capture_data      (wb_capture_data),
     .wb_complete_valid    (wb_complete_valid),
-    .wb_complete_index    (wb_complete_index),
-    .wb_read_allowed      (wb_read_allowed),
+    .wb_complete_tag      (wb_complete_tag),
     .rsp_push_valid       (rsp_push_valid),
     .rsp_push_data        (rsp_push_data),
     .rsp_occupancy        (rsp_occupancy),
@@ -629,7 +679,12 @@ module cmc_slice
     .grant_ack_index      (grant_ack_index),
     .grant_ack_line       (grant_ack_line),
     .grant_ack_txn        (grant_ack_txn),
-    .grant_ack_sent       (grant_ack_sent)
+    .grant_ack_sent       (grant_ack_sent),
+    .owed_ack_valid       (owed_ack_valid),
+    .owed_ack_flush       (owed_ack_flush),
+    .owed_ack_line        (owed_ack_line),
+    .owed_ack_txn         (owed_ack_txn),
+    .owed_ack_sent        (owed_ack_sent)
   );
 
   // ==========================================================================
@@ -647,6 +702,11 @@ module cmc_slice
     .wb_ack_line        (wb_ack_line),
     .wb_ack_txn         (wb_ack_txn),
     .wb_ack_sent        (wb_ack_sent),
+    .owed_ack_valid     (owed_ack_valid),
+    .owed_ack_flush     (owed_ack_flush),
+    .owed_ack_line      (owed_ack_line),
+    .owed_ack_txn       (owed_ack_txn),
+    .owed_ack_sent      (owed_ack_sent),
     .grant_ack_valid    (grant_ack_valid),
     .grant_ack_index    (grant_ack_index),
     .grant_ack_line     (grant_ack_line),
@@ -660,13 +720,12 @@ module cmc_slice
     .deferred_ack_valid (deferred_ack_valid),
     .put_valid          (put_valid),
     .put_modified       (put_modified),
-    .put_line           (put_line),
     .put_sent           (put_sent),
     .get_valid          (get_valid),
     .get_getm           (get_getm),
     .get_index          (get_index),
-    .get_line           (get_line),
     .get_sent           (get_sent),
+    .message_line       (message_line),
     .request_valid      (up_request_valid),
     .request_ready      (up_request_ready),
     .request_payload    (up_request_payload),

@@ -11,11 +11,14 @@ module cmc_slice_pending
   input  logic                  reset,
   input  logic                  scan_en,
 
-  // Line compare for the lookup in stage A
+  // Line compare, on the lookup's line in stage A or on the snoop's line in stage T
   input  logic [25:0]           compare_line,
   output logic                  compare_match,
   output logic [INDEX_BITS-1:0] compare_tail,
   output logic                  compare_getm,
+  output logic                  evict_match,
+  output logic                  writeback_match,
+  output logic [INDEX_BITS-1:0] writeback_index,
 
   // Free entry for stage T
   output logic                  any_free,
@@ -28,6 +31,16 @@ module cmc_slice_pending
   input  logic                  alloc_getm,
   input  logic                  alloc_join,
   input  logic [INDEX_BITS-1:0] alloc_join_tail,
+
+  // Victim of a fill, tracked by the fill's own entry
+  input  logic                  victim_valid,
+  input  logic [INDEX_BITS-1:0] victim_entry,
+  input  logic [25:0]           victim_line,
+  input  logic                  victim_modified,
+
+  // Writeback completion of an eviction
+  input  logic                  complete_valid,
+  input  logic [INDEX_BITS-1:0] complete_entry,
 
   // Release after the answer in stage D
   input  logic                  release_valid,
@@ -49,12 +62,15 @@ module cmc_slice_pending
   input  logic                  grant_m,
   input  logic [5:0]            grant_txn,
 
-  // GetS and GetM to the up link
+  // Up link requests, which share one line read port
   output logic                  get_valid,
   output logic [INDEX_BITS-1:0] get_index,
-  output logic [25:0]           get_line,
   output logic                  get_getm,
   input  logic                  get_sent,
+  output logic                  put_valid,
+  output logic                  put_modified,
+  input  logic                  put_sent,
+  output logic [25:0]           message_line,
 
   // Memory reads to the writeback channel
   output logic                  read_valid,
@@ -62,12 +78,23 @@ module cmc_slice_pending
   output logic [25:0]           read_line,
   input  logic                  read_sent,
 
-  output logic [ENTRIES-1:0]    valid
+  output logic [ENTRIES-1:0]    valid,
+  output logic [ENTRIES-1:0]    evicting,
+  output logic                  evict_done,
+
+  // Modified victims whose writeback completion is outstanding
+  output logic                  writeback_any,
+  input  logic [INDEX_BITS-1:0] watch_index,
+  output logic                  watch_waiting
 );
 
   localparam int SELECT_BITS = $clog2(ENTRIES);
 
+  // ==========================================================================
   // Entry state
+  // ==========================================================================
+
+  // Miss role
   logic [ENTRIES-1:0]    tail;
   logic [ENTRIES-1:0]    get_owed;
   logic [ENTRIES-1:0]    read_owed;
@@ -77,15 +104,24 @@ module cmc_slice_pending
   logic [5:0]            txn [ENTRIES];
   lookup_t               entry [ENTRIES];
   logic [25:0]           entry_line [ENTRIES];
-  logic [ENTRIES-1:0]    load;
-  logic [ENTRIES-1:0]    match;
 
+  // Eviction role
+  logic [ENTRIES-1:0]    evict_modified;
+  logic [ENTRIES-1:0]    evict_wait;
+  logic [ENTRIES-1:0]    put_owed;
+
+  // ==========================================================================
   // Free entry and pickers
+  // ==========================================================================
+
+  logic [INDEX_BITS-1:0] put_pick;
+  logic [INDEX_BITS-1:0] message_index;
+
   always_comb begin
     any_free   = 1'b0;
     free_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
+      if (!valid[i] && !evicting[i]) begin
         any_free   = 1'b1;
         free_index = INDEX_BITS'(i);
       end
@@ -93,54 +129,76 @@ module cmc_slice_pending
   end
 
   always_comb begin
-    get_valid = 1'b0;
-    get_index = '0;
+    get_valid  = 1'b0;
+    get_index  = '0;
+    read_valid = 1'b0;
+    read_index = '0;
+    put_valid  = 1'b0;
+    put_pick   = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (get_owed[i]) begin
         get_valid = 1'b1;
         get_index = INDEX_BITS'(i);
       end
-    end
-  end
-
-  always_comb begin
-    read_valid = 1'b0;
-    read_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (read_owed[i]) begin
         read_valid = 1'b1;
         read_index = INDEX_BITS'(i);
       end
-    end
-  end
-
-  lookup_t get_entry;
-  lookup_t read_entry;
-  lookup_t fill_entry;
-
-  assign get_entry  = entry[get_index[SELECT_BITS-1:0]];
-  assign read_entry = entry[read_index[SELECT_BITS-1:0]];
-  assign fill_entry = entry[fill_index[SELECT_BITS-1:0]];
-  assign get_line   = get_entry.line;
-  assign get_getm  = chain_getm[get_index[SELECT_BITS-1:0]];
-  assign read_line = read_entry.line;
-
-  // Chain compare
-  always_comb begin
-    compare_match = 1'b0;
-    compare_tail  = '0;
-    compare_getm  = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = valid[i] && (entry_line[i] == compare_line);
-      if (match[i] && tail[i]) begin
-        compare_match = 1'b1;
-        compare_tail  = INDEX_BITS'(i);
-        compare_getm  = chain_getm[i];
+      if (put_owed[i]) begin
+        put_valid = 1'b1;
+        put_pick  = INDEX_BITS'(i);
       end
     end
   end
 
+  // The request class sends one message a cycle, puts first, so one port serves both
+  assign message_index = put_valid ? put_pick : get_index;
+  assign message_line  = entry_line[message_index[SELECT_BITS-1:0]];
+  assign put_modified  = evict_modified[put_pick[SELECT_BITS-1:0]];
+  assign get_getm      = chain_getm[get_index[SELECT_BITS-1:0]];
+  assign read_line     = entry_line[read_index[SELECT_BITS-1:0]];
+
+  // ==========================================================================
+  // Line compare
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] line_equal;
+  logic [ENTRIES-1:0] chain_hit;
+
+  always_comb begin
+    compare_match   = 1'b0;
+    compare_tail    = '0;
+    compare_getm    = 1'b0;
+    evict_match     = 1'b0;
+    writeback_match = 1'b0;
+    writeback_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      line_equal[i] = (entry_line[i] == compare_line);
+      chain_hit[i]  = line_equal[i] && valid[i] && tail[i] && !evicting[i];
+      if (chain_hit[i]) begin
+        compare_match = 1'b1;
+        compare_tail  = INDEX_BITS'(i);
+        compare_getm  = chain_getm[i];
+      end
+      if (line_equal[i] && evicting[i])
+        evict_match = 1'b1;
+      if (line_equal[i] && evict_wait[i]) begin
+        writeback_match = 1'b1;
+        writeback_index = INDEX_BITS'(i);
+      end
+    end
+  end
+
+  assign writeback_any = (evict_wait != '0);
+  assign watch_waiting = evict_wait[watch_index[SELECT_BITS-1:0]];
+
+  // ==========================================================================
   // Read ports
+  // ==========================================================================
+
+  lookup_t fill_entry;
+
+  assign fill_entry   = entry[fill_index[SELECT_BITS-1:0]];
   assign fill_line    = fill_entry.line;
   assign fill_grant_m = granted_m[fill_index[SELECT_BITS-1:0]];
   assign fill_txn     = txn[fill_index[SELECT_BITS-1:0]];
@@ -148,7 +206,10 @@ module cmc_slice_pending
   assign replay_next  = next[replay_index[SELECT_BITS-1:0]];
   assign replay_tail  = tail[replay_index[SELECT_BITS-1:0]];
 
-  // Entry control
+  // ==========================================================================
+  // Miss control
+  // ==========================================================================
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (reset) begin
@@ -182,27 +243,105 @@ module cmc_slice_pending
     end
   end
 
-  // Entry payload, clocked only when the entry is allocated
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic gated_clk;
+  // ==========================================================================
+  // Eviction control
+  // ==========================================================================
 
-    assign load[i] = alloc_valid && (free_index == INDEX_BITS'(i));
+  // The fill's own entry takes its victim, so a fill never waits for a free entry. The entry
+  // stays taken until the Put has been sent, after the writeback completion for a modified
+  // line. A snoop answered meanwhile leaves the Put in place, which the directory ignores.
+  logic [ENTRIES-1:0] victim_here;
+  logic [ENTRIES-1:0] wait_next;
+  logic [ENTRIES-1:0] put_next;
+  logic [ENTRIES-1:0] evict_end;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      victim_here[i] = victim_valid && (victim_entry == INDEX_BITS'(i));
+      wait_next[i]   = evict_wait[i];
+      put_next[i]    = put_owed[i];
+      if (complete_valid && complete_entry == INDEX_BITS'(i)) begin
+        wait_next[i] = 1'b0;
+        put_next[i]  = 1'b1;
+      end
+      if (put_sent && put_pick == INDEX_BITS'(i))
+        put_next[i] = 1'b0;
+      evict_end[i] = evicting[i] && !wait_next[i] && !put_next[i];
+    end
+  end
+
+  assign evict_done = (evict_end != '0);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (reset) begin
+        evicting[i]   <= 1'b0;
+        evict_wait[i] <= 1'b0;
+        put_owed[i]   <= 1'b0;
+      end
+      else if (victim_here[i]) begin
+        evicting[i]       <= 1'b1;
+        evict_modified[i] <= victim_modified;
+        evict_wait[i]     <= victim_modified;
+        put_owed[i]       <= !victim_modified;
+      end
+      else begin
+        evicting[i]   <= evicting[i] && !evict_end[i];
+        evict_wait[i] <= wait_next[i];
+        put_owed[i]   <= put_next[i];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry payload
+  // ==========================================================================
+
+  // The line is written at allocation and again with the victim's line when the entry takes
+  // an eviction. The two never meet, since stage T holds a lookup or a fill.
+  logic [25:0] line_input;
+
+  assign line_input = victim_valid ? victim_line : alloc_entry.line;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        load;
+    logic        line_load;
+    logic        gated_clk;
+    logic        line_clk;
+    lookup_t     stored;
+    logic [25:0] stored_line;
+
+    assign load      = alloc_valid && (free_index == INDEX_BITS'(i));
+    assign line_load = load || victim_here[i];
 
     cmc_icg u_icg (
       .clk         (clk),
-      .enable      (load[i]),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    lookup_t stored;
+    cmc_icg u_line_icg (
+      .clk         (clk),
+      .enable      (line_load),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
 
     always_ff @(posedge gated_clk) begin
       stored <= alloc_entry;
     end
 
-    assign entry[i]      = stored;
-    assign entry_line[i] = stored.line;
+    always_ff @(posedge line_clk) begin
+      stored_line <= line_input;
+    end
+
+    always_comb begin
+      entry[i]      = stored;
+      entry[i].line = stored_line;
+    end
+
+    assign entry_line[i] = stored_line;
   end
 
 endmodule

@@ -73,32 +73,42 @@ module cmc_slice_pipeline
   input  lookup_t               pend_replay_entry,
   input  logic [INDEX_BITS-1:0] pend_replay_next,
   input  logic                  pend_replay_tail,
-  input  logic                  pend_read_valid,
-  input  logic                  pend_read_sent,
+  input  logic                  pend_evict_match,
+  input  logic                  pend_writeback_match,
+  input  logic [INDEX_BITS-1:0] pend_writeback_index,
+  input  logic                  pend_writeback_any,
+  output logic [INDEX_BITS-1:0] pend_watch_index,
+  input  logic                  pend_watch_waiting,
+  input  logic                  pend_evict_done,
+  output logic                  pend_victim_valid,
+  output logic [25:0]           pend_victim_line,
+  output logic                  pend_victim_modified,
 
-  // Writeback buffers
+  // Writeback buffers and trackers
   output logic [25:0]           wb_hold_line,
   input  logic                  wb_hold_match,
   output logic [25:0]           wb_snoop_line,
-  input  logic [WB_ENTRIES-1:0] wb_snoop_match,
-  input  logic [WB_ENTRIES-1:0] wb_waiting,
-  input  logic [2:0]            wb_free_count,
-  output logic                  wb_alloc_valid,
-  output logic [1:0]            wb_alloc_kind,
+  input  logic [TRACKERS-1:0]   wb_snoop_match,
+  input  logic [TRACKERS-1:0]   wb_waiting,
+  input  logic                  wb_buffer_free_one,
+  input  logic                  wb_buffer_free_two,
+  input  logic                  wb_tracker_free_one,
+  input  logic                  wb_tracker_free_two,
+  output logic                  wb_track_valid,
+  output logic                  wb_track_flush,
+  output logic                  wb_evict_valid,
   output logic [25:0]           wb_alloc_line,
   output logic [5:0]            wb_alloc_txn,
-  input  logic [1:0]            wb_alloc_index,
+  input  logic                  wb_buffer_index,
   output logic                  wb_owe_valid,
-  output logic [WB_ENTRIES-1:0] wb_owe_entry,
+  output logic [TRACKERS-1:0]   wb_owe_entry,
   output logic                  wb_owe_flush,
   output logic [5:0]            wb_owe_txn,
-  output logic [WB_ENTRIES-1:0] wb_cancel_put,
   output logic                  wb_capture_valid,
-  output logic [1:0]            wb_capture_index,
+  output logic                  wb_capture_index,
   output logic [127:0]          wb_capture_data,
   output logic                  wb_complete_valid,
-  output logic [1:0]            wb_complete_index,
-  output logic                  wb_read_allowed,
+  output logic [5:0]            wb_complete_tag,
 
   // Responses
   output logic                  rsp_push_valid,
@@ -149,7 +159,12 @@ module cmc_slice_pipeline
   output logic [INDEX_BITS-1:0] grant_ack_index,
   output logic [25:0]           grant_ack_line,
   output logic [5:0]            grant_ack_txn,
-  input  logic                  grant_ack_sent
+  input  logic                  grant_ack_sent,
+  output logic                  owed_ack_valid,
+  output logic                  owed_ack_flush,
+  output logic [25:0]           owed_ack_line,
+  output logic [5:0]            owed_ack_txn,
+  input  logic                  owed_ack_sent
 );
 
   // ==========================================================================
@@ -171,7 +186,7 @@ module cmc_slice_pipeline
   assign fill_valid_next = fill_accept || (fill_valid && !fill_consumed);
 
   assign wb_complete_valid = fill_valid && (fill_data[135:134] == FILL_KIND_DONE);
-  assign wb_complete_index = fill_data[129:128];
+  assign wb_complete_tag   = fill_data[133:128];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -304,7 +319,9 @@ module cmc_slice_pipeline
   logic [INDEX_BITS-1:0] t_pend_tail;
   logic                  t_pend_getm;
   logic                  t_same_line;
-  logic [WB_ENTRIES-1:0] t_wb_match;
+  logic [TRACKERS-1:0]   t_wb_match;
+  logic                  t_evict_hit;
+  logic                  t_snoop_late;
   logic [5:0]            t_txn;
   logic [INDEX_BITS-1:0] t_replay_index;
   logic                  t_replay_last;
@@ -324,7 +341,7 @@ module cmc_slice_pipeline
   logic                  d_pair;
   logic                  d_forward;
   logic                  d_capture;
-  logic [1:0]            d_capture_index;
+  logic                  d_capture_index;
   logic                  d_release;
   logic [INDEX_BITS-1:0] d_release_index;
   logic                  d_alloc;
@@ -371,9 +388,9 @@ module cmc_slice_pipeline
   logic                tag_free;
   logic                data_free;
   logic                reserve_ok;
-  logic [3:0]          reads_in_flight;
-  logic [3:0]          wb_claims;
-  logic                wb_room;
+  logic                buffer_room;
+  logic                tracker_room;
+  logic                owed_valid;
   logic [3:0]          snoop_type;
   logic                snoop_is_range;
   logic                snoop_is_inv;
@@ -388,7 +405,9 @@ module cmc_slice_pipeline
   assign candidate_valid = from_retry ? retry_wake : queue_valid;
   assign candidate       = from_retry ? retry_entry : queue_head;
 
-  assign compare_line = candidate.line;
+  // Stage A is idle while a snoop is in T, since the snoop writes the tag word, so the pending
+  // table's compare then serves the snoop's line
+  assign compare_line = t_snoop ? t_req.line : candidate.line;
   assign wb_hold_line = candidate.line;
   assign hold_fill    = fill_busy && (candidate.line == fill_line);
   assign hold_range   = range_active && !candidate.exempt
@@ -400,18 +419,16 @@ module cmc_slice_pipeline
   assign data_free  = !d_loads_merge;
   assign reserve_ok = ({1'b0, rsp_occupancy} + {3'd0, t_reserve} + {3'd0, d_respond}) < 4'd4;
 
-  // Writeback buffers: reads in flight keep one each for their victim. A memory read and a
-  // flush or walk step can claim in the same cycle, so the last free buffer goes to a
-  // flush or walk step only while no read is waiting.
-  assign wb_claims = reads_in_flight + {3'd0, t_flush || t_walk};
-  assign wb_room   = ({1'b0, wb_free_count} > wb_claims + 4'd1) || (!pend_read_valid && ({1'b0, wb_free_count} > wb_claims));
+  // Line buffers and trackers, less the one that the operation in stage T may take
+  assign buffer_room  = (t_fill || t_flush || t_walk) ? wb_buffer_free_two : wb_buffer_free_one;
+  assign tracker_room = buffer_room && ((t_flush || t_walk) ? wb_tracker_free_two : wb_tracker_free_one);
 
   assign snoop_type     = snoop_payload[FLIT_TYPE_HI:FLIT_TYPE_LO];
   assign snoop_is_range = (snoop_type == DOWN_RANGE);
   assign snoop_is_inv   = (snoop_type == DOWN_INV);
   assign wb_snoop_line  = snoop_payload[FLIT_LINE_HI:FLIT_LINE_LO];
 
-  assign fill_go   = (fill_state == FILL_READY) && tag_free && data_free;
+  assign fill_go   = (fill_state == FILL_READY) && tag_free && data_free && buffer_room;
   assign replay_go = (fill_state == FILL_REPLAY) && reserve_ok;
 
   assign range_take       = snoop_valid && snoop_is_range && range_idle;
@@ -420,16 +437,22 @@ module cmc_slice_pipeline
   assign range_take_flush = snoop_payload[FLIT_RANGE_FLUSH];
   assign range_take_txn   = snoop_payload[FLIT_TXN_HI:FLIT_TXN_LO];
 
-  // A snoop enters only when its acknowledgment is sure to find a credit in stage T
+  // A snoop enters only when its acknowledgment is sure to find a credit in stage T. It also
+  // waits until every response already in T, D or the response queue has left the slice, so
+  // that no response carries a copy older than the acknowledgment.
+  logic response_idle;
+
+  assign response_idle = (rsp_occupancy == 3'd0) && !t_reserve && !d_respond;
+
   assign snoop_go = snoop_valid && !snoop_is_range && !fill_go && !replay_go && tag_free
-                    && (snoop_is_inv || (data_free && wb_room))
-                    && up_response_ready && !t_snoop && !deferred_ack_valid;
+                    && (snoop_is_inv || (data_free && tracker_room))
+                    && up_response_ready && !t_snoop && !deferred_ack_valid && response_idle && !owed_valid;
 
   assign snoop_ready = snoop_go || range_take;
 
   // The walker leaves the cycle after its tag write free, so lookups keep one slot in three
   assign walk_go = walk_valid && !fill_go && !replay_go && !snoop_go && tag_free && data_free
-                   && (!range_flush || wb_room) && !walk_last;
+                   && (!range_flush || tracker_room) && !walk_last;
 
   assign lookup_go = candidate_valid && !hold && !fill_go && !replay_go && !snoop_go && !walk_go
                      && tag_free && data_free && reserve_ok && !d_park;
@@ -509,7 +532,7 @@ module cmc_slice_pipeline
   assign hit_ok           = t_req.write ? any_hit_m : any_hit;
   assign write_after_gets = chain_match && !chain_getm && t_req.write;
   assign need_entry       = chain_match || !hit_ok;
-  assign park             = t_lookup && (write_after_gets || (need_entry && !pend_any_free));
+  assign park             = t_lookup && (t_evict_hit || write_after_gets || (need_entry && !pend_any_free));
   assign alloc            = t_lookup && need_entry && !park;
   assign respond_hit      = t_lookup && !chain_match && hit_ok;
 
@@ -561,19 +584,53 @@ module cmc_slice_pipeline
   logic snoop_owe;
 
   assign snoop_writeback = t_flush && any_hit_m;
-  assign snoop_owe       = !snoop_writeback && ((t_wb_match & wb_waiting) != '0);
+  assign snoop_owe       = !snoop_writeback && (((t_wb_match & wb_waiting) != '0) || t_snoop_late);
   assign snoop_ack_valid = t_snoop && !snoop_writeback && !snoop_owe;
   assign snoop_ack_flush = t_flush;
   assign snoop_ack_line  = t_req.line;
   assign snoop_ack_txn   = t_txn;
 
-  assign wb_owe_valid = t_snoop && snoop_owe;
+  assign wb_owe_valid = t_snoop && ((t_wb_match & wb_waiting) != '0);
   assign wb_owe_entry = t_wb_match & wb_waiting;
   assign wb_owe_flush = t_flush;
   assign wb_owe_txn   = t_txn;
 
-  // A snoop answered at once for a line whose eviction has completed drops the stale put
-  assign wb_cancel_put = t_snoop ? (t_wb_match & ~wb_waiting) : '0;
+  // A snoop that met a modified victim's writeback in flight in stage A is answered from the
+  // owed register. Its line is compared in T, and the acknowledgment waits for the completion
+  // of a matching eviction, else goes out at once.
+  logic                  owed_load;
+  logic                  owed_flush;
+  logic [25:0]           owed_line;
+  logic [5:0]            owed_txn;
+  logic                  owed_match;
+  logic [INDEX_BITS-1:0] owed_index;
+
+  assign owed_load = t_snoop && t_snoop_late && !snoop_writeback && ((t_wb_match & wb_waiting) == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      owed_valid <= 1'b0;
+    else if (owed_load)
+      owed_valid <= 1'b1;
+    else if (owed_ack_sent)
+      owed_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (owed_load) begin
+      owed_flush <= t_flush;
+      owed_line  <= t_req.line;
+      owed_txn   <= t_txn;
+      owed_match <= pend_writeback_match;
+      owed_index <= pend_writeback_index;
+    end
+  end
+
+  assign pend_watch_index = owed_index;
+  assign owed_ack_valid   = owed_valid && !(owed_match && pend_watch_waiting);
+  assign owed_ack_flush   = owed_flush;
+  assign owed_ack_line    = owed_line;
+  assign owed_ack_txn     = owed_txn;
 
   // Walk step: the way under the walker's pointer is read and written back if needed. Other
   // modified ways in the range stay valid, and the set is visited again with the pointer on
@@ -619,26 +676,30 @@ module cmc_slice_pipeline
     end
   end
 
-  // Writeback buffer allocation
+  // Victim to the fill's own pending entry; modified lines and snoop and walk writebacks to a
+  // line buffer, the latter two with a tracker
   logic [WAYS-1:0] read_way;
   logic            forward;
+  logic            walk_writes_back;
 
-  assign wb_alloc_valid = victim_valid || snoop_writeback || (t_walk && ((walk_writeback & walk_first) != '0));
+  assign walk_writes_back = t_walk && ((walk_writeback & walk_first) != '0);
+
+  assign pend_victim_valid    = victim_valid;
+  assign pend_victim_line     = {victim_tag, t_set};
+  assign pend_victim_modified = victim_m;
+
+  assign wb_evict_valid = victim_m;
+  assign wb_track_valid = snoop_writeback || walk_writes_back;
+  assign wb_track_flush = !t_walk;
   assign wb_alloc_txn   = t_txn;
 
   always_comb begin
-    if (t_fill) begin
-      wb_alloc_kind = victim_m ? WB_MODIFIED_EVICT : WB_SHARED_EVICT;
+    if (t_fill)
       wb_alloc_line = {victim_tag, t_set};
-    end
-    else if (t_walk) begin
-      wb_alloc_kind = WB_WALK;
+    else if (t_walk)
       wb_alloc_line = {walk_tag, t_set};
-    end
-    else begin
-      wb_alloc_kind = WB_FLUSH;
+    else
       wb_alloc_line = t_req.line;
-    end
   end
 
   // Data read of stage T. The way is picked by the one-hot operation kind alone, and a lookup
@@ -730,6 +791,8 @@ module cmc_slice_pipeline
     t_pend_getm    <= compare_getm;
     t_same_line    <= t_lookup && (candidate.line == t_req.line);
     t_wb_match     <= wb_snoop_match;
+    t_evict_hit    <= pend_evict_match;
+    t_snoop_late   <= pend_writeback_any;
     t_txn          <= snoop_payload[FLIT_TXN_HI:FLIT_TXN_LO];
     t_replay_index <= replay_index;
     t_plru_bits    <= plru_read_bits;
@@ -789,7 +852,21 @@ module cmc_slice_pipeline
 
   assign retry_busy_next = (retry_count_next != 2'd0) || park;
 
-  // An entry released while the park was decided counts as a wake
+  // An entry released while the park was decided counts as a wake, and so does the end of an
+  // eviction, which a lookup of the victim's line waits for. The eviction compare is made a
+  // cycle before the park, so an eviction that ended one cycle earlier still counts.
+  logic entry_freed;
+  logic evict_done_last;
+
+  assign entry_freed = pend_release_valid || pend_evict_done || evict_done_last;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      evict_done_last <= 1'b0;
+    else
+      evict_done_last <= pend_evict_done;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       retry_count  <= '0;
@@ -804,10 +881,10 @@ module cmc_slice_pipeline
       retry_head   <= retry_head_next;
       d_park       <= park;
       t_parked     <= park && lookup_go;
-      release_last <= pend_release_valid;
+      release_last <= entry_freed;
       if (d_park)
-        retry_wake <= pend_release_valid || release_last;
-      else if (pend_release_valid)
+        retry_wake <= entry_freed || release_last;
+      else if (entry_freed)
         retry_wake <= 1'b1;
     end
   end
@@ -851,7 +928,7 @@ module cmc_slice_pipeline
       d_respond     <= respond_hit || t_replay;
       d_loads_merge <= (respond_hit && t_req.write) || t_fill || (t_replay && t_req.write);
       d_fill        <= t_fill;
-      d_capture     <= victim_m || snoop_writeback || (t_walk && ((walk_writeback & walk_first) != '0));
+      d_capture     <= victim_m || snoop_writeback || walk_writes_back;
       d_release     <= t_replay;
       d_alloc       <= alloc;
       d_replay_last <= t_replay && t_replay_last;
@@ -865,7 +942,7 @@ module cmc_slice_pipeline
     d_set           <= t_set;
     d_pair          <= read_way[3] || read_way[2];
     d_forward       <= t_replay || forward;
-    d_capture_index <= wb_alloc_index;
+    d_capture_index <= wb_buffer_index;
     d_release_index <= t_replay_index;
     d_alloc_index   <= pend_free_index;
     d_alloc_getm    <= pend_alloc_getm;
@@ -912,20 +989,6 @@ module cmc_slice_pipeline
     merge_set    <= d_set;
     merge_way[1] <= d_way[3] || d_way[2];
     merge_way[0] <= d_way[3] || d_way[1];
-  end
-
-  // ==========================================================================
-  // Memory reads in flight
-  // ==========================================================================
-
-  // A read may go out only while a writeback buffer stays free for its victim
-  assign wb_read_allowed = {1'b0, wb_free_count} > wb_claims;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      reads_in_flight <= '0;
-    else
-      reads_in_flight <= reads_in_flight + {3'd0, pend_read_sent} - {3'd0, t_fill};
   end
 
 endmodule

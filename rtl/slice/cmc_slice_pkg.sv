@@ -9,7 +9,8 @@ package cmc_slice_pkg;
   localparam int TAG_BITS   = 19;
   localparam int INDEX_BITS = 6;
   localparam int WAYS       = 4;
-  localparam int WB_ENTRIES = 4;
+  localparam int TRACKERS   = 4;
+  localparam int BUFFERS    = 2;
 
   // Way state in the tag word
   localparam logic [2:0] STATE_INVALID  = 3'd0;
@@ -19,11 +20,9 @@ package cmc_slice_pkg;
   // Range messages carry the command's flush bit in a reserved flit bit
   localparam int FLIT_RANGE_FLUSH = 6;
 
-  // Writeback buffer entry kinds
-  localparam logic [1:0] WB_SHARED_EVICT   = 2'd0;
-  localparam logic [1:0] WB_MODIFIED_EVICT = 2'd1;
-  localparam logic [1:0] WB_FLUSH          = 2'd2;
-  localparam logic [1:0] WB_WALK           = 2'd3;
+  // A writeback belongs to a pending entry (eviction) or to a tracker (snoop or walk), and
+  // trackers take owner numbers 60 to 63, above every pending index
+  localparam int OWNER_TRACKER = 60;
 
   typedef struct packed {
     logic        write;

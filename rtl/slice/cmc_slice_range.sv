@@ -31,6 +31,7 @@ module cmc_slice_range
   input  logic                  pending_release,
   input  logic [INDEX_BITS-1:0] pending_release_index,
   input  logic                  exempt_pending,
+  input  logic [ENTRIES-1:0]    pending_evicting,
 
   // Walk steps through the pipeline
   output logic                  walk_valid,
@@ -41,9 +42,9 @@ module cmc_slice_range
   input  logic                  walk_advance,
   input  logic [1:0]            walk_next_way,
 
-  // Writebacks started before the end of the walk
-  input  logic [WB_ENTRIES-1:0] wb_valid,
-  input  logic [WB_ENTRIES-1:0] wb_released,
+  // Writebacks and evictions started before the end of the walk
+  input  logic [TRACKERS-1:0]   wb_valid,
+  input  logic [TRACKERS-1:0]   wb_released,
 
   // RangeAck
   output logic                  ack_valid,
@@ -67,7 +68,7 @@ module cmc_slice_range
   logic [1:0]            sum_step;
   logic                  sum_carry;
   logic [ENTRIES-1:0]    pending_wait;
-  logic [WB_ENTRIES-1:0] wb_wait;
+  logic [TRACKERS-1:0]   wb_wait;
   logic                  step_in_flight;
   logic [25:0]           count;
   logic [5:0]            txn;
@@ -108,7 +109,7 @@ module cmc_slice_range
           state <= RANGE_FINISH;
         end
         RANGE_FINISH: begin
-          if (wb_wait == '0)
+          if (wb_wait == '0 && pending_wait == '0)
             state <= RANGE_ACK;
         end
         RANGE_ACK: begin
@@ -172,10 +173,17 @@ module cmc_slice_range
     end
   end
 
-  // Entries allocated before the message, and those of exempt lookups
+  // Entries allocated before the message, and those of exempt lookups. After the walk the
+  // same flops hold the evictions still open, whose lines may lie in the range.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (idle) begin
+      if (state == RANGE_SNAPSHOT) begin
+        pending_wait[i] <= pending_evicting[i];
+      end
+      else if (state == RANGE_FINISH) begin
+        pending_wait[i] <= pending_wait[i] && pending_evicting[i];
+      end
+      else if (idle) begin
         pending_wait[i] <= (pending_valid[i] && !(pending_release && pending_release_index == INDEX_BITS'(i)))
                            || (pending_alloc && pending_alloc_index == INDEX_BITS'(i));
       end

@@ -19,6 +19,11 @@ module cmc_slice_uplink
   input  logic [25:0]           wb_ack_line,
   input  logic [5:0]            wb_ack_txn,
   output logic                  wb_ack_sent,
+  input  logic                  owed_ack_valid,
+  input  logic                  owed_ack_flush,
+  input  logic [25:0]           owed_ack_line,
+  input  logic [5:0]            owed_ack_txn,
+  output logic                  owed_ack_sent,
   input  logic                  grant_ack_valid,
   input  logic [INDEX_BITS-1:0] grant_ack_index,
   input  logic [25:0]           grant_ack_line,
@@ -31,16 +36,15 @@ module cmc_slice_uplink
   output logic                  range_ack_sent,
   output logic                  deferred_ack_valid,
 
-  // Requests
+  // Requests, with the line from the pending table's shared port
   input  logic                  put_valid,
   input  logic                  put_modified,
-  input  logic [25:0]           put_line,
   output logic                  put_sent,
   input  logic                  get_valid,
   input  logic                  get_getm,
   input  logic [INDEX_BITS-1:0] get_index,
-  input  logic [25:0]           get_line,
   output logic                  get_sent,
+  input  logic [25:0]           message_line,
 
   // Transmitter
   output logic                  request_valid,
@@ -69,11 +73,13 @@ module cmc_slice_uplink
   // Response class: a snoop in stage T owns the port
   logic deferred_turn;
 
-  assign deferred_ack_valid = wb_ack_valid || grant_ack_valid || range_ack_valid;
+  assign deferred_ack_valid = wb_ack_valid || owed_ack_valid || grant_ack_valid || range_ack_valid;
   assign deferred_turn      = !snoop_in_t && response_ready;
   assign wb_ack_sent        = deferred_turn && wb_ack_valid;
-  assign grant_ack_sent     = deferred_turn && !wb_ack_valid && grant_ack_valid;
-  assign range_ack_sent     = deferred_turn && !wb_ack_valid && !grant_ack_valid && range_ack_valid;
+  assign owed_ack_sent      = deferred_turn && !wb_ack_valid && owed_ack_valid;
+  assign grant_ack_sent     = deferred_turn && !wb_ack_valid && !owed_ack_valid && grant_ack_valid;
+  assign range_ack_sent     = deferred_turn && !wb_ack_valid && !owed_ack_valid && !grant_ack_valid
+                              && range_ack_valid;
   assign response_valid     = snoop_ack_valid || (!snoop_in_t && deferred_ack_valid);
 
   always_comb begin
@@ -81,6 +87,8 @@ module cmc_slice_uplink
       response_payload = flit(snoop_ack_flush ? UP_FLUSH_ACK : UP_INV_ACK, '0, snoop_ack_line, '0, snoop_ack_txn);
     else if (wb_ack_valid)
       response_payload = flit(wb_ack_flush ? UP_FLUSH_ACK : UP_INV_ACK, '0, wb_ack_line, '0, wb_ack_txn);
+    else if (owed_ack_valid)
+      response_payload = flit(owed_ack_flush ? UP_FLUSH_ACK : UP_INV_ACK, '0, owed_ack_line, '0, owed_ack_txn);
     else if (grant_ack_valid)
       response_payload = flit(UP_GRANT_ACK, grant_ack_index, grant_ack_line, '0, grant_ack_txn);
     else
@@ -94,9 +102,9 @@ module cmc_slice_uplink
 
   always_comb begin
     if (put_valid)
-      request_payload = flit(put_modified ? UP_PUTM : UP_PUTS, '0, put_line, '0, '0);
+      request_payload = flit(put_modified ? UP_PUTM : UP_PUTS, '0, message_line, '0, '0);
     else
-      request_payload = flit(get_getm ? UP_GETM : UP_GETS, get_index, get_line, '0, '0);
+      request_payload = flit(get_getm ? UP_GETM : UP_GETS, get_index, message_line, '0, '0);
   end
 
 endmodule
