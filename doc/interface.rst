@@ -373,10 +373,11 @@ line the directory serves first is free.
 
 A lookup that a slice accepts before that slice receives a command's range
 message is performed before the command completes. A lookup to a line in the
-range that a slice is offered after it has received the range message is not
-accepted (ready stays low, and later requests wait behind it) until the slice
-has finished its own walk of the range, and it is then performed after the
-command completes. Lookups outside the range continue throughout. A read
+range that a slice is offered after it has received the range message is
+held until the slice has finished its own walk of the range, and it is then
+performed after the command completes. Because request ready is registered,
+up to two such lookups can be accepted into the slice's request queue and
+held there; after them ready stays low and later requests wait. Lookups outside the range continue throughout. A read
 accepted after ``fe_done`` returns what memory holds after the command.
 
 5.4 Reset and the L2 side
