@@ -27,3 +27,10 @@ the estimate, so PENDING_ENTRIES is set to 16. The slice then has about
 3,980 flops, which makes four scan chains of about 995 flops, inside the limit
 of 1,200; at 32 entries the chains were 1,239 flops. The 22,000-cell estimate
 was low because the two link endpoints alone take about 3,500 cells.
+
+With 16 entries the slice placed on the core of run 1 (98.28 x 157.41 um) at
+43.3% utilisation (3,167 um2 of cells and 3,531 um2 of SRAM), below the
+floorplan check's window of 44 to 56%, in the CI flow of commit b7af681.
+The core is therefore 92.34 x 147.96 um (1.602:1), which places the same
+cells at about 49% and leaves room for the tree and repair buffers on the way
+to 52%.
