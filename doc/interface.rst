@@ -190,8 +190,9 @@ Bits     Field         Description
 =======  ============  =======================================================
 135:134  kind          0: read; 1: writeback address; 2: writeback data
 133:128  tag           Read: the pending index, returned with the fill.
-                       Writeback: the writeback index (0 to 3), returned
-                       with the completion
+                       Writeback: the writeback index, the lowest with no
+                       completion outstanding (0 to PENDING_ENTRIES + 3),
+                       returned with the completion
 127:0    payload       Read and writeback address: line address in [25:0],
                        other bits 0. Writeback data: the line
 =======  ============  =======================================================
@@ -210,7 +211,10 @@ Bits     Field         Description
 The L2 side must answer every read with one fill and every writeback with one
 completion, in any order. A completion means that the written line is visible
 to every later read from any slice. A read returns the memory's content at
-some time after the read flit was accepted.
+some time after the read flit was accepted. The L2 side accepts
+writeback-channel flits whether or not the slice accepts fills or
+completions. A slice can have PENDING_ENTRIES memory reads (16 by default)
+and PENDING_ENTRIES + 4 writebacks outstanding.
 
 3.5 Transition command and done
 -------------------------------
@@ -365,7 +369,9 @@ At any time at most one slice holds a line with write permission, and no
 slice holds a readable copy while another holds write permission. Writes to
 one line from different slices are therefore performed one after the other,
 in an order chosen by the directory, and a read returns the line with every
-write that precedes it in that order. Which of two slices' requests to one
+write that precedes it in that order. A read whose response is transferred
+after the response of a write to the same line on another slice returns the
+line with that write in place. Which of two slices' requests to one
 line the directory serves first is free.
 
 5.3 Transitions and lookups

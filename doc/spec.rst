@@ -246,17 +246,23 @@ once. A Flush writes the line back if present in M (two flits on the
 writeback channel), invalidates it, and answers FlushAck after the writeback
 completion has returned. A snoop for a line that is absent, or present only as
 an ungranted pending entry, is answered at once. A snoop for a line in the
-slice's eviction buffer is answered after that eviction's writeback
-completion has returned.
+slice's eviction tracking is answered after that eviction's writeback
+completion has returned, and the Put is still sent (the directory ignores
+it). A snoop enters only after every response already produced has been
+transferred, so no response with old data leaves after the acknowledgment.
 
 3.6 Evictions
 -------------
 
-An evicted line in M is written back through one of four writeback buffer
-entries. PutM is sent after the writeback completion has returned. An evicted
-line in S sends PutS at once. A lookup to a line that is in the eviction
-buffer is held in A until that line's PutS or PutM has been sent, so a later
-GetS or GetM for the line always follows the Put on the request class.
+An evicted line is tracked by the pending entry of the fill that evicted it,
+so tracking never runs out and every granted miss sends its memory read at
+once. A line in M is copied to one of two line buffers, which free once both
+writeback flits are accepted. PutS is sent at once and PutM after the
+writeback completion. A lookup to the line is held until the Put is sent and
+the fill's own lookups are answered, so a later GetS or GetM for the line
+always follows the Put on the request class. Flush and walk writebacks use
+four trackers of their own. The writeback index is the lowest with no
+completion outstanding.
 
 3.7 Range messages
 ------------------

@@ -162,32 +162,28 @@ module cmc_slice_pending
   // Line compare
   // ==========================================================================
 
+  // A line has at most one chain tail and at most one eviction, so the indices are encoded
+  // with plain OR trees instead of a priority chain
   logic [ENTRIES-1:0] line_equal;
   logic [ENTRIES-1:0] chain_hit;
+  logic [ENTRIES-1:0] writeback_hit;
 
   always_comb begin
-    compare_match   = 1'b0;
     compare_tail    = '0;
-    compare_getm    = 1'b0;
-    evict_match     = 1'b0;
-    writeback_match = 1'b0;
     writeback_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      line_equal[i] = (entry_line[i] == compare_line);
-      chain_hit[i]  = line_equal[i] && valid[i] && tail[i] && !evicting[i];
-      if (chain_hit[i]) begin
-        compare_match = 1'b1;
-        compare_tail  = INDEX_BITS'(i);
-        compare_getm  = chain_getm[i];
-      end
-      if (line_equal[i] && evicting[i])
-        evict_match = 1'b1;
-      if (line_equal[i] && evict_wait[i]) begin
-        writeback_match = 1'b1;
-        writeback_index = INDEX_BITS'(i);
-      end
+      line_equal[i]    = (entry_line[i] == compare_line);
+      chain_hit[i]     = line_equal[i] && valid[i] && tail[i] && !evicting[i];
+      writeback_hit[i] = line_equal[i] && evict_wait[i];
+      compare_tail     = compare_tail | (chain_hit[i] ? INDEX_BITS'(i) : '0);
+      writeback_index  = writeback_index | (writeback_hit[i] ? INDEX_BITS'(i) : '0);
     end
   end
+
+  assign compare_match   = (chain_hit != '0);
+  assign compare_getm    = ((chain_hit & chain_getm) != '0);
+  assign evict_match     = ((line_equal & evicting) != '0);
+  assign writeback_match = (writeback_hit != '0);
 
   assign writeback_any = (evict_wait != '0);
   assign watch_waiting = evict_wait[watch_index[SELECT_BITS-1:0]];
@@ -250,6 +246,8 @@ module cmc_slice_pending
   // The fill's own entry takes its victim, so a fill never waits for a free entry. The entry
   // stays taken until the Put has been sent, after the writeback completion for a modified
   // line. A snoop answered meanwhile leaves the Put in place, which the directory ignores.
+  // The eviction also lasts until the fill's own lookups are answered, because the entry
+  // then holds the victim's line and must not be found as the tail of a miss.
   logic [ENTRIES-1:0] victim_here;
   logic [ENTRIES-1:0] wait_next;
   logic [ENTRIES-1:0] put_next;
@@ -266,7 +264,8 @@ module cmc_slice_pending
       end
       if (put_sent && put_pick == INDEX_BITS'(i))
         put_next[i] = 1'b0;
-      evict_end[i] = evicting[i] && !wait_next[i] && !put_next[i];
+      evict_end[i] = evicting[i] && !wait_next[i] && !put_next[i]
+                     && (!valid[i] || (release_valid && release_index == INDEX_BITS'(i)));
     end
   end
 
