@@ -113,3 +113,34 @@ C6    high      The slice's l2_ budgets         The top's clock insertion       
                 50 ps and hold on about 204     and its negative is the
                 inputs                          minimum input delay
 ====  ========  ==============================  ==============================  ==============================
+
+1.3 Found by the testbench
+--------------------------
+
+The cases below were found by the top testbench on the RTL and fixed there.
+
+====  ========  ==============================  ==============================  ==============================
+No.   Severity  Failing case                    Fix                             Covered by
+====  ========  ==============================  ==============================  ==============================
+T1    high      A memory read waited for a      A victim is tracked by its      Bench ``test=protocol``
+                writeback buffer reserved for   fill's pending entry; line      (deadlock at cycle 110784
+                its victim. With all four       data uses two buffers that      before the fix),
+                buffers holding PutS and no     free once the flits are         ``test=workload``
+                request credit, the slice's     accepted, so every granted
+                granted misses never read       miss reads at once
+                memory and the directory's
+                table filled
+T2    high      A queued response with the old  A snoop enters only after       Bench ``test=backpressure``
+                line left the slice after its   every response already
+                InvAck, after another slice's   produced has been transferred
+                write had retired
+T3    high      After a shared victim's PutS,   The victim's line is removed    Bench ``test=coherence``
+                the fill's entry stayed a       from the chain when the Put     (``+seed=8`` hung before the
+                chain tail for the victim's     leaves                          fix)
+                line, so a later lookup joined
+                it and never sent GetS
+T4    high      The Range message's flush bit   Flit bit 6 is the documented    Bench ``test=transitions``,
+                was sent in bit 60 and read     flush field                     ``test=axi``
+                from bit 6, so every flush
+                acted as an invalidate
+====  ========  ==============================  ==============================  ==============================
