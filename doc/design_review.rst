@@ -134,9 +134,9 @@ T2    high      A queued response with the old  A snoop enters only after       
                 line left the slice after its   every response already
                 InvAck, after another slice's   produced has been transferred
                 write had retired
-T3    high      After a shared victim's PutS,   The victim's line is removed    Bench ``test=coherence``
-                the fill's entry stayed a       from the chain when the Put     (``+seed=8`` hung before the
-                chain tail for the victim's     leaves                          fix)
+T3    high      After a shared victim's PutS,   The victim's line is removed    Bench ``test=coherence
+                the fill's entry stayed a       from the chain when the Put     +seed=8``, run by hand; that
+                chain tail for the victim's     leaves                          seed is not in the run list
                 line, so a later lookup joined
                 it and never sent GetS
 T4    high      The Range message's flush bit   Flit bit 6 is the documented    Bench ``test=transitions``,
