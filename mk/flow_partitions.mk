@@ -42,6 +42,17 @@ flow_files_cts       = $(call flow_sdc,$(1)) flow/common/pre_cts.tcl flow/common
 flow_files_route     = $(call flow_sdc,$(1))
 flow_files_final     = $(call flow_sdc,$(1))
 
+# Results of an earlier stage that a stage reads, by content. The floorplan
+# reads the synthesized netlist; its source-location attributes are left out,
+# so that an edit that moves lines but changes no logic (a comment, a
+# simulation-only check) keeps the layout.
+flow_results_synth     =
+flow_results_floorplan = grep -v '^ *(\* src = ' $(call flow_result,$(1))/1_2_yosys.v | $(FLOW_CHECKSUM)
+flow_results_place     =
+flow_results_cts       =
+flow_results_route     =
+flow_results_final     =
+
 flow_sections_synth     = Synthesis
 flow_sections_floorplan = Corners Floorplan
 flow_sections_place     = Corners Placement
@@ -63,8 +74,10 @@ flow_number_route     = 5
 flow_number_final     = 6
 
 # A stage that is rebuilt takes every later stage's results with it, since
-# the touch below would otherwise keep them.
-flow_clean_synth     = clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
+# the touch below would otherwise keep them. Synthesis is the exception: the
+# floorplan follows the netlist's content (flow_results_floorplan), so a new
+# netlist with the same logic keeps the later stages.
+flow_clean_synth     = clean_synth
 flow_clean_floorplan = clean_floorplan clean_place clean_cts clean_route clean_finish
 flow_clean_place     = clean_place clean_cts clean_route clean_finish
 flow_clean_cts       = clean_cts clean_route clean_finish
@@ -78,7 +91,8 @@ define flow_stage_checksum
 	   $(FLOW_CHECKSUM) $(call flow_files_$(2),$(1)); \
 	   for section in $(flow_sections_$(2)); do \
 	     awk -v section="$$$$section" -f flow/common/config_section.awk $(call flow_config,$(1)); \
-	   done ) > $(call flow_work,$(1))/checksums/$(2).new
+	   done; \
+	   $(call flow_results_$(2),$(1)) ) > $(call flow_work,$(1))/checksums/$(2).new
 	@if ! cmp -s $(call flow_work,$(1))/checksums/$(2).new $(call flow_work,$(1))/checksums/$(2); then \
 	  echo "$(1): inputs of $(2) changed, rebuilding it"; \
 	  $(call flow_orfs,$(1)) $(flow_clean_$(2)) >/dev/null; \

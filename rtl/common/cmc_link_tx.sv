@@ -68,20 +68,36 @@ module cmc_link_tx (
   assign unused_class_bits = request_payload[70] | response_payload[70];
 
   // Credit accounting
-  // The counters hold a random value until the first reset, so the check
-  // waits until a reset has been seen.
-  logic reset_seen;
+  // Simulation-only guard of the checks below. Its variables start at 0 in
+  // every simulator, also where the design's registers start at random or
+  // all ones. Until the first reset the reset synchronisers and the reset
+  // registers ahead of this module (at most four in a row) can give random
+  // values, so the checks start only after four consecutive cycles in reset,
+  // which no random start can produce.
+`ifndef SYNTHESIS
+  bit [2:0] reset_cycles;
+  bit       reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (reset)
+  initial begin
+    reset_cycles = 3'd0;
+    reset_seen   = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset && reset_cycles >= 3'd3)
       reset_seen <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && reset_seen === 1'b1) begin
+    if (!reset && reset_seen) begin
       assert (request_credits <= 3'd4 && response_credits <= 3'd4)
         else $error("cmc_link_tx: more than 4 credits of one class");
     end
   end
+`endif
 
 endmodule

@@ -362,19 +362,44 @@ module cmc_dir_decide
     end
   end
 
+  // Simulation-only guard of the checks below. Its variables start at 0 in
+  // every simulator, also where the design's registers start at random or
+  // all ones. Until the first reset the reset synchronisers and the reset
+  // registers ahead of this module (at most four in a row) can give random
+  // values, so the checks start only after four consecutive cycles in reset,
+  // which no random start can produce.
+`ifndef SYNTHESIS
+  bit [2:0] reset_cycles;
+  bit       reset_seen;
+
+  initial begin
+    reset_cycles = 3'd0;
+    reset_seen   = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset && reset_cycles >= 3'd3)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset && op_l.valid && !op_l.walker && !blocked && is_get) begin
+    if (!reset && reset_seen && op_l.valid && !op_l.walker && !blocked && is_get) begin
       assert (free_a && (free_b || hit || !view[alloc_way].valid) && (index_a != index_b || hit || !view[alloc_way].valid))
         else $error("cmc_dir_decide: transaction table overflow");
     end
-    if (!reset && op_l.valid && !op_l.walker) begin
+    if (!reset && reset_seen && op_l.valid && !op_l.walker) begin
       assert ((open_match & (open_match - 1'b1)) == '0)
         else $error("cmc_dir_decide: two open transactions on one line");
     end
-    if (!reset && op_l.valid && !op_l.walker && blocked && !op_l.replay) begin
+    if (!reset && reset_seen && op_l.valid && !op_l.walker && blocked && !op_l.replay) begin
       assert (free_valid[source])
         else $error("cmc_dir_decide: replay slots of slice %0d overflow", source);
     end
   end
+`endif
 
 endmodule

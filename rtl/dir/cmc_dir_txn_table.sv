@@ -439,8 +439,32 @@ module cmc_dir_txn_table
   // Protocol checks
   // ==========================================================================
 
+  // Simulation-only guard of the checks below. Its variables start at 0 in
+  // every simulator, also where the design's registers start at random or
+  // all ones. Until the first reset the reset synchronisers and the reset
+  // registers ahead of this module (at most four in a row) can give random
+  // values, so the checks start only after four consecutive cycles in reset,
+  // which no random start can produce.
+`ifndef SYNTHESIS
+  bit [2:0] reset_cycles;
+  bit       reset_seen;
+
+  initial begin
+    reset_cycles = 3'd0;
+    reset_seen   = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset && reset_cycles >= 3'd3)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       for (int j = 0; j < SLICES; j++) begin
         if (snoop_ack[j])
           assert (txn_valid[rsp_txn[j]] && txn_acks[rsp_txn[j]][j] && !txn_snoop[rsp_txn[j]][j])
@@ -451,5 +475,6 @@ module cmc_dir_txn_table
       end
     end
   end
+`endif
 
 endmodule
