@@ -56,7 +56,7 @@ export PDN_TCL             = $(COMMON_DIR)/pdn_block.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY       = 0.62
+export PLACE_DENSITY       = 0.55
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed.tcl
 export FLOW_SCAN_EN_FREE   = 1

@@ -8,9 +8,9 @@ set targets {
   aspect_ratio      {1.0 0.1}
   utilization       {0.46 0.58}
   macro_count       8
-  macro_columns     2
+  macro_columns     4
   edge_distance     5.0
-  pin_clearance     10.0
+  pin_clearance     8.5
   pin_sides {
     s0_*          west
     s1_*          north

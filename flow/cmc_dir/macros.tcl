@@ -1,10 +1,12 @@
 # ============================================================================
-# macros.tcl: SRAM columns of the directory partition
+# macros.tcl: SRAM row of the directory partition
 # ============================================================================
-# One column for each bank group, each of two back-to-back pairs: the west
-# SRAM of a pair faces west and the east one, mirrored, faces east. The logic
-# lanes west of, between and east of the columns take 1, 2 and 1 shares of
-# the free width, since the middle lane serves two columns of pins.
+# The eight banks stand in one row of four back-to-back pairs along the south
+# edge, group 0 in the west half and group 1 in the east half. In each pair
+# the west SRAM faces west and the mirrored east one faces east. The logic
+# above the row is then crossed east to west without a macro in the way,
+# which two columns of the core's height did not allow (run 6). The lanes at
+# the core's edges serve one SRAM's pins and the three inner lanes two.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,7 +15,6 @@ set core  [$block getCoreArea]
 # x on the site grid, y on a 2.16 um grid that keeps the pins on M4 tracks
 set site [expr {round(0.054 * $dbu)}]
 set step [expr {round(2.16 * $dbu)}]
-set gap  $step
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -26,24 +27,22 @@ if {[llength $banks] != 8} {
 }
 set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
 
-set master [[lindex $banks 0] getMaster]
-set sram_width  [$master getWidth]
-set sram_height [$master getHeight]
-set lane [expr {([$core dx] - 4 * $sram_width) / 4}]
-set column_height [expr {2 * $sram_height + $gap}]
-set bottom [expr {(([$core yMin] + ([$core dy] - $column_height) / 2) / $step) * $step}]
+# Lanes
+set sram_width [[[lindex $banks 0] getMaster] getWidth]
+set edge_lane  [expr {round(9.0 * $dbu)}]
+set inner_lane [expr {([$core dx] - 8 * $sram_width - 2 * $edge_lane) / 3}]
 
-foreach group {0 1} {
-  set x [expr {[$core xMin] + $lane + $group * (2 * $sram_width + 2 * $lane)}]
+# Row bottom at least 5 um above the core's edge
+set y [expr {(([$core yMin] + round(5.0 * $dbu) + $step - 1) / $step) * $step}]
+set x [expr {[$core xMin] + $edge_lane}]
+
+foreach {west east} $banks {
   set x [expr {($x / $site) * $site}]
-  set members [lrange $banks [expr {4 * $group}] [expr {4 * $group + 3}]]
-  foreach {west east} $members pair {1 0} {
-    set y [expr {$bottom + $pair * ($sram_height + $gap)}]
-    $west setOrient R0
-    $west setLocation $x $y
-    $west setPlacementStatus FIRM
-    $east setOrient MY
-    $east setLocation [expr {$x + $sram_width}] $y
-    $east setPlacementStatus FIRM
-  }
+  $west setOrient R0
+  $west setLocation $x $y
+  $west setPlacementStatus FIRM
+  $east setOrient MY
+  $east setLocation [expr {$x + $sram_width}] $y
+  $east setPlacementStatus FIRM
+  set x [expr {$x + 2 * $sram_width + $inner_lane}]
 }
