@@ -1,15 +1,18 @@
 # ============================================================================
 # flow_top.mk: physical flow of the top level
 # ============================================================================
-# The top reads the partitions' abstracts from build/flow/NAME/abstract.
-# ABSTRACT_HOME may point elsewhere while those do not exist yet.
+# The top reads the partitions' hand-off views from PARTITION_VIEWS, one
+# folder a partition (cmc_slice/cmc_slice.lef, cmc_slice_slow.lib and so on),
+# as their -views targets write them into build/views.
 
-TOP_THREADS   ?= 4
-TOP_CONFIG    ?= flow/cmc_top/config.mk
-TOP_WORK       = $(abspath build/flow/cmc_top)
-TOP_RESULTS    = $(TOP_WORK)/results/asap7/cmc_top/base
-TOP_REPORTS    = $(TOP_WORK)/reports/asap7/cmc_top/base
-TOP_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
+TOP_THREADS      ?= 4
+TOP_CONFIG       ?= flow/cmc_top/config.mk
+TOP_WORK          = $(abspath build/flow/cmc_top)
+TOP_RESULTS       = $(TOP_WORK)/results/asap7/cmc_top/base
+TOP_REPORTS       = $(TOP_WORK)/reports/asap7/cmc_top/base
+TOP_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
+PARTITION_VIEWS  ?= build/views
+PARTITION_GDS_MISSING ?=
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -17,21 +20,34 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
-  $(if $(ABSTRACT_HOME),ABSTRACT_HOME=$(abspath $(ABSTRACT_HOME)))
+  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+  PARTITION_GDS_MISSING="$(PARTITION_GDS_MISSING)"
 
-# ORFS follows its own inputs by date but not the hook scripts. A stage whose
-# scripts changed is cleaned, so that it and every later stage run again.
+# Views that each stage reads. Synthesis takes the slow Liberty for the
+# partitions' ports, the floorplan reads the LEF and every corner, and the
+# final stage merges the GDS.
+top_view         = $(abspath $(PARTITION_VIEWS))/$(1)/$(1)$(2)
+top_views_synth  = $(foreach name,cmc_slice cmc_dir,$(call top_view,$(name),_slow.lib))
+top_views_floorplan = $(foreach name,cmc_slice cmc_dir,$(call top_view,$(name),.lef) $(call top_view,$(name),_fast.lib))
+top_views_final  = $(foreach name,$(filter-out $(PARTITION_GDS_MISSING),cmc_slice cmc_dir),$(call top_view,$(name),.gds))
+
+# ORFS follows its own inputs by date but not the hook scripts or the views.
+# A stage whose scripts or views changed is cleaned, so that it and every
+# later stage run again.
 top_inputs_synth     = flow/cmc_top/config.mk $(TOP_CONFIG) constraints/cmc_top.sdc
 top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow/cmc_top/pins.tcl \
                        flow/cmc_top/macros.tcl flow/cmc_top/pdn.tcl \
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl
 top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl
+top_inputs_route     =
+top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
 
 # $(1) stage, $(2) ORFS clean target
 define top_stage_checksum
 	@mkdir -p $(TOP_WORK)/checksums
-	@( echo "$(TOP_DONT_USE) $(ABSTRACT_HOME)"; sha256sum $(top_inputs_$(1)) ) > $(TOP_WORK)/checksums/$(1).new
+	@( echo "$(TOP_DONT_USE) $(abspath $(PARTITION_VIEWS)) $(PARTITION_GDS_MISSING)"; \
+	   sha256sum $(top_inputs_$(1)) $(top_views_$(1)) /dev/null ) > $(TOP_WORK)/checksums/$(1).new
 	@if ! cmp -s $(TOP_WORK)/checksums/$(1).new $(TOP_WORK)/checksums/$(1); then \
 	  echo "cmc_top: inputs of $(1) changed, rebuilding it"; \
 	  $(top_orfs) $(2) >/dev/null; \
@@ -39,7 +55,8 @@ define top_stage_checksum
 	@mv $(TOP_WORK)/checksums/$(1).new $(TOP_WORK)/checksums/$(1)
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-clock-report top-picture doc-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clock-report top-picture \
+        top-picture-final doc-picture
 
 top-synth:
 	$(call top_stage_checksum,synth,clean_synth)
@@ -60,6 +77,17 @@ top-cts: top-place
 	$(call top_stage_checksum,cts,clean_cts)
 	$(top_orfs) cts
 
+# Global and detailed routing, antenna repair and filler cells
+top-route: top-cts
+	$(call top_stage_checksum,route,clean_route)
+	$(top_orfs) route
+
+# Final report with the SPEF read for each corner, and the GDS with the
+# partitions' GDS merged
+top-final: top-route
+	$(call top_stage_checksum,final,clean_finish)
+	$(top_orfs) finish
+
 top-clock-report: top-cts
 	for corner in slow fast; do \
 	  $(top_orfs) run \
@@ -70,11 +98,16 @@ top-clock-report: top-cts
 	    REPORT_DIR=$(TOP_REPORTS) || exit 1; \
 	done
 
-# Layout picture of the placed top, drawn off screen
+# Layout pictures of the placed and the routed top, drawn off screen
 top-picture: top-place
 	RESULTS_DIR=$(TOP_RESULTS) PICTURE_FILE=$(TOP_WORK)/cmc_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl
 	test -s $(TOP_WORK)/cmc_top_placed.png
+
+top-picture-final: top-final
+	RESULTS_DIR=$(TOP_RESULTS) PICTURE_SOURCE=6_final PICTURE_FILE=$(TOP_WORK)/cmc_top_final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl
+	test -s $(TOP_WORK)/cmc_top_final.png
 
 # The README's small picture of the placed top
 doc-picture: top-place

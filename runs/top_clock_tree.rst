@@ -31,6 +31,9 @@ carries its own insertion delay. The tree has three parts:
    slices. The top's tree is then delayed at its root, one BUFx24 stage at a
    time, until the mean of its registers meets the mean of the partitions'
    registers (pin arrival plus the view's insertion delay).
+4. Every leaf net whose registers arrive more than 25 ps before the mean of
+   their clock's registers gets buffers of its own driver's cell at its
+   driver, until it is within 12.5 ps of the mean (section 5).
 
 reg_clk is declared as a combinational generated clock on the output of its
 gate (edges 1, 2, 5), so that its source latency is traced from CLK to GCLK
@@ -148,4 +151,52 @@ whose gate stands 28 ps late.
 - The stop on a partition view without insertion delay (FLW-986 in
   flow/cmc_top/post_cts.tcl) was added after this run. It was seen to fail
   on a copy of the slice's slow view with its clock-tree lines removed, not
-  in a flow run.
+  in a flow run. It now also stops on a view written before the partition's
+  tree (section 5).
+
+5 Early leaves
+==============
+
+On the views written from the partitions' 4_cts databases of the rebuild
+(runs/top_route.rst), the tree of the previous section gave the port
+registers below. The leaves next to the clock port arrived early, not the
+gated registers late::
+
+    u_done_queue      clknet_leaf_50_clk   n=  11   -70.8   -69.8
+    u_cmd_queue       clknet_leaf_52_clk   n=   7   -46.2   -45.6
+    u_clkrst.u_reg_sync  clknet_leaf_54_clk  n=  1   -55.3   -55.3
+    u_xbar_stage2     clknet_leaf_49_clk   n=   1   -55.2   -55.2
+
+These leaves stand near the clock port below the directory, so the tree
+builder reaches them through fewer stages than the leaves at the die's
+edges. flow/cmc_top/post_cts.tcl now delays every leaf that is more than
+25 ps early, once the partitions and the delay stages have their place, with
+buffers of the leaf driver's own cell (BUFx24) at that driver. On the same
+4_cts database, 16 leaves of clk took 2 or 3 buffers each and no reg_clk
+leaf took any. The figures are given below, as offsets of the port
+registers from the mean of all registers of their clock, with placement
+parasitics and one corner loaded.
+
+===============================  ================  ================
+Figure                           Before            After
+===============================  ================  ================
+clk port registers, SS           -70.8 / +36.1 ps  -31.4 / +27.2 ps
+clk port registers, FF           -48.0 / +31.6 ps  -17.7 / +26.1 ps
+reg_clk port registers, SS       -20.0 / +13.9 ps  -20.0 / +13.9 ps
+clk mean, SS                     533.7 ps          542.5 ps
+===============================  ================  ================
+
+The after column comes from the new leaf step run on a copy of the 4_cts
+database in a session of its own, not from a flow run, so the hold repair
+that follows it in the flow was not redone. The routed run of
+runs/top_route.rst was built before this step.
+
+A view written before the partition's tree has a min_clock_tree_path of 0
+and a max_clock_tree_path of its ideal clock net (416.8 ps for the slice,
+with 1,264 fF on its clock pin). The tree then put the partitions' registers
+at 1,007 ps against 840 ps for the top's after 16 delay stages, and hold
+repair stopped with RSZ-0060 after 4,230 buffers. block_insertion in
+flow/cmc_top/post_cts.tcl now returns no insertion for such a view, so the
+flow stops with FLW-986. Run on the trial views' slow Liberty, it gave 0 for
+both partitions, and 292.3 ps (slice) and 293.7 ps (directory) on the 4_cts
+views, in a session that called the procedure alone.

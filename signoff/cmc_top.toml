@@ -10,6 +10,11 @@ synth = "build/flow/cmc_top/results/asap7/cmc_top/base/1_2_yosys.v"
 odb   = "build/flow/cmc_top/results/asap7/cmc_top/base/6_final.odb"
 gds   = "build/flow/cmc_top/results/asap7/cmc_top/base/6_final.gds"
 
+# The partitions' hand-off views, as their -views targets write them. Trial
+# views elsewhere are named by -D partition_views=FOLDER.
+[vars]
+partition_views = "build/views"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -30,15 +35,15 @@ sdc  = ["constraints/cmc_top.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "cmc_slice"
-lef  = "build/flow/cmc_slice/abstract/cmc_slice.lef"
-gds  = "build/flow/cmc_slice/results/asap7/cmc_slice/base/6_final.gds"
-lib  = { slow = "build/flow/cmc_slice/abstract/cmc_slice_slow.lib", typical = "build/flow/cmc_slice/abstract/cmc_slice_typical.lib", fast = "build/flow/cmc_slice/abstract/cmc_slice_fast.lib" }
+lef  = "$partition_views/cmc_slice/cmc_slice.lef"
+gds  = "$partition_views/cmc_slice/cmc_slice.gds"
+lib  = { slow = "$partition_views/cmc_slice/cmc_slice_slow.lib", typical = "$partition_views/cmc_slice/cmc_slice_typical.lib", fast = "$partition_views/cmc_slice/cmc_slice_fast.lib" }
 
 [[macro]]
 name = "cmc_dir"
-lef  = "build/flow/cmc_dir/abstract/cmc_dir.lef"
-gds  = "build/flow/cmc_dir/results/asap7/cmc_dir/base/6_final.gds"
-lib  = { slow = "build/flow/cmc_dir/abstract/cmc_dir_slow.lib", typical = "build/flow/cmc_dir/abstract/cmc_dir_typical.lib", fast = "build/flow/cmc_dir/abstract/cmc_dir_fast.lib" }
+lef  = "$partition_views/cmc_dir/cmc_dir.lef"
+gds  = "$partition_views/cmc_dir/cmc_dir.gds"
+lib  = { slow = "$partition_views/cmc_dir/cmc_dir_slow.lib", typical = "$partition_views/cmc_dir/cmc_dir_typical.lib", fast = "$partition_views/cmc_dir/cmc_dir_fast.lib" }
 
 [[macro]]
 name  = "thermal_sensor"

@@ -10,11 +10,11 @@ export DESIGN_NAME     = cmc_top
 export DESIGN_NICKNAME = cmc_top
 export PLATFORM        = asap7
 
-# Partition abstracts, as the partitions' flow writes them
-ABSTRACT_HOME ?= $(REPO_DIR)/build/flow
-SLICE_VIEWS    = $(ABSTRACT_HOME)/cmc_slice/abstract/cmc_slice
-DIR_VIEWS      = $(ABSTRACT_HOME)/cmc_dir/abstract/cmc_dir
-SENSOR_VIEWS   = $(REPO_DIR)/views/thermal_sensor
+# Hand-off views of the partitions, as their -views targets write them
+PARTITION_VIEWS ?= $(REPO_DIR)/build/views
+SLICE_VIEWS      = $(PARTITION_VIEWS)/cmc_slice/cmc_slice
+DIR_VIEWS        = $(PARTITION_VIEWS)/cmc_dir/cmc_dir
+SENSOR_VIEWS     = $(REPO_DIR)/views/thermal_sensor
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -99,6 +99,23 @@ export HOLD_SLACK_MARGIN   = 15
 export SETUP_SLACK_MARGIN  = 0
 
 # ----------------------------------------------------------------------------
-# Final report
+# Routing
 # ----------------------------------------------------------------------------
-export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+# Signals route on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER above),
+# so M8 and M9 carry the grid alone
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(LEVEL_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_corners.tcl
+
+# The SRAMs inside the partitions and the sensor have no layout of their own.
+# PARTITION_GDS_MISSING lets the merge pass without a partition's GDS, which
+# only trial views may lack. It must stay empty for a hand-off GDS.
+PARTITION_GDS_MISSING ?=
+export ADDITIONAL_GDS      = $(foreach name,$(filter-out $(PARTITION_GDS_MISSING),cmc_slice cmc_dir), \
+                               $(PARTITION_VIEWS)/$(name)/$(name).gds)
+export GDS_ALLOW_EMPTY     = fakeram.*|thermal_sensor$(foreach name,$(PARTITION_GDS_MISSING),|$(name))

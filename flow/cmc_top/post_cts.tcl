@@ -20,7 +20,9 @@ proc late_arrival {pin} {
 
 # A block's own insertion delay in ps: the midpoint of the rising
 # min_clock_tree_path and max_clock_tree_path of its clock pin, as its slow
-# view gives them. A block without them (the sensor) has none.
+# view gives them. A block without them (the sensor) has none, and neither
+# has a view written before its tree, whose minimum is 0 and whose maximum
+# is the delay of its ideal clock net.
 proc block_insertion {master} {
   foreach file $::env(ADDITIONAL_LIBS) {
     set channel [open $file]
@@ -36,7 +38,7 @@ proc block_insertion {master} {
         lappend values $value
       }
     }
-    if {[llength $values] == 2} {
+    if {[llength $values] == 2 && [lindex $values 0] > 0.0} {
       return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
     }
     return 0.0
@@ -368,6 +370,71 @@ while {$stages < 16} {
 }
 utl::info FLW 985 "post_cts: $stages delay stages ahead of the top's tree"
 
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+# The leaves next to the clock port, which clock the done queue, part of the
+# command queue and the reset synchronisers, arrive 50 to 70 ps before the
+# mean of their clock's registers at SS. Those registers sit on port paths,
+# whose arrival must stay within 5% of the period of the mean. Every leaf
+# more than 25 ps early gets buffers of its own driver's cell at its driver
+# until it is within half a stage of the mean.
+proc pins_mean {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [late_arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Register clock pins of a clock, without the blocks, by leaf net
+proc clock_leaves {clock} {
+  set leaves {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [late_arrival $pin] eq ""} {
+      continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] $pin
+  }
+  return $leaves
+}
+
+set delayed {}
+foreach clock {clk reg_clk} {
+  set leaves [clock_leaves $clock]
+  set mean [pins_mean [concat {*}[dict values $leaves]]]
+  dict for {name pins} $leaves {
+    set leaf_mean [pins_mean $pins]
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$leaf_mean > $mean - 25.0 || $driver eq "NULL" || [is_gate [$driver getInst]]} {
+      continue
+    }
+    set leaf_cell [[[$driver getInst] getMaster] getName]
+    set first [sta::sta_to_db_pin [lindex $pins 0]]
+    set before $leaf_mean
+    set count 0
+    while {$count < 4 && $leaf_mean < $mean - 12.5} {
+      set net [$first getNet]
+      lassign [box_centre [[$net getFirstOutput] getBBox]] x y
+      insert_buffer -buffer_cell $leaf_cell -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkdelay_leaf -net_name clk_delay_leaf
+      estimate_parasitics -placement
+      set leaf_mean [pins_mean $pins]
+      incr count
+    }
+    lappend delayed [list $clock $name [llength $pins] $count $leaf_cell $before $leaf_mean $mean]
+  }
+}
+foreach entry $delayed {
+  utl::info FLW 987 [format "post_cts: %s leaf %s (%d registers), %d x %s, %.1f to %.1f ps, mean %.1f ps" \
+    {*}$entry]
+}
+
 # Each hung pin's arrival against its target, once every pin has its place
 set top_mean [mean_arrival [tree_registers $root 1]]
 set report [open $::env(REPORTS_DIR)/hung_clock_pins.rpt w]
@@ -399,4 +466,7 @@ close $report
 # ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
+# Every block pin is hung above, so the common step has no macro clock pin
+# left to place
+set ::macro_clock_pins {}
 source [file join [file dirname [info script]] .. common post_cts.tcl]
