@@ -502,9 +502,10 @@ Level        Die (um)            Core (um)           Macros
 cmc_slice    94.50 x 150.12      92.34 x 147.96      two columns at the west
                                                      (mirrored) and east edges,
                                                      tag SRAMs at the north
-cmc_dir      118.80 x 118.80     116.64 x 116.64     two columns of
-                                                     back-to-back pairs, one
-                                                     column a bank group
+cmc_dir      118.80 x 118.80     116.64 x 116.64     one row of four
+                                                     back-to-back pairs along
+                                                     the south edge, group 0
+                                                     west and group 1 east
 cmc_top      423.79 x 293.76     die less 5 um       slices along the north
                                                      edge 11.77 um apart,
                                                      directory below slices 1
@@ -518,6 +519,15 @@ have to leave through the 4 um channel above it, where their input hold
 buffers would crowd. Link and scan pins are on the south edge. The
 directory's link pins face their slices (s0 west, s1 and s2 north, s3 east)
 and its command pins face the command queue on the south edge.
+
+The directory's SRAMs stand in a row 5.4 um above the core's south edge.
+Each pair's west SRAM faces west and its mirrored east SRAM faces east, so
+that every pin faces a lane of logic (9 um at the core's edges, 10.6 um
+between pairs). The plan's two columns of back-to-back pairs were 86 um tall
+and left 15 um above and below each for all east-west wiring, and the first
+global route stopped there with 319 overflows (runs/dir_route.rst, run 6).
+Above the row the logic is crossed freely, and the side link pins start
+54 um above the die's south edge, clear of the row.
 
 7.2 Budgets
 -----------
@@ -552,8 +562,9 @@ net before the tree is built and are then connected to the nearest leaf that
 clocks registers, so that the SRAMs are clocked with the registers instead
 of on an earlier macro tree. Clock gates stay on their own tree, which
 leads the registers by the gate and its branch. Hold is repaired with a
-10 ps margin, because flat timing reads a few ps worse inside a block than
-the block does alone.
+15 ps margin, because sign-off read the slice's fast-corner hold 10 ps below
+the flow's own figure (run 5) and flat timing reads a few ps worse inside a
+block than the block does alone.
 
 The top's tree clocks each partition early by that partition's own insertion
 delay, read from its clock-tree or final Liberty view, so that the

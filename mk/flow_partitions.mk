@@ -135,16 +135,17 @@ $(2)-final: $(2)-route
 	$(call flow_stage_checksum,$(1),final)
 	$(call flow_orfs,$(1)) finish
 
-# Timing views and abstract for the top, one corner a session
+# Timing views and abstract of the placed level, one corner a session, laid
+# out as the hand-off views, for the top's early runs before routing
 $(2)-abstract: $(2)-$(if $(filter 4_cts,$(ABSTRACT_SOURCE)),cts,place)
-	@mkdir -p $(call flow_work,$(1))/abstract
+	@mkdir -p $(abspath build/abstract/$(1))
 	for corner in slow typical fast; do \
 	  $(call flow_orfs,$(1)) run \
 	    RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	    ABSTRACT_CORNER=$$$$corner \
-	    ABSTRACT_DIR=$(call flow_work,$(1))/abstract || exit 1; \
+	    ABSTRACT_DIR=$(abspath build/abstract/$(1)) || exit 1; \
 	done
 
 # Hand-off views of the routed level: LEF, Liberty for each corner written

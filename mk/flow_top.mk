@@ -7,7 +7,7 @@
 
 TOP_THREADS      ?= 4
 TOP_CONFIG       ?= flow/cmc_top/config.mk
-TOP_WORK          = $(abspath build/flow/cmc_top)
+TOP_WORK         ?= $(abspath build/flow/cmc_top)
 TOP_RESULTS       = $(TOP_WORK)/results/asap7/cmc_top/base
 TOP_REPORTS       = $(TOP_WORK)/reports/asap7/cmc_top/base
 TOP_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*

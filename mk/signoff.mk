@@ -19,20 +19,22 @@ early-cmc_dir: dir-synth
 	  --early $(if $(wildcard $(DIR_BASE)/3_place.odb),$(DIR_BASE)/3_place.odb,$(DIR_BASE)/1_2_yosys.v) \
 	  --out build/signoff/cmc_dir.early
 
-# The top's synthesis reads the partitions' abstracts
+# The top's early run reads the placed partitions' abstracts and has a work
+# folder of its own, so that the routed top is kept
+TOP_EARLY_WORK = build/flow/cmc_top_early
 early-cmc_top: slice-abstract dir-abstract
-	$(MAKE) top-synth
-	signoff run signoff/cmc_top.toml -j $(EARLY_CORES) --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/cmc_top.early
+	$(MAKE) top-synth PARTITION_VIEWS=build/abstract TOP_WORK=$(abspath $(TOP_EARLY_WORK))
+	signoff run signoff/cmc_top.toml -j $(EARLY_CORES) -D partition_views=build/abstract \
+	  --early $(TOP_EARLY_WORK)/results/asap7/cmc_top/base/1_2_yosys.v --out build/signoff/cmc_top.early
 
 early: early-cmc_slice early-cmc_dir early-cmc_top
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of every routed level, with the project's own scripts
 # ----------------------------------------------------------------------------
-# The top has no routing stage yet, so only the partitions are judged whole.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-cmc_slice signoff-cmc_dir
+.PHONY: signoff signoff-cmc_slice signoff-cmc_dir signoff-cmc_top
 
 signoff-cmc_slice: slice-final
 	signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/cmc_slice
@@ -40,6 +42,9 @@ signoff-cmc_slice: slice-final
 signoff-cmc_dir: dir-final
 	signoff run signoff/cmc_dir.toml -j $(SIGNOFF_JOBS) --out build/signoff/cmc_dir
 
-signoff: signoff-cmc_slice signoff-cmc_dir
-	$(MAKE) --no-print-directory reset-xcheck-rtl scan-shift-slice scan-shift-dir
-	$(MAKE) --no-print-directory report-layout-slice report-layout-dir report-clock-slice report-clock-dir
+signoff-cmc_top: slice-views dir-views top-final
+	signoff run signoff/cmc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cmc_top
+
+signoff: signoff-cmc_slice signoff-cmc_dir signoff-cmc_top
+	$(MAKE) --no-print-directory reset-xcheck scan-shift
+	$(MAKE) --no-print-directory reports

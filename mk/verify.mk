@@ -26,7 +26,7 @@ scan-shift-dir: dir-place
 	python3 scripts/scan_shift.py cmc_dir
 
 # The top's 24 chains run through the placed top and both partitions' netlists
-scan-shift-top: slice-place dir-place $(if $(SCAN_TOP_DB),,top-place)
+scan-shift-top: slice-views dir-views $(if $(SCAN_TOP_DB),,top-place)
 	python3 scripts/scan_shift.py cmc_top $(if $(SCAN_TOP_DB),--database $(SCAN_TOP_DB))
 
 scan-shift: scan-shift-slice scan-shift-dir scan-shift-top
@@ -60,8 +60,8 @@ reset-xcheck-netlist: slice-synth dir-synth
 	python3 scripts/reset_xcheck.py cmc_dir --netlist $(call verify_netlist,$(DIR_RESULT)) \
 	  --out $(VERIFY_BUILD)/reset/cmc_dir_netlist
 
-# The top's synthesis reads the partitions' abstracts, which must exist
-reset-xcheck-netlist-top: slice-synth dir-synth top-synth
+# The top's synthesis reads the partitions' hand-off views
+reset-xcheck-netlist-top: slice-views dir-views top-synth
 	python3 scripts/reset_xcheck.py cmc_top \
 	  --netlist $(call verify_netlist,$(TOP_RESULT)) $(call verify_netlist,$(SLICE_RESULT)) \
 	  $(call verify_netlist,$(DIR_RESULT)) --out $(VERIFY_BUILD)/reset/cmc_top_netlist
