@@ -35,31 +35,6 @@ module cmc_link_rx #(
   logic        initial_done;
   logic        unused_pop;
 
-  // Simulation-only guard of the checks below. Its variables start at 0 in
-  // every simulator, also where the design's registers start at random or
-  // all ones. Until the first reset the reset synchronisers and the reset
-  // registers ahead of this module (at most four in a row) can give random
-  // values, so the checks start only after four consecutive cycles in reset,
-  // which no random start can produce.
-`ifndef SYNTHESIS
-  bit [2:0] reset_cycles;
-  bit       reset_seen;
-
-  initial begin
-    reset_cycles = 3'd0;
-    reset_seen   = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!reset)
-      reset_cycles <= 3'd0;
-    else if (reset_cycles != 3'd7)
-      reset_cycles <= reset_cycles + 3'd1;
-    if (reset && reset_cycles >= 3'd3)
-      reset_seen <= 1'b1;
-  end
-`endif
-
   // Input register
   always_ff @(posedge clk) begin
     if (reset)
@@ -121,15 +96,6 @@ module cmc_link_rx #(
       for (genvar i = 0; i < 4; i++) begin : g_entry
         assign entry[c][i] = '0;
       end
-
-`ifndef SYNTHESIS
-      always_ff @(posedge clk) begin
-        if (!reset && reset_seen) begin
-          assert (!arrives[c] || ready[c])
-            else $error("cmc_link_rx: unbuffered response not taken");
-        end
-      end
-`endif
     end
 
     // Credit return: four at the start, then one per flit consumed
@@ -147,15 +113,6 @@ module cmc_link_rx #(
         link_credit[c] <= (owed[c] != 3'd0) || consume[c];
       end
     end
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk) begin
-      if (!reset && reset_seen) begin
-        assert (!(push[c] && (count[c] == 3'd4)))
-          else $error("cmc_link_rx: class buffer overflow");
-      end
-    end
-`endif
   end
 
   always_ff @(posedge clk) begin
@@ -172,5 +129,51 @@ module cmc_link_rx #(
   assign request_payload  = payload[0];
   assign response_valid   = valid[1];
   assign response_payload = payload[1];
+
+  // Simulation-only guard of the checks below. Its variables start at 0 in
+  // every simulator, also where the design's registers start at random or
+  // all ones. Until the first reset the reset synchronisers and the reset
+  // registers ahead of this module (at most four in a row) can give random
+  // values, so the checks start only after four consecutive cycles in reset,
+  // which no random start can produce.
+`ifndef SYNTHESIS
+  bit [2:0] reset_cycles;
+  bit       reset_seen;
+
+  initial begin
+    reset_cycles = 3'd0;
+    reset_seen   = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset && reset_cycles >= 3'd3)
+      reset_seen <= 1'b1;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_check
+    localparam bit BUFFERED = (c == 0) || RESPONSE_BUFFER;
+
+    if (BUFFERED) begin : g_buffer
+      always_ff @(posedge clk) begin
+        if (!reset && reset_seen) begin
+          assert (!(push[c] && (count[c] == 3'd4)))
+            else $error("cmc_link_rx: class buffer overflow");
+        end
+      end
+    end
+    else begin : g_direct
+      always_ff @(posedge clk) begin
+        if (!reset && reset_seen) begin
+          assert (!arrives[c] || ready[c])
+            else $error("cmc_link_rx: unbuffered response not taken");
+        end
+      end
+    end
+  end
+`endif
 
 endmodule
