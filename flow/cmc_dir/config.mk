@@ -76,3 +76,11 @@ export POST_CTS_TCL        = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 15
 export SETUP_SLACK_MARGIN  = 0
 
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The last setup misses after routing are closed by Vt swap on the routed
+# database, ahead of extraction and the final report (run 7: 2 endpoints,
+# -22.7 ps at SS on the link 0 receiver's paths to bank 3).
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/eco_vt_swap.tcl
