@@ -35,6 +35,10 @@ cmc_top      1       10,000     4 cmc_slice, 1 cmc_dir,           channels
 
 Cell counts are the planning estimates. Measured counts are in runs/.
 
+The RTL is frozen at commit c8cd57c, after the first full pass of every
+level (run 7). A later RTL change must give its reason, a report, a review
+finding or a failing test, in its commit message.
+
 2 Clocks, modes and resets
 ==========================
 

@@ -34,6 +34,11 @@ Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Are
 5     cmc_dir    placed      +24 ps     0           -0.3 ps   -         -    50.5%            dir_timing.rst
 5     cmc_top    placed      +220 ps    0           -         -         -    9,790 cells      this page
 6     cmc_dir    global rt.  +0.5 ps    0           +10 ps    319       -    +3.6% hold bufs  dir_route.rst
+7     cmc_slice  routed      +18.1 ps   0           +11.5 ps  0         0    3,840 um2, 54.3% full_pass.rst
+7     cmc_dir    routed      -22.7 ps   -0.024 ns   +0.1 ps   0         0    56%              full_pass.rst
+7     cmc_dir    Vt ECO      +3.8 ps    0           +0.1 ps   0         -    21 cells to SLVT full_pass.rst
+7     cmc_top    tree        +42.1 ps   0           +9.9 ps   -         -    -                full_pass.rst
+7     cmc_top    global rt.  -          -           -         1,157     -    -                full_pass.rst
 ====  =========  ==========  =========  ==========  ========  ========  ===  ===============  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -67,7 +72,16 @@ flow's metric with scan_en free. The top's row is an OpenSTA session on its
 metric, with scan_en free, reads -260 ps, all of it on scan_en paths into
 the slices that exist only at the functional period.
 
+Run 7 is the first full pass of every level on the RTL of commit c8cd57c
+(runs/full_pass.rst). Its slice row is sign-off's, whose whole run is OPEN
+on scan-enable slew alone. The directory's routed row is the flow's final
+report and sign-off's setup item, which agree to 0.01 ps, and its ECO row is
+the flow's final report after the Vt swap; hold is the flow's figure at FF.
+The top's tree row is the clock report on 4_cts with the partitions' final
+views and placement parasitics (SS setup, FF hold), and its global route
+stopped on congestion.
+
 The pictures in runs/pictures are drawn from the placed databases of run 5
-by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``;
-cmc_slice_routed.png is the routing picture that the flow's final report
-writes for the slice of run 5.
+by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.
+cmc_slice_routed.png and cmc_dir_routed.png are the pictures that the
+flow's final report writes for the routed partitions of run 7.

@@ -42,6 +42,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   # Logic cells on the failing paths that are not yet SLVT
   set count 0
   foreach path $paths {
+    # The points start on the launching clock's tree, which is left alone:
+    # only cells after the launching register are taken
+    set data 0
     foreach point [get_property $path points] {
       set pin  [get_property $point pin]
       set cell [get_cells -quiet -of_objects $pin]
@@ -49,8 +52,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         continue
       }
       set master [get_property $cell ref_name]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] ||
-          ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+      if {[regexp {^(DFF|SDF|DHL|DLL|fakeram)} $master]} {
+        set data 1
+        continue
+      }
+      if {!$data || [regexp {^(TIE|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
         continue
       }
       set name [get_full_name $cell]
