@@ -51,11 +51,12 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) \
 # The die is sized from the partitions' outlines in floorplan.tcl, which sets
 # DIE_AREA and CORE_AREA before the floorplan is initialised. The north margin
 # holds the L2 port buffers above the slices, and the south margin the command
-# and done queues below the directory.
+# and done queues below the directory. At 8.64 um the queues' fence was
+# 5.4 um tall and global routing overflowed there (run 7).
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
 export FLOORPLAN_EDGE      = 5.0
 export FLOORPLAN_NORTH     = 4.32
-export FLOORPLAN_SOUTH     = 8.64
+export FLOORPLAN_SOUTH     = 17.28
 export FLOORPLAN_CHANNEL   = 12.0
 
 export MIN_ROUTING_LAYER   = M2
