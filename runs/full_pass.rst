@@ -102,12 +102,32 @@ four-state reset simulation pass on the final netlist. report_clock gives
 277 to 351 ps of insertion and 73.6 ps of skew at SS, with every SRAM
 within its window. SLVT share is 10.1%.
 
-Two classes fail beyond setup before the swap, and both stand in
-signoff/pending. Clock slew at TT reads 129.4 ps against 60 ps at 87 of
-4,595 clock pins (the reset register's first), while SS and FF pass. The
-GDS written again after the swap lacks 4 M2 shapes of the database in scan
-flops that no swap touched, while the GDS first written from the same
-routing passed.
+The whole sign-off run after the swap passed 22 checks, setup among them
+(36 of 36 slack items, +3.8 ps at SS, hold +0.09 ps), and failed on the
+classes below, which stand in signoff/pending.
+
+=========  =================================================================
+Check      Finding
+=========  =================================================================
+routing    corner spacing on M2 (574), M3 (3,362) and M4 (949) and 16
+           LEF58 end-of-line markers, mostly above the SRAM row between
+           y = 58 and 93 um, though the router ended with none
+drc        the same classes in the GDS: M2.S.6 (206), M3.S.6 (1,080),
+           V1.M2.EN.2 (10,185), V1.S.3 (10), M2.S.2 (1), on 36 of 144
+           windows
+lvs, drc   4 M2 shapes of the database missing from the GDS written again
+           after the swap, in scan flops that no swap touched; the GDS first
+           written from the same routing had them
+clocks     clock slew at TT 129.4 ps against 60 ps at 87 of 4,595 clock
+           pins, while SS and FF pass
+rtl        10 of 302 outputs and 1,531 of 4,423 registers' next states
+           differ from the RTL, with 391 RTL and 344 netlist registers left
+           without a partner (the transaction table's txn_snoop and the link
+           receivers' credit counters), while equiv proves the final netlist
+           equal to the synthesised one
+=========  =================================================================
+
+None of these causes was examined in this run.
 
 .. image:: pictures/cmc_dir_routed.png
    :width: 50%
