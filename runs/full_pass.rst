@@ -74,8 +74,8 @@ repair, judged before the run, showed why: on the old two columns at a
 placement density of 0.52 it still overflowed after 27 extra iterations,
 when it was stopped, while the row gave no overflow at 32.7% usage and
 placed slack rose from +29.8 to +50.4 ps. In run 7 global routing ended
-with no overflow at 35.6% usage and detailed routing with no violation, in
-two hours at 6 threads, with 4,842 hold buffers. Utilization is 56% of the
+with no overflow at 35.6% usage and detailed routing with no violation by
+the router's own count, in two hours at 6 threads, with 4,842 hold buffers. Utilization is 56% of the
 core (flow), 55.2% by report_layout.
 
 Routing left 2 endpoints at -22.7 ps at SS, from the link 0 receiver's
