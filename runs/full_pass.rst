@@ -137,14 +137,9 @@ None of these causes was examined in this run.
 
 On the final views the top's tree met the partitions' insertion with 7
 delay stages (top registers 485.6 ps against the partitions' 486.2 ps at SS)
-and left the flow's setup at -196 ps, all of it on scan_en paths into the
-slices, which exist only with scan_en free. Hold repair inserted 2,242
-buffers and left -48.8 ps on the scan-enable pins of u_regs, which sign-off
-holds constant in every mode. The early sign-off run on 4_cts.odb with the
-final views passed its lock, placement, exceptions, constrained and sdc
-checks.
-
-Global routing then stopped after 28 minutes with 1,157 overflows::
+and the clock report on 4_cts gave setup +42.1 ps at SS and hold +9.9 ps at
+FF, with the port registers within 33.4 ps of the mean. Global routing then
+stopped after 28 minutes with 1,157 overflows::
 
     M2        1501100     315653    21.03%     2 /  0 /   19
     M4        1443374     147499    10.22%     2 /  0 /   36
@@ -152,18 +147,62 @@ Global routing then stopped after 28 minutes with 1,157 overflows::
     M7        2291620      28449     1.24%     0 /  1 /    1
     Total    10103721     734611     7.27%    17 /  1 / 1157
 
-The congestion report's markers lie in the strip between the directory's
+The congestion report's markers lay in the strip between the directory's
 south edge and the die's (y = 0 to 10 um, x = 140 to 280 um), where the
-command and done queues are fenced into the 8.64 um south margin together
-with their gated clock trees. The same strip overflowed in the trial runs
-on earlier views (652 falling to 0 there). The fix that the map suggests
-is a taller south margin (FLOORPLAN_SOUTH) or a fence that lets the queues
-spread east and west of the directory. No top GDS, whole top sign-off run
-or flat timing on final netlists exists from run 7.
+command and done queues were fenced into the 8.64 um south margin, 5.4 um
+tall, with their gated clock trees.
+
+Run 8 doubled the south margin to 17.28 um (die 423.79 x 302.40 um) and
+rebuilt the top with ``make top-final TOP_THREADS=8``. Global routing ended
+with no overflow at 6.8% usage after 35 minutes, detailed routing with no
+violation after 29 minutes, and the final stage wrote the GDS with both
+partitions merged. Hold repair at the tree inserted 4,090 buffers, and the
+design area is 73,676 um2 (58%, flow).
+
+Sign-off of the routed top (``signoff run signoff/cmc_top.toml --only
+slack,clocks,electrical,corners,parasitics``, on the partitions' Liberty
+views) passed 44 of 45 slack items. Setup at SS in func mode misses at 32 of
+4,873 endpoints, worst -130.4 ps, all from fe_cmd_valid to the enables of
+the command queue's entry gates::
+
+    555.00 1036.43 ^ input external delay
+    ...      1117.38 ^ hold15519/Y (BUFx2_ASAP7_75t_R)
+    ...      1161.30 ^ hold15523/Y (BUFx2_ASAP7_75t_R)
+    ...      1205.12 ^ hold15885/Y (BUFx2_ASAP7_75t_R)
+    ...      1444.16 ^ u_cmd_queue.g_entry[5].u_entry_gate.u_icg/ENA
+             1438.54 ^ u_cmd_queue.g_entry[5].u_entry_gate.u_icg/CLK
+
+Four hold buffers, about 170 ps, sit on the input, and the gate is clocked
+154 ps earlier than the register that the input's budget refers to. The
+buffers presumably answer the input's hold check against registers clocked
+about 480 ps after the port; that reading was not traced.
+Slew exceeds 0.32 ns at 74 pins at SS, worst 1.375 ns at the long-wire
+buffer wire10475. The whole top run had passed lock, size, design, equiv,
+placement, grid, parasitics, crossings and corners when this record was
+written, and failed structure on 10 constant outputs and 31 unread inputs
+that its configuration does not yet list.
+
+Flat timing of the routed assembly (``make flat-sta``, the six 6_final
+netlists and SPEF files, every instance annotated) is given below.
+
+=========  ==============  ==============  ==============  ==============
+Mode       Setup SS        Hold SS         Setup FF        Hold FF
+=========  ==============  ==============  ==============  ==============
+func       -110.0 ps       -2.8 ps         +131.7 ps       +0.1 ps
+shift      +5,249.5 ps     -192.5 ps       +5,572.6 ps     -176.5 ps
+capture    +5,249.7 ps     -192.5 ps       +5,575.7 ps     -176.5 ps
+=========  ==============  ==============  ==============  ==============
+
+The func setup miss is the same fe_cmd_valid path (TNS -545 ps). The shift
+and capture hold misses are not seen by the top's own run on the
+partitions' views and were not traced.
+
+.. image:: pictures/cmc_top_routed.png
+   :width: 60%
 
 5 Not run
 =========
 
-The top's routing, final stage and whole sign-off run, the flat timing of
-the assembly on final netlists and parasitics, and the top's static IR at
-the sensor's pins did not run, since they need the routed top.
+The top's whole sign-off run had not finished when this record was
+written, and the top's static IR at the sensor's pins (make
+report-ir-sensor) was not run.
