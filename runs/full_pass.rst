@@ -200,9 +200,17 @@ partitions' views and were not traced.
 .. image:: pictures/cmc_top_routed.png
    :width: 60%
 
+The whole run's ir check reads 4.2% on VDD (26.5 mV, inside the
+directory) and 4.63% on VSS (29.2 mV, inside slice 1) against 2%, with the
+supplies at the top's 39 M9 pin shapes; the partitions alone drop 0.33%.
+The project's sensor report (``make report-ir-sensor``, fed at 48 points)
+gives 6.21 mV (0.985%) on VDD and 4.49 mV (0.713%) on VSS at the sensor's
+pins, within 2%. Its first attempt stopped because it sourced each level's
+final-report hook, which for the directory is now the Vt swap; it now
+reads the top's M8 and M9 resistance directly.
+
 5 Not run
 =========
 
 The top's whole sign-off run had not finished when this record was
-written, and the top's static IR at the sensor's pins (make
-report-ir-sensor) was not run.
+written.

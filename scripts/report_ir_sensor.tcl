@@ -54,10 +54,10 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(IR_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# M8 and M9 resistance, which the platform leaves at zero (top only)
-if {[info exists ::env(PRE_FINAL_REPORT_TCL)] && [file readable $::env(PRE_FINAL_REPORT_TCL)]} {
-  source $::env(PRE_FINAL_REPORT_TCL)
-}
+# M8 and M9 resistance, which the platform leaves at zero. The top's own
+# settings are read for every level, since a partition's final-report hook
+# may do other work.
+source [file join [file dirname [info script]] .. flow cmc_top layer_rc.tcl]
 
 set spef [file join [file dirname $::env(IR_DB)] $stage.spef]
 if {[file readable $spef]} {
