@@ -64,6 +64,29 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers OKAY (00) or SLVERR (10) only, so bit 0 of either response is always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_0_rsp_data[134]", "l2_1_rsp_data[134]", "l2_2_rsp_data[134]", "l2_3_rsp_data[134]", "l2_0_wb_data[133]", "l2_1_wb_data[133]", "l2_2_wb_data[133]", "l2_3_wb_data[133]"]
+reason = "reserved bit 134 of a response and bit 5 of the writeback tag (below 32 with at most 28 pending entries), driven low by the slices and tied at the top so that the ports keep an arc"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the widest writable register field is the 10-bit threshold, so write data above bit 9 and the strobes of bytes 2 and 3 select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fe_cmd_data[52]", "fe_cmd_data[53]", "fe_cmd_data[54]", "fe_cmd_data[55]", "fe_cmd_data[60]", "fe_cmd_data[61]", "fe_cmd_data[62]"]
+reason = "reserved bits of the transition command between its tag, flush and first-line fields, as at the directory's cmd_data"
+
+# ----------------------------------------------------------------------------
 # Resets and scan
 # ----------------------------------------------------------------------------
 [[crossing]]
