@@ -107,7 +107,29 @@ foreach lib $::env(FLAT_LIBS) {
     lappend libraries $lib
   }
 }
+# OpenSTA passes no clock edge through an ICG whose CLK to GCLK arcs carry a
+# when condition on ENA and SE, so with test_mode holding SE high the gated
+# clocks would lose their source latency in shift and capture mode. The
+# sequential libraries are read from copies without that condition.
+set liberty_copies [file join [file dirname $::env(FLAT_PATHS)] liberty_$::env(FLAT_CORNER)]
+file mkdir $liberty_copies
 foreach lib $libraries {
+  if {[string match *SEQ* [file tail $lib]]} {
+    set channel [open $lib rb]
+    set text [read $channel]
+    close $channel
+    if {[string match *.gz $lib]} {
+      set text [zlib gunzip $text]
+    }
+    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {$count == 0} {
+      error "flat_sta: no gated-clock condition found in $lib"
+    }
+    set lib [file join $liberty_copies [file rootname [file tail [string map {.gz {}} $lib]]].lib]
+    set channel [open $lib wb]
+    puts -nonewline $channel $text
+    close $channel
+  }
   read_liberty $lib
 }
 
