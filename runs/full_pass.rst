@@ -156,8 +156,9 @@ Run 8 doubled the south margin to 17.28 um (die 423.79 x 302.40 um) and
 rebuilt the top with ``make top-final TOP_THREADS=8``. Global routing ended
 with no overflow at 6.8% usage after 35 minutes, detailed routing with no
 violation after 29 minutes, and the final stage wrote the GDS with both
-partitions merged. Hold repair at the tree inserted 4,090 buffers, and the
-design area is 73,676 um2 (58%, flow).
+partitions merged. Hold repair at the tree inserted 4,090 buffers. The
+flow reports a design area of 73,676 um2 (58%), which counts the partitions
+and the sensor; sign-off gives 2,167 um2 of standard cells.
 
 Sign-off of the routed top (``signoff run signoff/cmc_top.toml --only
 slack,clocks,electrical,corners,parasitics``, on the partitions' Liberty
@@ -194,8 +195,14 @@ capture    +5,249.7 ps     -192.5 ps       +5,575.7 ps     -176.5 ps
 =========  ==============  ==============  ==============  ==============
 
 The func setup miss is the same fe_cmd_valid path (TNS -545 ps). The shift
-and capture hold misses are not seen by the top's own run on the
-partitions' views and were not traced.
+and capture hold misses came from the flat script itself: OpenSTA passes no
+clock edge through an ICG whose CLK to GCLK arcs carry the condition
+``(ENA) + (!ENA * SE)``, so with test_mode holding SE high reg_clk lost the
+300 ps of clk's tree ahead of its gate (43 ps of latency against 310 ps at
+the registers of clk). The script now reads the sequential libraries from
+copies without that condition and fails if it finds none. Shift at FF then
+reads +0.1 ps of hold (``make flat-sta-shift-fast``); the other modes were
+not yet run again.
 
 .. image:: pictures/cmc_top_routed.png
    :width: 60%
@@ -209,8 +216,38 @@ pins, within 2%. Its first attempt stopped because it sourced each level's
 final-report hook, which for the directory is now the Vt swap; it now
 reads the top's M8 and M9 resistance directly.
 
-5 Not run
-=========
+The top's whole sign-off run (``signoff run signoff/cmc_top.toml
+--record``) ended SIGNOFF FAIL with 24 checks passed. The structure lists
+had been added first, so structure passed. The classes that failed are
+given below.
 
-The top's whole sign-off run had not finished when this record was
-written.
+===========  ===============================================================
+Check        Finding
+===========  ===============================================================
+slack        the setup miss above, under a pending row whose name did not
+             match the item (corrected since)
+electrical   74 pins over the slew limit at SS, 59 at TT and FF
+ir           4.2% on VDD and 4.63% on VSS, see below
+drc          M6.W.2 (953) and V7.M7.EN.1 (148) on the top's grid, and
+             M2.S.6 (73), M3.S.6 (310), V1.M2.EN.2 (3,219) and V1.S.3 (3)
+             inside the directory's area, the directory's own classes
+levels       both partitions are OPEN
+===========  ===============================================================
+
+LVS, gate-level simulation, mutants, coverage, routing and every timing
+class but setup passed. DRC took 13 minutes of the 30-minute run.
+
+The slew misses are long-wire buffers whose nets were routed around the
+directory. net15402, for example, runs from wire15404 at (206.6, 15.7) um,
+below the directory, to wire10475 at (272.5, 54.8) um, east of it, through
+x = 148 um and y = 143 um, about 300 um, in the global route already. The
+repair after global routing had inserted those buffers, and the
+incremental global route then found the detour.
+
+The ir check feeds each partition's power into its M5 supply straps along
+one row through the partition's centre (58.8 mA of the directory on its 22
+VDD straps at y = 76.68 um, from the check's current file). From there the
+current runs along the 0.12 um M5 straps (3.9 ohm/um) to the nearest M8
+strap, 3.4 um away, which accounts for about 22 mV of the 26.5 mV. The M6.W.2
+markers are the M6 landings of the stacked vias from M5 to M8, 1.6 um tall
+against 0.64 um allowed.
