@@ -21,7 +21,8 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
-  PARTITION_GDS_MISSING="$(PARTITION_GDS_MISSING)"
+  PARTITION_GDS_MISSING="$(PARTITION_GDS_MISSING)" \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath flow/cmc_top/pre_grt.tcl)
 
 # Views that each stage reads. Synthesis takes the slow Liberty for the
 # partitions' ports, the floorplan reads the LEF and every corner, and the
@@ -40,7 +41,7 @@ top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl
 top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl
-top_inputs_route     =
+top_inputs_route     = flow/cmc_top/pre_grt.tcl
 top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
 
 # $(1) stage, $(2) ORFS clean target
