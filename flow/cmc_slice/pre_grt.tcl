@@ -1,8 +1,10 @@
 # ============================================================================
-# pre_grt.tcl: slew margin of the repair after global routing
+# pre_grt.tcl: repair limits after global routing of the slice
 # ============================================================================
-# Set here rather than in config.mk, so that placement keeps its own repair.
-# The estimate after global routing read the scan-enable nets under 0.32 ns
-# where the extracted routing of run 7 gave 0.361 ns (76 loads on one
-# buffer), so the repair aims 20% below the limit.
+# The scan-enable tree of placement ends in buffers with up to 76 loads. The
+# estimate after global routing read those nets under 0.256 ns, within a 20%
+# slew margin, where the extracted routing gave 0.361 ns (run 7 and again
+# with the margin). A fanout limit of the flow's own splits them; sign-off
+# sets none.
 set ::env(SLEW_MARGIN) 20
+set_max_fanout 32 [current_design]
