@@ -200,9 +200,22 @@ clock edge through an ICG whose CLK to GCLK arcs carry the condition
 ``(ENA) + (!ENA * SE)``, so with test_mode holding SE high reg_clk lost the
 300 ps of clk's tree ahead of its gate (43 ps of latency against 310 ps at
 the registers of clk). The script now reads the sequential libraries from
-copies without that condition and fails if it finds none. Shift at FF then
-reads +0.1 ps of hold (``make flat-sta-shift-fast``); the other modes were
-not yet run again.
+copies without that condition and fails if it finds none. With the fix, every mode and corner was run again on the same databases
+(``make flat-sta REPORT_FLOW=...``, the slice from its hand-off views of run
+7, since its flow folder has been routed again since).
+
+=========  ==============  ==============  ==============  ==============
+Mode       Setup SS        Hold SS         Setup FF        Hold FF
+=========  ==============  ==============  ==============  ==============
+func       -110.0 ps       -2.8 ps         pass            pass
+shift      pass            -2.8 ps         pass            pass
+capture    pass            -2.8 ps         pass            pass
+=========  ==============  ==============  ==============  ==============
+
+The hold miss at SS runs from scan_in[20] through its port buffer (131 ps
+of slew at the pin) to u_xbar_stage1.data_out[32]/SI, whose clock arrives
+78 ps after the register that the input budget refers to. The top's own
+run on the views read +3.9 ps there.
 
 .. image:: pictures/cmc_top_routed.png
    :width: 60%
@@ -251,3 +264,51 @@ current runs along the 0.12 um M5 straps (3.9 ohm/um) to the nearest M8
 strap, 3.4 um away, which accounts for about 22 mV of the 26.5 mV. The M6.W.2
 markers are the M6 landings of the stacked vias from M5 to M8, 1.6 um tall
 against 0.64 um allowed.
+
+5 Run 9: the top's grid and routing
+===================================
+
+Run 9 took the top again from its floorplan with a grid that carries each
+partition's current to M9 over M6, M7 and M8 straps instead of the stacked
+vias from M5 to M8. The static drop of the partitions' power alone was
+computed by PSM on the floorplan database, with the partitions' and the
+sensor's power of run 8 and the supplies on the M9 straps. Its first
+column reproduces the whole run's figures.
+
+==============================================  ==========  ==========
+Grid                                            VDD         VSS
+==============================================  ==========  ==========
+Run 8: M5, M8 and M9, stacked vias M5 to M8     4.20%       4.63%
+M6 every 2.16 um, M7 every 5.4 um, M8 10.8 um   2.04%       2.06%
+M6 every 1.62 um, M7 and M8 every 5.4 um        1.35%       1.11%
+The same, dense M6 only over the partitions     1.39%       1.15%
+==============================================  ==========  ==========
+
+With dense M6 everywhere, placement's routing estimate overflowed 4.2% of
+its tiles (1.1% in run 8), and global routing was stopped after 47
+congestion iterations. With dense M6 only over the partitions and M6 and M7
+every 5.4 um over the standard cells, global routing ended with 1,066 M6
+overflows at the stock layer adjustment of 25%. The route stage now sets
+10% on M6 and M7 (flow/cmc_top/pre_grt.tcl), which gave no overflow after
+3.5 minutes::
+
+    M6             1319199         63738            4.83%     0 /  0 /  0
+    M7             2329256         15633            0.67%     0 /  0 /  0
+    Total         10278755        718416            6.99%     0 /  0 /  0
+
+The repair after global routing fixed 160 slew violations with 197 buffers
+and inserted 57 hold buffers. Detailed routing at 4 threads went from
+3,761 violations to 14 in five iterations and then stayed at 14 for three
+more, all of them at the directory's north edge (y = 135.84 to 136.21 um):
+metal spacing and shorts between the directory's link pins (down_flit,
+dir_up_flit) and the VSS M6 strap that the partitions' grid clips at the
+edge. The run was stopped there, since the router would have gone on to
+its 64th iteration. The macro grid must keep its M6 straps clear of the
+partitions' pin edges before the top is routed again.
+
+The slice's route stage ran again in run 9 with a slew margin of 20% in
+the repair after global routing. That repair found 2 slew violations, the
+router ended with none, and the final report still counted 26 slew misses
+on the scan-enable tree: the estimate after global routing had read those
+nets under 0.256 ns. The route stage now also limits fanout to 32 there
+(flow/cmc_slice/pre_grt.tcl), which found 209 nets over it.

@@ -39,7 +39,10 @@ Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Are
 7     cmc_dir    Vt ECO      +3.8 ps    0           +0.1 ps   0         -    21 cells to SLVT full_pass.rst
 7     cmc_top    tree        +42.1 ps   0           +9.9 ps   -         -    -                full_pass.rst
 7     cmc_top    global rt.  -          -           -         1,157     -    -                full_pass.rst
-8     cmc_top    routed      -130.4 ps  -0.891 ns   see rec.  0         -    73,676 um2, 58%  full_pass.rst
+8     cmc_top    routed      -130.4 ps  -0.891 ns   see rec.  0         -    2,167 um2 std.   full_pass.rst
+9     cmc_slice  routed      -          -           -         0         -    26 slew misses   full_pass.rst
+9     cmc_top    global rt.  -          -           -         1,066     -    dense M6         full_pass.rst
+9     cmc_top    detail rt.  -          -           -         0         14   stopped          full_pass.rst
 ====  =========  ==========  =========  ==========  ========  ========  ===  ===============  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -82,6 +85,9 @@ The top's tree row is the clock report on 4_cts with the partitions' final
 views and placement parasitics (SS setup, FF hold), and its global route
 stopped on congestion. Run 8 is the top again with a south margin of
 17.28 um; its row is sign-off's on the partitions' views (func mode at SS).
+Run 9 rebuilt the top on a new grid (M6 and M7 straps, dense M6 over the
+partitions) and the slice's routing with a slew margin; neither reached a
+final database in this run, see runs/full_pass.rst.
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.
