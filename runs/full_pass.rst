@@ -310,5 +310,11 @@ The slice's route stage ran again in run 9 with a slew margin of 20% in
 the repair after global routing. That repair found 2 slew violations, the
 router ended with none, and the final report still counted 26 slew misses
 on the scan-enable tree: the estimate after global routing had read those
-nets under 0.256 ns. The route stage now also limits fanout to 32 there
-(flow/cmc_slice/pre_grt.tcl), which found 209 nets over it.
+nets under 0.256 ns. A second route (run 10) added a fanout limit of 32
+there, which split 209 nets with 330 buffers. Sign-off of that route
+(``--only electrical,slack``) read 38 pins over the slew limit at SS (worst
+_30844_/A, 0.361 ns), setup -5.4 ps at SS on 5 endpoints from u_tag1's read
+data, and hold +9.7 ps, which is worse than run 7 on every count. Both
+settings were taken out again, so the committed flow routes the slice as
+in run 7, and the slice's hand-off views are still those of run 7. The
+slice's flow folder holds run 10 until it is routed again.

@@ -43,6 +43,7 @@ Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Are
 9     cmc_slice  routed      -          -           -         0         -    26 slew misses   full_pass.rst
 9     cmc_top    global rt.  -          -           -         1,066     -    dense M6         full_pass.rst
 9     cmc_top    detail rt.  -          -           -         0         14   stopped          full_pass.rst
+10    cmc_slice  routed      -5.4 ps    -0.021 ns   see rec.  0         0    38 slew misses   full_pass.rst
 ====  =========  ==========  =========  ==========  ========  ========  ===  ===============  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
