@@ -318,3 +318,14 @@ data, and hold +9.7 ps, which is worse than run 7 on every count. Both
 settings were taken out again, so the committed flow routes the slice as
 in run 7, and the slice's hand-off views are still those of run 7. The
 slice's flow folder holds run 10 until it is routed again.
+
+A post-route ECO stage for the top (flow/cmc_top/eco_route.tcl and a
+top-eco target, kept on the eco-route branch and not yet merged) was run on
+run 8's routed top in a separate build. It removes hold buffers on failing
+setup paths where hold at both corners stays at the 15 ps margin, splits
+detoured single-load nets with a buffer, repairs the rest, and routes the
+touched nets again. Sign-off (``--only slack,electrical,clocks,routing``)
+read setup +2.7 ps at SS in func mode (TNS 0, from -130.4 ps), hold +3.8 ps
+at FF at worst, no slew miss (from 74), and routing passing, with 54 hold
+buffers removed and 48 cells added. The ECO's own checks were not yet seen
+to fail on a bad input, and drc, lvs and ir were not run on its result.
