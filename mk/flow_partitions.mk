@@ -18,6 +18,11 @@ ABSTRACT_SOURCE   ?= 3_place
 cmc_slice_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 cmc_dir_RTL   = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/dir/*.sv))
 
+# The directory's own synthesis and finishing hooks
+cmc_dir_files_synth = flow/cmc_dir/synth_registers.tcl
+cmc_dir_files_cts   = flow/cmc_dir/post_cts.tcl
+cmc_dir_files_final = flow/cmc_dir/eco_vt_swap.tcl flow/cmc_dir/extract_spef.tcl
+
 flow_config = flow/$(1)/config.mk
 flow_sdc    = constraints/$(1).sdc
 flow_work   = $(abspath $(FLOW_BUILD)/$(1))
@@ -34,13 +39,13 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage, by content: files, and the sections of config.mk
 # that the stage reads
-flow_files_synth     = $(if $(VERILOG_FILES),$(VERILOG_FILES),$($(1)_RTL)) $(call flow_sdc,$(1))
+flow_files_synth     = $(if $(VERILOG_FILES),$(VERILOG_FILES),$($(1)_RTL)) $(call flow_sdc,$(1)) $($(1)_files_synth)
 flow_files_floorplan = $(call flow_sdc,$(1)) flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl flow/common/pdn_block.tcl
 flow_files_place     = $(call flow_sdc,$(1)) flow/common/scan_stitch.tcl flow/common/check_placed.tcl
-flow_files_cts       = $(call flow_sdc,$(1)) flow/common/pre_cts.tcl flow/common/post_cts.tcl
+flow_files_cts       = $(call flow_sdc,$(1)) flow/common/pre_cts.tcl flow/common/post_cts.tcl $($(1)_files_cts)
 flow_files_route     = $(call flow_sdc,$(1)) $(wildcard flow/$(1)/pre_grt.tcl)
-flow_files_final     = $(call flow_sdc,$(1)) flow/common/eco_vt_swap.tcl
+flow_files_final     = $(call flow_sdc,$(1)) flow/common/eco_vt_swap.tcl $($(1)_files_final)
 
 # Results of an earlier stage that a stage reads, by content. The floorplan
 # reads the synthesized netlist; its source-location attributes are left out,

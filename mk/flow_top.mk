@@ -37,11 +37,12 @@ top_views_final  = $(foreach name,$(filter-out $(PARTITION_GDS_MISSING),cmc_slic
 # later stage run again.
 top_inputs_synth     = flow/cmc_top/config.mk $(TOP_CONFIG) constraints/cmc_top.sdc
 top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow/cmc_top/pins.tcl \
-                       flow/cmc_top/macros.tcl flow/cmc_top/pdn.tcl \
+                       flow/cmc_top/macros.tcl flow/cmc_top/pdn.tcl flow/cmc_top/pdn_check.tcl \
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl
 top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl
 top_inputs_route     = flow/cmc_top/pre_grt.tcl
+top_inputs_eco       = flow/cmc_top/eco_route.tcl
 top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
 
 # $(1) stage, $(2) ORFS clean target
@@ -56,7 +57,7 @@ define top_stage_checksum
 	@mv $(TOP_WORK)/checksums/$(1).new $(TOP_WORK)/checksums/$(1)
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clock-report top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-clock-report top-picture \
         top-picture-final doc-picture
 
 top-synth:
@@ -83,9 +84,21 @@ top-route: top-cts
 	$(call top_stage_checksum,route,clean_route)
 	$(top_orfs) route
 
+# Post-route ECO on the routed and filled database. Its result, 5_4_eco.odb,
+# replaces 5_route.odb, which the final stage reads. It runs whenever
+# 5_route.odb is not its result, as after a new route stage, and a changed
+# script first restores 5_route.odb from the route stage.
+top-eco: top-route
+	$(call top_stage_checksum,eco,do-5_route clean_finish)
+	@if ! cmp -s $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; then \
+	  rm -f $(TOP_RESULTS)/5_4_eco.odb; \
+	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/cmc_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+
 # Final report with the SPEF read for each corner, and the GDS with the
 # partitions' GDS merged
-top-final: top-route
+top-final: top-eco
 	$(call top_stage_checksum,final,clean_finish)
 	$(top_orfs) finish
 

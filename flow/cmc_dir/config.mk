@@ -24,6 +24,10 @@ export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
 export ADDER_MAP_FILE      =
 export SYNTH_ARGS          = -noabc
+# Register arrays are mapped to flip-flops and the link receivers'
+# initial_done registers kept apart before synthesis, so that every register
+# keeps its RTL name for the comparison with the RTL.
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_registers.tcl
 
 export SRAM_MASTERS        = fakeram7_256x32
 export ADDITIONAL_LEFS     = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -69,7 +73,7 @@ export PORT_BUFFER_CELL    = BUFx4_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL         = $(COMMON_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL        = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL        = $(LEVEL_DIR)/post_cts.tcl
 # Hold is repaired to 15 ps: sign-off read the slice's fast-corner hold
 # 10 ps below the flow's margin of 10 (run 5), and timing across the whole
 # assembly reads hold inside a block a few ps worse than the block alone.
@@ -83,4 +87,4 @@ export SETUP_SLACK_MARGIN  = 0
 # The last setup misses after routing are closed by Vt swap on the routed
 # database, ahead of extraction and the final report (run 7: 2 endpoints,
 # -22.7 ps at SS on the link 0 receiver's paths to bank 3).
-export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/eco_vt_swap.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/eco_vt_swap.tcl

@@ -69,6 +69,8 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export SENSOR_HALO         = 5.0
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+# Stops the floorplan if an M6 strap lies at a block's pin edge
+export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_check.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

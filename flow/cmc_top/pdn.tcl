@@ -38,9 +38,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Their supply pins are 0.12 um M5 straps (3.9 ohm/um), so the drop inside a
 # partition depends on how far its current runs along M5 to the top's grid.
-# Over them the M6 straps stand every 1.62 um.
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {cmc_slice cmc_dir thermal_sensor}
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.522 -pitch 1.62 -offset 0.5
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+# Over them the M6 straps stand every 1.62 um. No strap may cross a block's
+# north or south edge, where the signal pins lie on M5: a strap that began
+# inside the directory and ended 0.104 um above it (offset 0.5 for every
+# block) shorted the router's wires at 14 of its north pins (run 9). Each
+# kind of block therefore has its own grid, with the offset that puts both
+# of its edges in a gap between straps (checked after the grid is built by pdn_check.tcl).
+foreach {grid cell offset} {macros_dir cmc_dir 0.245 macros_slice cmc_slice 0.785 macros_sensor thermal_sensor 0.3} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cell
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.522 -pitch 1.62 -offset $offset
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}

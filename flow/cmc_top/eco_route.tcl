@@ -1,0 +1,405 @@
+# ============================================================================
+# eco_route.tcl: post-route slew and setup ECO of the top
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Functional mode as sign-off reads it. The flow leaves scan_en free, whose
+# paths exist only at the functional period, so they are left out here.
+set ::env(FLOW_SCAN_EN_FREE) 0
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+
+set eco_rounds   3
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set spef         $::env(OBJECTS_DIR)/5_4_eco.spef
+set summary      [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc note {text} {
+  puts $::summary $text
+  flush $::summary
+  utl::info FLW 1001 "eco_route: $text"
+}
+
+# Extraction runs in a session of its own on a copy of the database. After
+# extract_parasitics in this session, detailed_route reported unconnected
+# pins on nets that it had not touched and stopped with signal 11.
+proc read_extracted_parasitics {label} {
+  set odb    $::env(OBJECTS_DIR)/5_4_eco_$label.odb
+  set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+  write_db $odb
+  set channel [open $script w]
+  puts $channel [join [list \
+    "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $::spef"] \n]
+  close $channel
+  file delete $::spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    > $::env(LOG_DIR)/5_4_eco_extract_$label.log 2>@1
+  file delete $odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::spef
+  }
+
+  # at_mean_arrival takes its reference pin from the arrivals when the SDC
+  # is read, so the SDC follows the parasitics. Read before them, the port
+  # paths timed 14 ps better than in the final report.
+  read_sdc $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Pins over their slew limit, from the checker's own report
+proc slew_violators {label} {
+  set file $::env(REPORTS_DIR)/5_4_eco_slew_$label.rpt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $channel
+  return $pins
+}
+
+proc report_state {label} {
+  foreach corner $::env(CORNERS) {
+    note [format "%-8s %-5s setup WNS %8.1f ps, TNS %9.1f ps, hold %7.1f ps" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min]]
+  }
+  note [format "%-8s slew violations %d" $label [llength [slew_violators $label]]]
+}
+
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Worst hold slack through a buffer, less the buffer's own delay, at every
+# corner. Hold is timed on the worst min path through the output pin.
+proc hold_budgets {cell} {
+  set input  [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set budgets {}
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -path_delay min -scenes $corner -through $output]
+    if {![llength $paths]} {
+      return {}
+    }
+    set path [lindex $paths 0]
+    set arrivals {}
+    foreach point [get_property $path points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals $input]}]
+    dict set budgets $corner [list [get_property $path slack] $delay]
+  }
+  return $budgets
+}
+
+# A buffer is taken out by moving its loads onto its input net.
+# remove_buffers refuses every pin that a -through query has named, so the
+# netlist is edited directly.
+proc remove_buffer {cell} {
+  set input  [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set source [get_nets -of_objects $input]
+  set sink   [get_nets -of_objects $output]
+  set loads  [get_pins -of_objects $sink -filter "direction == input"]
+  disconnect_pin $source $input
+  disconnect_pin $sink $output
+  foreach load $loads {
+    disconnect_pin $sink $load
+    connect_pin $source $load
+  }
+  delete_instance $cell
+  delete_net $sink
+}
+
+# A point halfway between two pins, on the straight line or on one of the
+# two L paths, whichever first lies outside every block
+proc split_location {x0 y0 x1 y1} {
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  set candidates [list [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]]
+  if {$half <= abs($x1 - $x0)} {
+    lappend candidates [list [expr {$x0 + $sx * $half}] $y0]
+  } else {
+    lappend candidates [list $x1 [expr {$y0 + $sy * ($half - abs($x1 - $x0))}]]
+  }
+  if {$half <= abs($y1 - $y0)} {
+    lappend candidates [list $x0 [expr {$y0 + $sy * $half}]]
+  } else {
+    lappend candidates [list [expr {$x0 + $sx * ($half - abs($y1 - $y0))}] $y1]
+  }
+  set chosen [lindex $candidates 0]
+  foreach candidate $candidates {
+    lassign $candidate x y
+    set free 1
+    foreach box $::block_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set chosen $candidate
+      break
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value $chosen {expr {$value / double($dbu)}}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree reference
+# ----------------------------------------------------------------------------
+# Every cell on a clock net, driver or sink, must come out of the ECO as it
+# went in
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set clock_cells [$inst getName] [instance_state $inst]
+    }
+  }
+}
+note "clock tree: [dict size $clock_cells] cells"
+
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+remove_fillers
+
+set removed_total 0
+set added_total   0
+
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
+
+  # --------------------------------------------------------------------------
+  # Extracted timing
+  # --------------------------------------------------------------------------
+  set label [expr {$round == 1 ? "before" : "round[expr {$round - 1}]"}]
+  read_extracted_parasitics $label
+  report_state $label
+  set violators [slew_violators $label]
+
+  set failing 0
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -scene $corner -max] < $setup_margin} {
+      set failing 1
+    }
+  }
+  if {!$failing && ![llength $violators]} {
+    break
+  }
+  if {$round > $eco_rounds} {
+    utl::warn FLW 1002 "eco_route: misses remain after $eco_rounds rounds"
+    break
+  }
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [instance_state $inst]
+  }
+  global_route -start_incremental
+
+  # --------------------------------------------------------------------------
+  # Hold buffers on failing setup paths
+  # --------------------------------------------------------------------------
+  # The resizer names its hold buffers hold<N>. One on a failing setup path
+  # goes when the hold slack through it, less its delay, keeps the flow's
+  # hold margin at every corner. The failing paths are taken once, with the
+  # extracted parasitics, since a merged net has no parasitics until it is
+  # routed and would time too fast. Hold is timed again after each removal.
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        lappend pins [get_property $point pin]
+      }
+    }
+  }
+  set candidates {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {[string match hold* $cell_name] && [get_property [get_property $cell liberty_cell] is_buffer]
+        && $cell_name ni $candidates} {
+      lappend candidates $cell_name
+    }
+  }
+
+  set removed_round 0
+  foreach cell_name $candidates {
+    set cell [get_cells $cell_name]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $output]]]} {
+      continue
+    }
+    set budgets [hold_budgets $cell]
+    if {![llength $budgets]} {
+      continue
+    }
+    set kept 1
+    set text ""
+    dict for {corner budget} $budgets {
+      lassign $budget slack delay
+      append text [format " %s hold %.1f delay %.1f" $corner $slack $delay]
+      if {$slack - $delay < $hold_margin} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      remove_buffer $cell
+      incr removed_round
+      note "removed $cell_name,$text"
+    } else {
+      note "kept $cell_name,$text"
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Slew
+  # --------------------------------------------------------------------------
+  # repair_design judges a net by its extracted parasitics but plans buffers
+  # on a Steiner tree of its pins, so a net that the flow's incremental
+  # global route took around the directory passes unchanged. Such a net,
+  # with a single load, gets a buffer halfway along a path between its pins
+  # that stays clear of the blocks. The router only routes nets whose pins
+  # have changed, and both halves are then routed afresh.
+  # The clock tree's cells are dont_touch during repair_design, so that it
+  # buffers a register's output net rather than resizing the register. They
+  # are released at once, because a dont_touch register's D pin cannot be
+  # connected to a new driver either.
+  foreach name [dict keys $clock_cells] {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  repair_design -verbose
+  foreach name [dict keys $clock_cells] {
+    [$block findInst $name] setDoNotTouch 0
+  }
+
+  set split 0
+  set nets {}
+  foreach name [slew_violators ${label}_repaired] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $nets} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      note "left $net_name to repair_design"
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend points $x $y
+    }
+    set location [split_location {*}$points]
+    set master [[$driver getInst] getMaster]
+    set cell_name [expr {[string match BUF* [$master getName]] ? [$master getName] : "BUFx4_ASAP7_75t_R"}]
+    insert_buffer -net $net_name -buffer_cell $cell_name -location $location \
+      -buffer_name eco_split -net_name eco_split_net
+    incr split
+    note "split $net_name at $location with $cell_name"
+  }
+
+  # --------------------------------------------------------------------------
+  # Legalisation
+  # --------------------------------------------------------------------------
+  # Only new and resized cells may move
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set added 0
+  foreach inst $changed {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    }
+  }
+  incr added_total $added
+  incr removed_total $removed_round
+  note "round $round: $removed_round hold buffers removed, $added cells added ($split splits),\
+ [expr {[llength $changed] - $added}] resized"
+  if {![llength $changed] && !$removed_round} {
+    utl::warn FLW 1003 "eco_route: round $round changed nothing"
+    break
+  }
+
+  # --------------------------------------------------------------------------
+  # Routing
+  # --------------------------------------------------------------------------
+  # The incremental global route drops the wires of every net whose pins
+  # changed or moved and routes it again around the wires that stay.
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  if {$markers > 0} {
+    utl::error FLW 1004 "eco_route: detailed routing left $markers violations, see $drc_report"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree and fill
+# ----------------------------------------------------------------------------
+foreach name [dict keys $clock_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [instance_state $inst] ne [dict get $clock_cells $name]} {
+    utl::error FLW 1005 "eco_route: clock tree cell $name was changed"
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+note "cells removed $removed_total, added $added_total"
+close $summary
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
