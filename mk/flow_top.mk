@@ -42,7 +42,7 @@ top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow
 top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl
 top_inputs_route     = flow/cmc_top/pre_grt.tcl
-top_inputs_eco       = flow/cmc_top/eco_route.tcl
+top_inputs_eco       = flow/cmc_top/eco_route.tcl flow/cmc_top/eco_checks.tcl
 top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
 
 # $(1) stage, $(2) ORFS clean target
@@ -127,3 +127,12 @@ top-picture-final: top-final
 doc-picture: top-place
 	RESULTS_DIR=$(TOP_RESULTS) PICTURE_FILE=$(abspath doc/layout_small.png) PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl
+
+# The post-route ECO's clock-tree and marker checks on planted faults, on
+# the directory's routed database
+ECO_CHECK_DB ?= $(abspath build/flow/cmc_dir/results/asap7/cmc_dir/base/6_final.odb)
+.PHONY: eco-checks-bad
+eco-checks-bad:
+	@mkdir -p build/eco_checks
+	ECO_CHECK_DB=$(ECO_CHECK_DB) ECO_CHECK_OUT=$(abspath build/eco_checks) \
+	  openroad -no_init -no_splash -exit tests/cases/eco/eco_checks_bad.tcl

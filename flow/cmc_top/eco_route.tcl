@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] eco_checks.tcl]
 
 # Functional mode as sign-off reads it. The flow leaves scan_en free, whose
 # paths exist only at the functional period, so they are left out here.
@@ -79,10 +80,6 @@ proc report_state {label} {
       [sta::worst_slack -scene $corner -min]]
   }
   note [format "%-8s slew violations %d" $label [llength [slew_violators $label]]]
-}
-
-proc instance_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # Worst hold slack through a buffer, less the buffer's own delay, at every
@@ -167,18 +164,7 @@ proc split_location {x0 y0 x1 y1} {
 # ----------------------------------------------------------------------------
 # Every cell on a clock net, driver or sink, must come out of the ECO as it
 # went in
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      dict set clock_cells [$inst getName] [instance_state $inst]
-    }
-  }
-}
+set clock_cells [eco_clock_cells $block]
 note "clock tree: [dict size $clock_cells] cells"
 
 set block_boxes {}
@@ -378,23 +364,13 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   global_route -end_incremental
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set channel [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  if {$markers > 0} {
-    utl::error FLW 1004 "eco_route: detailed routing left $markers violations, see $drc_report"
-  }
+  eco_check_markers $drc_report
 }
 
 # ----------------------------------------------------------------------------
 # Clock tree and fill
 # ----------------------------------------------------------------------------
-foreach name [dict keys $clock_cells] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [instance_state $inst] ne [dict get $clock_cells $name]} {
-    utl::error FLW 1005 "eco_route: clock tree cell $name was changed"
-  }
-}
+eco_check_clock_cells $block $clock_cells
 
 filler_placement $::env(FILL_CELLS)
 check_placement
