@@ -329,3 +329,69 @@ read setup +2.7 ps at SS in func mode (TNS 0, from -130.4 ps), hold +3.8 ps
 at FF at worst, no slew miss (from 74), and routing passing, with 54 hold
 buffers removed and 48 cells added. The ECO's own checks were not yet seen
 to fail on a bad input, and drc, lvs and ir were not run on its result.
+
+6 Run 11: the directory's fixes
+===============================
+
+Run 11 took the directory again from synthesis with three changes to its
+flow, each for a class that its whole run of run 7 had failed.
+
+- rtl: Yosys packed txn_acks and txn_snoop into memory words and merged the
+  link receivers' initial_done registers, so 391 RTL registers had no
+  partner in the netlist. flow/cmc_dir/synth_registers.tcl maps the
+  register arrays to flip-flops (memory_collect, memory_map) and keeps the
+  initial_done registers apart before synthesis.
+- routing, drc and lvs: the Vt-swap hook ran extract_parasitics in the
+  final stage's own session, which rewrote the routed wires before the
+  final database and GDS were written. That caused the corner-spacing
+  markers and the 4 M2 shapes that the GDS lacked. Extraction now runs in
+  a session of its own on a copy (flow/cmc_dir/extract_spef.tcl).
+- clocks: registers more than 20 um from their leaf driver, and the SRAM
+  clock pins on distant leaf drivers, broke the 60 ps slew limit at TT.
+  flow/cmc_dir/post_cts.tcl gives such registers a buffer of their own
+  (144 buffers) and each SRAM clock pin its own BUFx24.
+
+The whole sign-off run (``signoff run signoff/cmc_dir.toml --record``, 9
+minutes) ended SIGNOFF OPEN with 26 checks passed and slack open::
+
+    PASS  lvs          7 of 7 items passed, 167 s
+    PASS  routing      6 of 6 items passed, 319 s
+    PASS  clocks       10 of 10 items passed, 341 s
+    PASS  drc          3 of 3 items passed, 432 s
+    PASS  rtl          7 of 7 items passed, 518 s
+    OPEN  slack        34 of 36 items passed, 112 s
+
+The directory's figures before and after are given below. Run 7 is its
+whole run after the Vt swap, and run 11 the whole run above.
+
+==================================  ====================  ====================
+Item                                Run 7                 Run 11
+==================================  ====================  ====================
+Standard-cell area                  4,706.7 um2           4,834.9 um2
+Utilization (sign-off)              55.8%                 56.8%
+Setup, func, SS / FF                +3.8 / +177.9 ps      +0.35 / +172.4 ps
+Hold, func and shift, SS / FF       +21.6 / +0.09 ps      +26.6 / -1.3 ps
+Setup, shift, SS                    +5.67 ns              +5.70 ns
+Clock slew at TT                    129.36 ps, 87 over    43.49 ps, 0 over
+Skew at port registers, SS          not recorded          34.6 ps
+Router and judged DRC markers       0, 11,482             0, 0
+LVS                                 6 of 7                7 of 7
+rtl outputs, registers              292 of 302, 1,531 off 302 of 302, 1 random
+Static drop VDD / VSS               0.33%                 0.58% / 0.66%
+Power (workload, SS)                37.0 mW               37.3 mW
+SLVT share (report_layout)          10.1%                 9.9%
+==================================  ====================  ====================
+
+One register, g_link[2].u_tx.link_flit[68], is matched by random
+simulation only (4,768 of 4,769 proved). The hold miss at FF is a single
+endpoint, scan_in[1] to u_write_buffer.entry_words[11]$_DFFE_PP_/SI, whose
+capture clock passes the new far-register buffer clkbuf_far_87 (34 ps at
+FF). The flow's final report read +10.2 ps there, because the Vt-swap hook
+read the SDC before the SPEF and the input budget's reference arrival was
+then taken from the estimated wires. Scan shift through the four chains
+(1,150 / 1,150 / 1,150 / 1,148), the four-state reset simulation of the
+final netlist and ``make report-layout-dir`` (SLVT 9.9%, utilization
+56.2%, aspect ratio 1.000) passed on this netlist.
+
+.. image:: pictures/cmc_dir_routed.png
+   :width: 50%

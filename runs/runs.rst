@@ -44,6 +44,7 @@ Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Are
 9     cmc_top    global rt.  -          -           -         1,066     -    dense M6         full_pass.rst
 9     cmc_top    detail rt.  -          -           -         0         14   stopped          full_pass.rst
 10    cmc_slice  routed      -5.4 ps    -0.021 ns   see rec.  0         0    38 slew misses   full_pass.rst
+11    cmc_dir    routed      +0.35 ps   0           -1.3 ps   0         0    4,835 um2, 56.8% full_pass.rst
 ====  =========  ==========  =========  ==========  ========  ========  ===  ===============  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -88,7 +89,9 @@ stopped on congestion. Run 8 is the top again with a south margin of
 17.28 um; its row is sign-off's on the partitions' views (func mode at SS).
 Run 9 rebuilt the top on a new grid (M6 and M7 straps, dense M6 over the
 partitions) and the slice's routing with a slew margin; neither reached a
-final database in this run, see runs/full_pass.rst.
+final database in this run, see runs/full_pass.rst. Run 11's directory row
+is its whole sign-off run with the flow's fixes for register naming,
+extraction and far registers.
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.
