@@ -45,6 +45,7 @@ flow_files_floorplan = $(call flow_sdc,$(1)) flow/$(1)/pins.tcl flow/$(1)/macros
 flow_files_place     = $(call flow_sdc,$(1)) flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 flow_files_cts       = $(call flow_sdc,$(1)) flow/common/pre_cts.tcl flow/common/post_cts.tcl $($(1)_files_cts)
 flow_files_route     = $(call flow_sdc,$(1)) $(wildcard flow/$(1)/pre_grt.tcl)
+flow_files_eco       = $(call flow_sdc,$(1)) flow/common/eco_route.tcl
 flow_files_final     = $(call flow_sdc,$(1)) flow/common/eco_vt_swap.tcl $($(1)_files_final)
 
 # Results of an earlier stage that a stage reads, by content. The floorplan
@@ -56,6 +57,7 @@ flow_results_floorplan = grep -v '^ *(\* src = ' $(call flow_result,$(1))/1_2_yo
 flow_results_place     =
 flow_results_cts       =
 flow_results_route     =
+flow_results_eco       =
 flow_results_final     =
 
 flow_sections_synth     = Synthesis
@@ -63,6 +65,7 @@ flow_sections_floorplan = Corners Floorplan
 flow_sections_place     = Corners Placement
 flow_sections_cts       = Corners Clock
 flow_sections_route     = Corners Routing
+flow_sections_eco       = Corners Placement Clock
 flow_sections_final     = Corners Finishing
 
 # ORFS itself follows its inputs by date. Where a stage's inputs kept their
@@ -76,6 +79,7 @@ flow_number_floorplan = 2
 flow_number_place     = 3
 flow_number_cts       = 4
 flow_number_route     = 5
+flow_number_eco       = 5
 flow_number_final     = 6
 
 # A stage that is rebuilt takes every later stage's results with it, since
@@ -87,6 +91,7 @@ flow_clean_floorplan = clean_floorplan clean_place clean_cts clean_route clean_f
 flow_clean_place     = clean_place clean_cts clean_route clean_finish
 flow_clean_cts       = clean_cts clean_route clean_finish
 flow_clean_route     = clean_route clean_finish
+flow_clean_eco       = do-5_route clean_finish
 flow_clean_final     = clean_finish
 
 # $(1) level, $(2) stage
@@ -113,7 +118,7 @@ endef
 # $(1) level, $(2) short name
 define flow_level_rules
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-views $(2)-abstract $(2)-settings $(2)-picture
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-views $(2)-abstract $(2)-settings $(2)-picture
 
 $(2)-synth:
 	$(call flow_stage_checksum,$(1),synth)
@@ -135,8 +140,20 @@ $(2)-route: $(2)-cts
 	$(call flow_stage_checksum,$(1),route)
 	$(call flow_orfs,$(1)) route
 
+# Post-route ECO on the routed and filled database. Its result, 5_4_eco.odb,
+# replaces 5_route.odb, which the final stage reads. It runs whenever
+# 5_route.odb is not its result, as after a new route stage, and a changed
+# script first restores 5_route.odb from the route stage.
+$(2)-eco: $(2)-route
+	$(call flow_stage_checksum,$(1),eco)
+	@if ! cmp -s $(call flow_result,$(1))/5_4_eco.odb $(call flow_result,$(1))/5_route.odb; then \
+	  rm -f $(call flow_result,$(1))/5_4_eco.odb; \
+	  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(call flow_result,$(1))/5_4_eco.odb $(call flow_result,$(1))/5_route.odb; \
+	fi
+
 # Final report, GDS and the hand-off netlist
-$(2)-final: $(2)-route
+$(2)-final: $(2)-eco
 	$(call flow_stage_checksum,$(1),final)
 	$(call flow_orfs,$(1)) finish
 

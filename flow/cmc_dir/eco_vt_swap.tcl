@@ -26,6 +26,13 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
 }
+
+# The level's SDC is read again after the parasitics. Its port delays take
+# their reference pin from the clock arrivals when it is read, and the
+# routed SDC that the flow loaded chose it before routing (a scan input path
+# then read +10.2 ps of hold at FF, and -1.3 ps in sign-off).
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Worst slack in ps at one corner

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 
 set eco_rounds   3
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set hold_target  5
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set spef         $::env(OBJECTS_DIR)/5_4_eco.spef
 set summary      [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
@@ -192,7 +193,8 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 
   set failing 0
   foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -scene $corner -max] < $setup_margin} {
+    if {[sta::worst_slack -scene $corner -max] < $setup_margin
+        || [sta::worst_slack -scene $corner -min] < 0} {
       set failing 1
     }
   }
@@ -283,13 +285,46 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # buffers a register's output net rather than resizing the register. They
   # are released at once, because a dont_touch register's D pin cannot be
   # connected to a new driver either.
+  # repair_design passes over every net whose driver case analysis holds
+  # constant, as it holds scan_en and test_mode in func mode, so their trees
+  # kept their slew misses (run 11, 58 SE pins). They are released for it.
   foreach name [dict keys $clock_cells] {
     [$block findInst $name] setDoNotTouch 1
   }
+
+  # The registers on a failing net are released again, because repair_design
+  # buffers such a net ahead of its loads and stops on a dont_touch load
+  # (RSZ-3006). One whose own output fails stays dont_touch.
+  set driving {}
+  foreach name $violators {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+      lappend driving [[$iterm getInst] getName]
+    }
+  }
+  foreach name $violators {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst_name [[$load getInst] getName]
+      if {[$load getIoType] eq "INPUT" && [dict exists $clock_cells $inst_name] && $inst_name ni $driving} {
+        [$load getInst] setDoNotTouch 0
+      }
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   foreach name [dict keys $clock_cells] {
     [$block findInst $name] setDoNotTouch 0
   }
+
+  # Hold
+  # The few endpoints below the hold target after routing get delay
+  # buffers, without giving up setup.
+  repair_timing -hold -hold_margin $hold_target -setup_margin $setup_margin -verbose
 
   set split 0
   set nets {}
