@@ -364,23 +364,23 @@ minutes) ended SIGNOFF OPEN with 26 checks passed and slack open::
 The directory's figures before and after are given below. Run 7 is its
 whole run after the Vt swap, and run 11 the whole run above.
 
-==================================  ====================  ====================
-Item                                Run 7                 Run 11
-==================================  ====================  ====================
-Standard-cell area                  4,706.7 um2           4,834.9 um2
-Utilization (sign-off)              55.8%                 56.8%
-Setup, func, SS / FF                +3.8 / +177.9 ps      +0.35 / +172.4 ps
-Hold, func and shift, SS / FF       +21.6 / +0.09 ps      +26.6 / -1.3 ps
-Setup, shift, SS                    +5.67 ns              +5.70 ns
-Clock slew at TT                    129.36 ps, 87 over    43.49 ps, 0 over
-Skew at port registers, SS          not recorded          34.6 ps
-Router and judged DRC markers       0, 11,482             0, 0
-LVS                                 6 of 7                7 of 7
-rtl outputs, registers              292 of 302, 1,531 off 302 of 302, 1 random
-Static drop VDD / VSS               0.33%                 0.58% / 0.66%
-Power (workload, SS)                37.0 mW               37.3 mW
-SLVT share (report_layout)          10.1%                 9.9%
-==================================  ====================  ====================
+==================================  ========================  ========================
+Item                                Run 7                     Run 11
+==================================  ========================  ========================
+Standard-cell area                  4,706.7 um2               4,834.9 um2
+Utilization (sign-off)              55.8%                     56.8%
+Setup, func, SS / FF                +3.8 / +177.9 ps          +0.35 / +172.4 ps
+Hold, func and shift, SS / FF       +21.6 / +0.09 ps          +26.6 / -1.3 ps
+Setup, shift, SS                    +5.67 ns                  +5.70 ns
+Clock slew at TT                    129.36 ps, 87 over        43.49 ps, 0 over
+Skew at port registers, SS          not recorded              34.6 ps
+Router and judged DRC markers       0, 11,482                 0, 0
+LVS                                 6 of 7                    7 of 7
+rtl outputs, registers              292 of 302, 1,531 off     302 of 302, 1 random
+Static drop VDD / VSS               0.33%                     0.58% / 0.66%
+Power (workload, SS)                37.0 mW                   37.3 mW
+SLVT share (report_layout)          10.1%                     9.9%
+==================================  ========================  ========================
 
 One register, g_link[2].u_tx.link_flit[68], is matched by random
 simulation only (4,768 of 4,769 proved). The hold miss at FF is a single
@@ -395,3 +395,145 @@ final netlist and ``make report-layout-dir`` (SLVT 9.9%, utilization
 
 .. image:: pictures/cmc_dir_routed.png
    :width: 50%
+
+7 Run 11: the top
+=================
+
+Run 11 took the top again from synthesis on the directory's run-11 views
+and the slice's run-7 views, at 8 threads. Run 9's router had stopped at
+14 markers where a VSS M6 strap of the partitions' grid began inside the
+directory and ended 0.104 um above its north edge, among the link pins.
+The macro grid is now one grid for each kind of block, each with the offset
+that puts both of the block's pin edges in a gap between straps (0.245 um
+for the directory, 0.785 um for the slices, 0.3 um for the sensor), and
+flow/cmc_top/pdn_check.tcl stops the floorplan if any M6 strap lies within
+0.1 um of a block's north or south edge. On run 9's grid it stops on two
+straps (the directory's north edge and the sensor's), and on run 11's grid
+it passes over 2,125 straps.
+
+The stage times are given below.
+
+===============================  ============  ===============================
+Stage                            Time          Result
+===============================  ============  ===============================
+Synthesis to detailed placement  14 min        -
+Clock tree                       6 min         -
+Global route and its repair      17 min        0 overflow (3 min 58 s of GRT)
+Detailed route                   31 min 42 s   0 violations, 18.4 GB peak
+Post-route ECO                   87 min        3 rounds, 77 cells added
+Final report and GDS             8 min         -
+===============================  ============  ===============================
+
+Before the ECO, its own extracted timing read setup +14.4 ps at SS in func
+mode, hold -0.1 ps and 126 slew misses. The ECO's first run kept 58 of
+them: they lay on the scan_en tree of the crossbar stages, and
+repair_design passes over every net whose driver case analysis holds
+constant, as the func-mode SDC holds scan_en and test_mode. That run was
+ended by the kernel's out-of-memory killer in its third round, while a
+second ECO ran beside it. The script now releases the case analysis on
+scan_en and test_mode around repair_design, releases the registers on a
+failing net from dont_touch (repair_design stopped with RSZ-3006 on a
+dont_touch SE load), and repairs hold to 5 ps. Its rounds read::
+
+    before   slow  setup WNS     14.4 ps, TNS       0.0 ps, hold    -0.1 ps
+    before   slew violations 126
+    round 1: 0 hold buffers removed, 72 cells added (31 splits), 1 resized
+    round1   slow  setup WNS     14.5 ps, TNS       0.0 ps, hold    22.6 ps
+    round1   fast  setup WNS    208.6 ps, TNS       0.0 ps, hold     5.2 ps
+    round1   slew violations 5
+    round3   slew violations 1
+
+The ECO was run in a copy of the top's flow folder, and its database and
+logs were copied into the flow folder with the stage's checksum, so that
+``make top-final`` took them as the eco stage's result.
+
+The whole sign-off run (``signoff run signoff/cmc_top.toml --record``, 28
+minutes, 24 of them DRC) ended SIGNOFF FAIL with 23 checks passed::
+
+    FAIL  slack        45 of 46 items passed, 50 s
+    OPEN  electrical   16 of 19 items passed, 50 s
+    FAIL  clocks       23 of 24 items passed, 235 s
+    PASS  routing      6 of 6 items passed, 550 s
+    FAIL  ir           2 of 3 items passed, 590 s
+    PASS  lvs          7 of 7 items passed, 852 s
+    FAIL  drc          3 of 4 items passed, 1440 s
+    FAIL  levels       0 of 2 items passed, 0 s
+
+slack, ir and drc failed only on their pending rows, which had nothing left
+under them: the setup miss, the static drop and the DRC classes of run 8
+are gone. What stays open is one slew miss, the port-register skew at SS,
+and levels, listed in signoff/pending with their figures. The top's
+figures before and after are given below.
+
+==================================  ======================  ======================
+Item                                Run 8                   Run 11
+==================================  ======================  ======================
+Standard-cell area                  2,167 um2               2,116.7 um2
+Utilization (sign-off)              -                       57.8%
+Setup, func, SS / TT / FF           -130.4 ps / - / -       +11.8 / +144.5 / +210.2 ps
+Setup TNS, func, SS                 -0.891 ns               0
+Hold, every mode, SS / TT / FF      worst +3.9 ps           +35.4 / +20.4 / +3.5 ps
+Setup, shift and capture, SS        pass                    +5.05 ns
+Slew misses at SS                   74                      1 (wire15722/A, 0.376 ns)
+Port-register skew at SS            pass                    55.9 ps (limit 55.55)
+Clock slew at TT                    pass                    31.8 ps
+Router markers, judged DRC          0, 4,706                0, 0
+LVS                                 7 of 7                  7 of 7
+Static drop VDD / VSS               4.2% / 4.63%            1.36% / 1.12%
+Power (workload, SS)                172.2 mW                135.3 mW
+SLVT share (report_layout)          not measured            2.7%
+==================================  ======================  ======================
+
+A second whole run was started after the slice's run-12 views (same LEF,
+post-route ECO) had replaced its run-7 views in build/views. It failed LVS
+at once (``gds/cells: cmc_slice is not drawn as in its library``), since the
+top's GDS still holds the run-7 slice, and was stopped. Merging the new GDS
+by hand was not pursued either: the flow's own final stage would first
+have run synthesis again, because ORFS follows the views by date. The top
+therefore has to be built again on run 12's views (make does so from its
+floorplan, since the slice's Liberty changed), and the record above stays
+that of run 11 on the views that it was built on. A sign-off run limited
+to levels, clocks, electrical and slack on the new views read the same
+setup and hold (+11.8 and +3.5 ps) and passed levels for the slice.
+
+The power fell with the detours: run 8's long-wire buffers and routes
+around the directory are gone. ``make report-layout-top`` read SLVT 2.7%
+and every channel between the partitions at 11.77 to 11.88 um.
+``make report-clock-top`` read a global skew of 113.1 ps at SS against its
+target of 111.1 ps (83.6 ps at FF), with insertion of 465.3 to 578.4 ps at
+SS; that is the same spread that the port-skew item sees, not yet
+examined.
+
+.. image:: pictures/cmc_top_routed.png
+   :width: 70%
+
+8 Run 11: flat timing
+=====================
+
+``make flat-sta REPORT_FLOW=... REPORT_OUT=build/reports_run11`` read the
+run-11 top and directory and the slice's run-7 netlist and SPEF, the views
+that the top was built on, every net annotated. It passes every mode at SS
+but func, and misses hold at FF in every mode.
+
+==========  ======================  ======================
+Mode        SS setup / hold         FF setup / hold
+==========  ======================  ======================
+func        -16.3 / +29.6 ps        +225.3 / -12.4 ps
+shift       +5,053.9 / +29.6 ps     +5,451.0 / -12.4 ps
+capture     +5,053.9 / +29.6 ps     +5,451.0 / -12.4 ps
+==========  ======================  ======================
+
+The setup misses are fe_cmd_valid to u_cmd_queue.g_entry[3]'s entry gate
+(-16.3 ps) and fe_done_ready to the done counter's high gate (-6.1 ps),
+TNS -22.5 ps. The hold misses are fe_cmd_data into the command queue's
+entry registers, for example fe_cmd_data[20] to
+u_cmd_queue.g_entry[6].stored[20] at -12.4 ps, whose clock arrives 85.6 ps
+after the budget's reference. The top's own run passes both. The flat
+session refers its input budgets to an arrival of 554.2 ps at SS and
+289.7 ps at FF, where the top's own run has 489.8 ps and 328.8 ps. That
+at_mean_arrival averages over another set of port registers in the flat
+netlist is the likely cause, not yet confirmed.
+
+The same script on the slice's run-12 netlist and SPEF (``REPORT_OUT=
+build/reports_run12``) read -16.7 ps of setup at SS (TNS -23.2 ps) and
+-12.4 ps of hold at FF, on the same paths.

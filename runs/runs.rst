@@ -19,33 +19,35 @@ utilisation counts macros as in doc/spec.rst.
 
 The runs are listed below, newest last.
 
-====  =========  ==========  =========  ==========  ========  ========  ===  ===============  ======================
-Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Area            Record
-====  =========  ==========  =========  ==========  ========  ========  ===  ===============  ======================
-1     cmc_slice  placed      +61 ps     0           -50 ps    -         -    4,052 um2, 49%   trial_placement.rst
-1     cmc_slice  CTS trial   -9 ps      -0.09 ns    -27 ps    -         -    -                trial_placement.rst
-1     cmc_dir    placed      -467 ps    -473 ns     -0.4 ps   -         -    4,615 um2, 51%   trial_placement.rst
-1     cmc_top    placed      +133 ps    0           +0.9 ps   -         -    1,513 um2        trial_placement.rst
-2     cmc_slice  placed      +45 ps     0           -79 ps    -         -    3,214 um2, 49%   sizing.rst
-3     cmc_slice  global rt.  -          -           -         559       -    -                slice_route.rst
-4     cmc_slice  routed      +90 ps     0           -43 ps    0         0    -                slice_route.rst
-5     cmc_slice  placed      +70 ps     0           -25 ps    -         -    49.7%            this page
-5     cmc_slice  routed      +9.4 ps    0           +0.1 ps   0         0    3,767 um2, 53.4% this page
-5     cmc_dir    placed      +24 ps     0           -0.3 ps   -         -    50.5%            dir_timing.rst
-5     cmc_top    placed      +220 ps    0           -         -         -    9,790 cells      this page
-6     cmc_dir    global rt.  +0.5 ps    0           +10 ps    319       -    +3.6% hold bufs  dir_route.rst
-7     cmc_slice  routed      +18.1 ps   0           +11.5 ps  0         0    3,840 um2, 54.3% full_pass.rst
-7     cmc_dir    routed      -22.7 ps   -0.024 ns   +0.1 ps   0         0    56%              full_pass.rst
-7     cmc_dir    Vt ECO      +3.8 ps    0           +0.1 ps   0         -    21 cells to SLVT full_pass.rst
-7     cmc_top    tree        +42.1 ps   0           +9.9 ps   -         -    -                full_pass.rst
-7     cmc_top    global rt.  -          -           -         1,157     -    -                full_pass.rst
-8     cmc_top    routed      -130.4 ps  -0.891 ns   see rec.  0         -    2,167 um2 std.   full_pass.rst
-9     cmc_slice  routed      -          -           -         0         -    26 slew misses   full_pass.rst
-9     cmc_top    global rt.  -          -           -         1,066     -    dense M6         full_pass.rst
-9     cmc_top    detail rt.  -          -           -         0         14   stopped          full_pass.rst
-10    cmc_slice  routed      -5.4 ps    -0.021 ns   see rec.  0         0    38 slew misses   full_pass.rst
-11    cmc_dir    routed      +0.35 ps   0           -1.3 ps   0         0    4,835 um2, 56.8% full_pass.rst
-====  =========  ==========  =========  ==========  ========  ========  ===  ===============  ======================
+====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
+Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Area               Record
+====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
+1     cmc_slice  placed      +61 ps     0           -50 ps    -         -    4,052 um2, 49%     trial_placement.rst
+1     cmc_slice  CTS trial   -9 ps      -0.09 ns    -27 ps    -         -    -                  trial_placement.rst
+1     cmc_dir    placed      -467 ps    -473 ns     -0.4 ps   -         -    4,615 um2, 51%     trial_placement.rst
+1     cmc_top    placed      +133 ps    0           +0.9 ps   -         -    1,513 um2          trial_placement.rst
+2     cmc_slice  placed      +45 ps     0           -79 ps    -         -    3,214 um2, 49%     sizing.rst
+3     cmc_slice  global rt.  -          -           -         559       -    -                  slice_route.rst
+4     cmc_slice  routed      +90 ps     0           -43 ps    0         0    -                  slice_route.rst
+5     cmc_slice  placed      +70 ps     0           -25 ps    -         -    49.7%              this page
+5     cmc_slice  routed      +9.4 ps    0           +0.1 ps   0         0    3,767 um2, 53.4%   this page
+5     cmc_dir    placed      +24 ps     0           -0.3 ps   -         -    50.5%              dir_timing.rst
+5     cmc_top    placed      +220 ps    0           -         -         -    9,790 cells        this page
+6     cmc_dir    global rt.  +0.5 ps    0           +10 ps    319       -    +3.6% hold bufs    dir_route.rst
+7     cmc_slice  routed      +18.1 ps   0           +11.5 ps  0         0    3,840 um2, 54.3%   full_pass.rst
+7     cmc_dir    routed      -22.7 ps   -0.024 ns   +0.1 ps   0         0    56%                full_pass.rst
+7     cmc_dir    Vt ECO      +3.8 ps    0           +0.1 ps   0         -    21 cells to SLVT   full_pass.rst
+7     cmc_top    tree        +42.1 ps   0           +9.9 ps   -         -    -                  full_pass.rst
+7     cmc_top    global rt.  -          -           -         1,157     -    -                  full_pass.rst
+8     cmc_top    routed      -130.4 ps  -0.891 ns   see rec.  0         -    2,167 um2 std.     full_pass.rst
+9     cmc_slice  routed      -          -           -         0         -    26 slew misses     full_pass.rst
+9     cmc_top    global rt.  -          -           -         1,066     -    dense M6           full_pass.rst
+9     cmc_top    detail rt.  -          -           -         0         14   stopped            full_pass.rst
+10    cmc_slice  routed      -5.4 ps    -0.021 ns   see rec.  0         0    38 slew misses     full_pass.rst
+11    cmc_dir    routed      +0.35 ps   0           -1.3 ps   0         0    4,835 um2, 56.8%   full_pass.rst
+11    cmc_top    ECO         +11.8 ps   0           +3.5 ps   0         0    2,117 um2 std.     full_pass.rst
+12    cmc_slice  ECO         +17.9 ps   0           +13.6 ps  0         0    3,850 um2, 54.4%   partition_eco.rst
+====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
 the flow of commit 068074b, on the RTL in the working tree while commits
@@ -91,7 +93,10 @@ Run 9 rebuilt the top on a new grid (M6 and M7 straps, dense M6 over the
 partitions) and the slice's routing with a slew margin; neither reached a
 final database in this run, see runs/full_pass.rst. Run 11's directory row
 is its whole sign-off run with the flow's fixes for register naming,
-extraction and far registers.
+extraction and far registers. Run 11's top row is its whole sign-off run
+after the post-route ECO, on the directory's run-11 and the slice's run-7
+views. Run 12 is the slice with the post-route ECO, whose whole sign-off
+run is the first SIGNOFF PASS of any level (runs/partition_eco.rst).
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.

@@ -21,32 +21,32 @@ cmc_slice,bench_dir_requests_per_kcycle,1000
 cmc_slice,bench_inval_round_trip_cycles,6
 cmc_slice,bench_lookups_mixed_per_kcycle,727
 cmc_slice,bench_lookups_per_kcycle,1000
-cmc_slice,cell_area_um2,3839.58
+cmc_slice,cell_area_um2,3850.1
 cmc_slice,core_area_um2,13662.6
 cmc_slice,die_area_um2,14186.3
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,2
-cmc_slice,hold_slack_ns,0.011547
+cmc_slice,hold_slack_ns,0.013605
 cmc_slice,period_ns,1.111
-cmc_slice,power_mw,31.7133
-cmc_slice,setup_slack_ns,0.018141
+cmc_slice,power_mw,31.7156
+cmc_slice,setup_slack_ns,0.017854
 cmc_slice,synth_cells,23014
 cmc_slice,timed_endpoints,18238
-cmc_slice,wire_length_um,191910
+cmc_slice,wire_length_um,192032
 cmc_top,bench_cycles,9455
 cmc_top,bench_dir_requests_per_kcycle,1000
 cmc_top,bench_inval_round_trip_cycles,6
 cmc_top,bench_lookups_mixed_per_kcycle,727
 cmc_top,bench_lookups_per_kcycle,1000
-cmc_top,cell_area_um2,2167.24
+cmc_top,cell_area_um2,2116.74
 cmc_top,core_area_um2,127372
 cmc_top,die_area_um2,128155
 cmc_top,excepted_endpoints,0
 cmc_top,exceptions,4
-cmc_top,hold_slack_ns,0.003882
+cmc_top,hold_slack_ns,0.003454
 cmc_top,period_ns,1.111
-cmc_top,power_mw,172.173
-cmc_top,setup_slack_ns,-0.130421
+cmc_top,power_mw,135.275
+cmc_top,setup_slack_ns,0.011837
 cmc_top,synth_cells,4406
 cmc_top,timed_endpoints,19752
-cmc_top,wire_length_um,422180
+cmc_top,wire_length_um,410813
