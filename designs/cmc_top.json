@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=inval",
       "+test=coherence",
+      "+test=coherence +seed=8",
       "+test=transitions",
       "+test=backpressure",
       "+test=axi",

@@ -138,12 +138,20 @@ T2    high      A queued response with the old  A snoop enters only after       
                 InvAck, after another slice's   produced has been transferred
                 write had retired
 T3    high      After a shared victim's PutS,   The victim's line is removed    Bench ``test=coherence
-                the fill's entry stayed a       from the chain when the Put     +seed=8``, run by hand; that
-                chain tail for the victim's     leaves                          seed is not in the run list
-                line, so a later lookup joined
+                the fill's entry stayed a       from the chain when the Put     +seed=8``, one of the runs of
+                chain tail for the victim's     leaves                          ``make test`` and of sign-off's
+                line, so a later lookup joined                                  bench
                 it and never sent GetS
 T4    high      The Range message's flush bit   Flit bit 6 is the documented    Bench ``test=transitions``,
                 was sent in bit 60 and read     flush field                     ``test=axi``
                 from bit 6, so every flush
                 acted as an invalidate
+T5    high      A done transferred in the last  The done queue holds the event  Bench ``test=resets``
+                clk edge before a core reset    until a reg_clk edge samples    (core reset in each cycle
+                took effect was counted in      it, whatever the core reset     around a done); ``make
+                TRANS_DONE, but its event was                                   bench-bad-done_event_cleared``
+                cleared by the core reset                                       fails on the old code
+                before a reg_clk edge sampled
+                it, so IRQ_STATUS[1] stayed
+                clear
 ====  ========  ==============================  ==============================  ==============================

@@ -76,3 +76,9 @@ export POST_CTS_TCL        = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 15
 export SETUP_SLACK_MARGIN  = 0
 
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# A slew margin for the repair at global route (reason in the script)
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
