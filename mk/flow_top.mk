@@ -5,7 +5,10 @@
 # folder a partition (cmc_slice/cmc_slice.lef, cmc_slice_slow.lib and so on),
 # as their -views targets write them into build/views.
 
-TOP_THREADS      ?= 8
+# The top runs alone once both partitions are routed, so it takes 12 of the
+# machine's threads; the count is fixed, since results repeat only at a
+# fixed count.
+TOP_THREADS      ?= 12
 TOP_CONFIG       ?= flow/cmc_top/config.mk
 TOP_WORK         ?= $(abspath build/flow/cmc_top)
 TOP_RESULTS       = $(TOP_WORK)/results/asap7/cmc_top/base
