@@ -61,6 +61,11 @@ write_sdc -no_timestamp -digits 4 $written
 # ----------------------------------------------------------------------------
 # Reference arrivals
 # ----------------------------------------------------------------------------
+# The SPEF read after the SDC leaves the arrivals out of date, and the
+# arrival helper reads them without updating them, so timing is updated
+# first (on the directory, the reference register had none without it).
+sta::worst_slack -max
+
 # OpenSTA times a port delay with a reference pin from that pin's late clock
 # arrival for -max and its early arrival for -min, on inputs and outputs
 # alike. The numbers below add the same arrival, so the ports are timed as
