@@ -2,7 +2,7 @@
 # cmc_dir.toml: sign-off configuration of the directory partition
 # ============================================================================
 
-include = ["signoff/cmc_dir.limits.toml", "signoff/cmc_dir.budgets.toml"]
+include = ["signoff/cmc_dir.limits.toml", "signoff/cmc_dir.budgets.toml", "signoff/cmc_dir.rebuilt.toml"]
 design  = "designs/cmc_dir.json"
 
 [files]
