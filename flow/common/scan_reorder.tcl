@@ -51,6 +51,72 @@ if {[dict size $chain_ports] != $::env(SCAN_CHAINS)} {
 }
 
 # ----------------------------------------------------------------------------
+# Chains as connected
+# ----------------------------------------------------------------------------
+# The list gives each chain's flops, but its order is taken from the netlist:
+# this script rewrites the list, so a clock-tree stage run again on the same
+# placement reads the order of the earlier run, while the database still
+# holds the stitch. Each step is traced from the scan input, or from a
+# flop's QN, through buffers to the SI pin of the chain's next flop.
+proc next_flop {net members visited} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $members $name]
+          && ![dict exists $visited $name]} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+dict for {chain ports} $chain_ports {
+  set listed [dict get $chain_flops $chain]
+  set members [dict create]
+  foreach flop $listed {
+    dict set members [$flop getName] 1
+  }
+  set visited [dict create]
+  set traced {}
+  set net [[$block findBTerm [lindex $ports 1]] getNet]
+  while {[llength $traced] < [llength $listed]} {
+    set flop [next_flop $net $members $visited]
+    if {$flop eq "NULL"} {
+      break
+    }
+    lappend traced $flop
+    dict set visited [$flop getName] 1
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $traced] != [llength $listed]} {
+    utl::error FLW 921 "scan_reorder: chain $chain traced through [llength $traced] of [llength $listed] listed flops"
+  }
+  if {$traced ne $listed} {
+    utl::warn FLW 922 "scan_reorder: chain $chain is listed in another order than it is connected, the connected order is used"
+  }
+  dict set chain_flops $chain $traced
+}
+
+# ----------------------------------------------------------------------------
 # Order by leaf
 # ----------------------------------------------------------------------------
 proc leaf_order {flops} {
