@@ -16,23 +16,23 @@ cmc_dir,setup_slack_ns,0.002027
 cmc_dir,synth_cells,28059
 cmc_dir,timed_endpoints,19652
 cmc_dir,wire_length_um,282177
-cmc_slice,bench_cycles,9455
+cmc_slice,bench_cycles,9268
 cmc_slice,bench_dir_requests_per_kcycle,1000
 cmc_slice,bench_inval_round_trip_cycles,6
-cmc_slice,bench_lookups_mixed_per_kcycle,727
+cmc_slice,bench_lookups_mixed_per_kcycle,728
 cmc_slice,bench_lookups_per_kcycle,1000
-cmc_slice,cell_area_um2,3850.1
-cmc_slice,core_area_um2,13662.6
-cmc_slice,die_area_um2,14186.3
+cmc_slice,cell_area_um2,3696.51
+cmc_slice,core_area_um2,13924.4
+cmc_slice,die_area_um2,14453
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,2
-cmc_slice,hold_slack_ns,0.013605
+cmc_slice,hold_slack_ns,0.006969
 cmc_slice,period_ns,1.111
-cmc_slice,power_mw,31.7156
-cmc_slice,setup_slack_ns,0.017854
+cmc_slice,power_mw,31.7223
+cmc_slice,setup_slack_ns,0.027308
 cmc_slice,synth_cells,23014
 cmc_slice,timed_endpoints,18238
-cmc_slice,wire_length_um,192032
+cmc_slice,wire_length_um,198690
 cmc_top,bench_cycles,9455
 cmc_top,bench_dir_requests_per_kcycle,1000
 cmc_top,bench_inval_round_trip_cycles,6

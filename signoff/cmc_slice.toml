@@ -2,7 +2,7 @@
 # cmc_slice.toml: sign-off configuration of the slice partition
 # ============================================================================
 
-include = ["signoff/cmc_slice.limits.toml", "signoff/cmc_slice.budgets.toml"]
+include = ["signoff/cmc_slice.limits.toml", "signoff/cmc_slice.budgets.toml", "signoff/cmc_slice.rebuilt.toml"]
 design  = "designs/cmc_slice.json"
 
 [files]

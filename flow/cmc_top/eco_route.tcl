@@ -215,6 +215,56 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   global_route -start_incremental
 
   # --------------------------------------------------------------------------
+  # Vt swap on failing setup paths
+  # --------------------------------------------------------------------------
+  # Logic cells after the launching cell of a path that misses setup go to
+  # their SLVT twin, which has the same footprint and pins, so their wires
+  # stay as routed. The trial on the run-13 partitions came out of routing
+  # at -6.3 ps at SS, on paths from the directory's cmd_ready through the
+  # command queue's read index into its head register.
+  set vt_swapped [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set count 0
+    foreach corner $::env(CORNERS) {
+      set paths [find_timing_paths -path_delay max -scenes $corner -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $setup_margin]
+      foreach path $paths {
+        set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+        set data 0
+        foreach point [get_property $path points] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell eq ""} {
+            continue
+          }
+          if {!$data} {
+            set data [expr {$launch ne "" && [get_full_name $cell] eq [get_full_name $launch]}]
+            continue
+          }
+          set name   [[sta::sta_to_db_inst $cell] getName]
+          set master [get_property $cell ref_name]
+          if {[dict exists $vt_swapped $name] || [dict exists $clock_cells $name]
+              || [regexp {^(DFF|SDF|DHL|DLL|TIE|ICG)} $master]
+              || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+            continue
+          }
+          set target [get_lib_cells -quiet */${stem}SL]
+          if {$target eq ""} {
+            continue
+          }
+          replace_cell $cell [lindex $target 0]
+          dict set vt_swapped $name $master
+          incr count
+        }
+      }
+    }
+    if {!$count} {
+      break
+    }
+  }
+  note [format "round %d: %d cells to SLVT, setup WNS %.1f ps at SS" $round [dict size $vt_swapped] \
+    [sta::worst_slack -scene slow -max]]
+
+  # --------------------------------------------------------------------------
   # Hold buffers on failing setup paths
   # --------------------------------------------------------------------------
   # The resizer names its hold buffers hold<N>. One on a failing setup path
@@ -371,7 +421,9 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+    set swapped_only [expr {[dict exists $vt_swapped $name] && [dict exists $before $name]
+      && [lrange [dict get $before $name] 1 end] eq [lrange [instance_state $inst] 1 end]}]
+    if {!$swapped_only && (![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst])} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -394,7 +446,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   incr removed_total $removed_round
   note "round $round: $removed_round hold buffers removed, $added cells added ($split splits),\
  [expr {[llength $changed] - $added}] resized"
-  if {![llength $changed] && !$removed_round} {
+  if {![llength $changed] && !$removed_round && ![dict size $vt_swapped]} {
     utl::warn FLW 1003 "eco_route: round $round changed nothing"
     break
   }
@@ -426,9 +478,13 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set ::merged_nets {}
   note "round $round: wires of $cleared nets removed"
   global_route -end_incremental
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  eco_check_markers $drc_report
+
+  # A round of Vt swaps alone leaves every wire in place
+  if {$cleared} {
+    set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    eco_check_markers $drc_report
+  }
 }
 
 # ----------------------------------------------------------------------------
