@@ -21,18 +21,18 @@ cmc_slice,bench_dir_requests_per_kcycle,1000
 cmc_slice,bench_inval_round_trip_cycles,6
 cmc_slice,bench_lookups_mixed_per_kcycle,728
 cmc_slice,bench_lookups_per_kcycle,1000
-cmc_slice,cell_area_um2,3696.51
+cmc_slice,cell_area_um2,3696.9
 cmc_slice,core_area_um2,13924.4
 cmc_slice,die_area_um2,14453
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,2
-cmc_slice,hold_slack_ns,0.006969
+cmc_slice,hold_slack_ns,0.007127
 cmc_slice,period_ns,1.111
-cmc_slice,power_mw,31.7223
-cmc_slice,setup_slack_ns,0.027308
+cmc_slice,power_mw,31.7239
+cmc_slice,setup_slack_ns,0.025194
 cmc_slice,synth_cells,23014
 cmc_slice,timed_endpoints,18238
-cmc_slice,wire_length_um,198690
+cmc_slice,wire_length_um,198751
 cmc_top,bench_cycles,9455
 cmc_top,bench_dir_requests_per_kcycle,1000
 cmc_top,bench_inval_round_trip_cycles,6
