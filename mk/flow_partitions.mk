@@ -178,21 +178,31 @@ $(2)-abstract: $(2)-$(if $(filter 4_cts,$(ABSTRACT_SOURCE)),cts,place)
 	done
 
 # Hand-off views of the routed level: LEF, Liberty for each corner written
-# in a session of its own, netlist, SPEF, GDS and constraints
+# in a session of its own, netlist, SPEF, GDS and constraints. They are
+# written to a scratch folder and a view replaces the old one only where its
+# content differs, because the top's flow follows the views by date and
+# would otherwise run again from synthesis on views that did not change.
+# source.sha256 names the database that they were written from.
 $(2)-views: $(2)-final
-	@mkdir -p $(abspath build/views/$(1))
+	@rm -rf $(abspath build/views/$(1).new)
+	@mkdir -p $(abspath build/views/$(1)) $(abspath build/views/$(1).new)
 	for corner in slow typical fast; do \
 	  $(call flow_orfs,$(1)) run \
 	    RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$$$corner \
 	    ABSTRACT_SOURCE=6_final \
 	    ABSTRACT_CORNER=$$$$corner \
-	    ABSTRACT_DIR=$(abspath build/views/$(1)) || exit 1; \
+	    ABSTRACT_DIR=$(abspath build/views/$(1).new) || exit 1; \
 	done
-	cp $(call flow_result,$(1))/6_final.v    build/views/$(1)/$(1).v
-	cp $(call flow_result,$(1))/6_final.spef build/views/$(1)/$(1).spef
-	cp $(call flow_result,$(1))/6_final.gds  build/views/$(1)/$(1).gds
-	cp $(call flow_sdc,$(1)) build/views/$(1)/$(1).sdc
+	cp $(call flow_result,$(1))/6_final.v    build/views/$(1).new/$(1).v
+	cp $(call flow_result,$(1))/6_final.spef build/views/$(1).new/$(1).spef
+	cp $(call flow_result,$(1))/6_final.gds  build/views/$(1).new/$(1).gds
+	cp $(call flow_sdc,$(1)) build/views/$(1).new/$(1).sdc
+	sha256sum < $(call flow_result,$(1))/6_final.odb | cut -d' ' -f1 > build/views/$(1).new/source.sha256
+	@for file in build/views/$(1).new/*; do \
+	  cmp -s $$$$file build/views/$(1)/$$$$(basename $$$$file) || cp $$$$file build/views/$(1)/ || exit 1; \
+	done
+	rm -rf build/views/$(1).new
 
 # Flow settings that the floorplan check holds to their targets
 $(2)-settings: $(2)-place

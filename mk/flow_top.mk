@@ -126,10 +126,10 @@ top-picture-final: top-final
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl
 	test -s $(TOP_WORK)/cmc_top_final.png
 
-# The README's small picture of the placed top
-doc-picture: top-place
-	RESULTS_DIR=$(TOP_RESULTS) PICTURE_FILE=$(abspath doc/layout_small.png) PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl
+# The README's small picture of the routed top
+doc-picture: top-final
+	RESULTS_DIR=$(TOP_RESULTS) PICTURE_SOURCE=6_final PICTURE_FILE=$(abspath doc/layout_small.png) PICTURE_WIDTH=360 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl
 
 # The post-route ECO's clock-tree and marker checks on planted faults, on
 # the directory's routed database

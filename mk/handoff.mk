@@ -48,7 +48,7 @@ handoff_views = $(1).gds $(1).lef $(1).v $(1).spef \
   $(foreach mode,$(handoff_modes_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 
 # Assembly only: it starts no flow stage and stops on a view that is
-# missing, or older than or different from the database it was made from.
+# missing, or whose stamp names another database than the level's 6_final.
 handoff-folder:
 	@status=0; for level in $(HANDOFF_LEVELS); do \
 	  case $$level in \
@@ -66,10 +66,15 @@ handoff-folder:
 	    cmc_top)   files="$(call handoff_views,cmc_top)";; \
 	  esac; \
 	  for file in $$files; do \
-	    if [ ! -s $$views/$$file ]; then echo "handoff: $$level has no $$views/$$file"; status=1; \
-	    elif [ -s $$result/6_final.odb ] && [ ! $$views/$$file -nt $$result/6_final.odb ]; then \
-	      echo "handoff: $$views/$$file is older than $$result/6_final.odb"; status=1; fi; \
+	    if [ ! -s $$views/$$file ]; then echo "handoff: $$level has no $$views/$$file"; status=1; fi; \
 	  done; \
+	  if [ -s $$result/6_final.odb ]; then \
+	    source=$$(sha256sum < $$result/6_final.odb | cut -d' ' -f1); \
+	    for stamp in source.sha256 sdc_source.sha256; do \
+	      if [ "$$(cat $$views/$$stamp 2>/dev/null)" != "$$source" ]; then \
+	        echo "handoff: $$views/$$stamp does not name $$result/6_final.odb"; status=1; fi; \
+	    done; \
+	  fi; \
 	  for kind in v spef; do \
 	    if [ -s $$views/$$level.$$kind ] && ! cmp -s $$views/$$level.$$kind $$result/6_final.$$kind; then \
 	      echo "handoff: $$views/$$level.$$kind differs from $$result/6_final.$$kind"; status=1; fi; \
@@ -130,6 +135,7 @@ top-views: top-final
 	cp $(TOP_RESULTS)/6_final.v    $(TOP_VIEWS)/cmc_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/cmc_top.spef
 	cp constraints/cmc_top.sdc     $(TOP_VIEWS)/cmc_top.sdc
+	sha256sum < $(TOP_RESULTS)/6_final.odb | cut -d' ' -f1 > $(TOP_VIEWS)/source.sha256
 
 # The flow's merged GDS holds the partitions' GDS and an empty sensor
 # cell, which gets the sensor's abstract
@@ -172,6 +178,7 @@ handoff-sdc-$(1):
 	    grep -q '^PASS ' $(PLAIN_WORK)/$(1)_$$$${mode}_$$$$corner.check || { rm -f $$$$sdc; exit 1; }; \
 	  done; \
 	done
+	sha256sum < $(handoff_result_$(1))/6_final.odb | cut -d' ' -f1 > build/views/$(1)/sdc_source.sha256
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
 
