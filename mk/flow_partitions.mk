@@ -76,10 +76,14 @@ flow_sections_eco       = Corners Placement Clock
 flow_sections_final     = Corners Finishing
 
 # ORFS itself follows its inputs by date. Where a stage's inputs kept their
-# content, its results and those of every later stage are touched in stage
-# order, so that a file that was only rewritten (a checkout, an edit undone)
-# does not make ORFS run the stage again, and a later stage's results stay
-# newer than the ones they were made from. A later stage whose own inputs
+# content, its results and those of every later stage are touched one at a
+# time in the order that ORFS makes them, so that a file that was only
+# rewritten (a checkout, an edit undone) does not make ORFS run the stage
+# again, and every result stays newer than the ones it was made from. The
+# order is that of the names, except that the GDS comes after the final DEF
+# and netlist it is made from, and the logs come last. Touched by name alone,
+# the final DEF came out newer than the merged GDS, and every make run merged
+# the GDS again with a new time stamp in it. A later stage whose own inputs
 # changed is cleaned by its own check.
 flow_number_synth     = 1
 flow_number_floorplan = 2
@@ -116,9 +120,13 @@ define flow_stage_checksum
 	  mv $(call flow_work,$(1))/checksums/$(2).new $(call flow_work,$(1))/checksums/$(2); \
 	else \
 	  rm $(call flow_work,$(1))/checksums/$(2).new; \
-	  for number in $$$$(seq $(flow_number_$(2)) 6); do \
-	    touch -c $(call flow_result,$(1))/$$$${number}_* $(call flow_work,$(1))/logs/asap7/$(1)/base/$$$${number}_*; \
-	  done; \
+	  { for number in $$$$(seq $(flow_number_$(2)) 6); do \
+	      ls -d $(call flow_result,$(1))/$$$${number}_* 2>/dev/null | grep -v '\.gds$$$$'; \
+	    done; \
+	    ls -d $(call flow_result,$(1))/6_*.gds 2>/dev/null; \
+	    for number in $$$$(seq $(flow_number_$(2)) 6); do \
+	      ls -d $(call flow_work,$(1))/logs/asap7/$(1)/base/$$$${number}_* 2>/dev/null; \
+	    done; } | while read -r file; do touch -c "$$$$file"; done; \
 	fi
 endef
 
@@ -159,10 +167,20 @@ $(2)-eco: $(2)-route
 	  cp $(call flow_result,$(1))/5_4_eco.odb $(call flow_result,$(1))/5_route.odb; \
 	fi
 
-# Final report, GDS and the hand-off netlist
+# Final report, GDS and the hand-off netlist. ORFS merges the GDS again at
+# every call of finish (its check-klayout step is always out of date), and
+# each merge writes a new time stamp into the GDS, which then differs from
+# the one that sign-off judged. finish is therefore called only when the
+# final stage is older than the routed database.
 $(2)-final: $(2)-eco
 	$(call flow_stage_checksum,$(1),final)
-	$(call flow_orfs,$(1)) finish
+	@if [ -s $(call flow_result,$(1))/6_final.gds ] && \
+	    [ $(call flow_result,$(1))/6_final.odb -nt $(call flow_result,$(1))/5_route.odb ] && \
+	    [ $(call flow_result,$(1))/6_final.gds -nt $(call flow_result,$(1))/6_final.odb ]; then \
+	  echo "$(1): final stage up to date"; \
+	else \
+	  $(call flow_orfs,$(1)) finish; \
+	fi
 
 # Timing views and abstract of the placed level, one corner a session, laid
 # out as the hand-off views, for the top's early runs before routing

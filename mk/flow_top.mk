@@ -101,9 +101,17 @@ top-eco: top-route
 
 # Final report with the SPEF read for each corner, and the GDS with the
 # partitions' GDS merged
+# finish is called only when the final stage is older than the routed
+# database, since ORFS merges the GDS again, with a new time stamp, at every
+# call (see flow_partitions.mk)
 top-final: top-eco
 	$(call top_stage_checksum,final,clean_finish)
-	$(top_orfs) finish
+	@if [ -s $(TOP_RESULTS)/6_final.gds ] && [ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] && \
+	    [ $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.odb ]; then \
+	  echo "cmc_top: final stage up to date"; \
+	else \
+	  $(top_orfs) finish; \
+	fi
 
 top-clock-report: top-cts
 	for corner in slow fast; do \
