@@ -57,13 +57,14 @@ R6    high      A miss with the pending table   Two-entry retry buffer, ready   
 R7    high      A core reset stopped reg_clk    The reg_clk toggle is reset     Bench ``test=resets``
                 while the AXI4-Lite master ran  only while both resets are
                 on, losing or repeating a       asserted
-                transfer and shifting its phase
+                transfer and shifting its
+                phase
 R8    high      Directory SRAM columns on the   SRAMs in two inner columns of   Directory placement run; CI
                 east and west edges left 18 um  back-to-back pairs; cmd and     floorplan check (pin sides,
                 for 220 east pins               done on the south edge          macro orientation)
-R9    medium    done ran from the directory     Two-entry done queue in the     Top timing; flat timing
-                straight to the fe_ pins with   top
-                0.5 ps of top wire
+R9    medium    done ran from the directory     Two-entry done queue in the     Top sign-off and flat timing,
+                straight to the ``fe_`` pins    top                             run 14 (runs/top_closure.rst)
+                with 0.5 ps of top wire
 R10   medium    The sensor's FF Liberty gave    Every corner's Liberty gives    Top hold at FF in every mode
                 200 ps as the earliest output   0 ps earliest and 200 ps
                 change, hiding hold misses      latest
@@ -79,14 +80,14 @@ stands.
 ====  ========  ==============================  ==============================  ==============================
 No.   Severity  Failing case                    Fix                             Covered by
 ====  ========  ==============================  ==============================  ==============================
-C1    high      A write misses, GetM is granted A transition drains: each       Bench ``test=transitions``
-                at once and the memory read is  slice holds new in-range
-                outstanding when a flush        lookups and completes earlier
-                starts. Range marked the entry  in-range misses before its
-                and the fill dropped the write  walk; an Inv never meets a
-                before fe_done. Two slices'     granted entry, since the
-                GetM on a shared line lost a    transaction stays open until
-                write the same way              GrantAck
+C1    high      A write misses, GetM is         A transition drains: each       Bench ``test=transitions``
+                granted at once and the memory  slice holds new in-range
+                read is outstanding when a      lookups and completes earlier
+                flush starts. Range marked the  in-range misses before its
+                entry and the fill dropped the  walk; an Inv never meets a
+                write before fe_done. Two       granted entry, since the
+                slices' GetM on a shared line   transaction stays open until
+                lost a write the same way       GrantAck
 C2    high      A Flush for an old ownership    GrantAck keeps the transaction  Message model; bench
                 waited for a fill whose GetM    open, so snoops never overtake  ``test=races``
                 waited in the replay queue      grants; a slice answers a
@@ -107,14 +108,15 @@ C5    high      A core reset left tags and      The slices and the directory    
                 old fills in flight             or credits rise; the L2 side
                                                 cancels outstanding reads and
                                                 writebacks on the same reset
-C6    high      The slice's l2_ budgets         The top's tree clocks each      Slice and top timing; flat
+C6    high      The slice's ``l2_`` budgets     The top's tree clocks each      Slice and top timing; flat
                 omitted the top's clock delay   slice early by the slice's own  timing; top clock report
                 to the slice, failing setup by  insertion, so that its
                 50 ps and hold on about 204     registers align with the
                 inputs                          top's within 25 ps. That 25 ps
-                                                is added to the slice's l2_
-                                                output delay and is its
-                                                negative minimum input delay
+                                                is added to the slice's
+                                                ``l2_`` output delay, and is
+                                                its negative minimum input
+                                                delay
 ====  ========  ==============================  ==============================  ==============================
 
 1.3 Found by the testbench
@@ -139,8 +141,8 @@ T2    high      A queued response with the old  A snoop enters only after       
                 write had retired
 T3    high      After a shared victim's PutS,   The victim's line is removed    Bench ``test=coherence
                 the fill's entry stayed a       from the chain when the Put     +seed=8``, one of the runs of
-                chain tail for the victim's     leaves                          ``make test`` and of sign-off's
-                line, so a later lookup joined                                  bench
+                chain tail for the victim's     leaves                          ``make test`` and of the
+                line, so a later lookup joined                                  sign-off bench
                 it and never sent GetS
 T4    high      The Range message's flush bit   Flit bit 6 is the documented    Bench ``test=transitions``,
                 was sent in bit 60 and read     flush field                     ``test=axi``

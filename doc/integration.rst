@@ -19,10 +19,13 @@ east. Ports, formats and registers are given in the interface document
 (doc/interface.rst), and the design itself in the specification
 (doc/spec.rst).
 
-The unit is not signed off. Figures marked with a run come from that run's
-record in runs/. The levels are being rebuilt on new partition outlines,
-and figures that only the rebuilt levels will give are marked *new run* and
-name the report that gives them.
+The views given here are those of the slice of run 14, the directory of
+run 13 and the top of run 14, built on those two partitions' views. The
+partitions are signed off, and the top passed every check but levels, which
+passes alone (runs/top_closure.rst, section 4). Flat timing of the routed assembly passes in every mode
+at SS, TT and FF. Figures marked with a run come from that run's record in
+runs/ (runs/slice_closure.rst, runs/partition_rebuild.rst,
+runs/top_closure.rst and runs/flat_run14.rst).
 
 2 Hand-off views
 ================
@@ -87,17 +90,16 @@ and the three SPEF files of a level are one file under three names.
 
 The LEF and Liberty of every level are also the views that integration
 reads first. ``make views-update`` copies them into views/ of the
-repository, where sign-off compares them with the built ones once they
-are committed (section 13, item 11).
+repository, and each level's sign-off compares the committed copies with
+the built ones (signoff/LEVEL.rebuilt.toml).
 
 3 Outline and placement
 =======================
 
 The levels' outlines are given below. The partitions' dies are those of
 their configurations. The top's die and every position follow from them by
-flow/cmc_top/geometry.tcl. A trial floorplan of the top at this commit, on
-abstracts of the rebuild's clock-tree databases, gave the same figures. The
-new run's floorplan confirms them (*new run*: ``make report-layout-top``).
+flow/cmc_top/geometry.tcl. The routed top of run 14 has these figures
+(``make report-layout-top``).
 
 ===========  ====================  ====================  ===================
 Level        Die (um)              Core (um)             Placed at (um)
@@ -210,18 +212,17 @@ The top's tree clocks each partition early by that partition's own
 insertion delay, so that the partitions' registers align with the top's.
 The top's clock figures are given below.
 
-====================================  ==================  ==================
-Figure                                Run 11              New run
-====================================  ==================  ==================
-Clock insertion, SS                   465.3 to 578.4 ps   ``make
-                                                          report-clock-top``
-Reference arrival of the budgets      489.8 ps SS,        headers of
-                                      328.8 ps FF         cmc_top_func_*.sdc
-Port registers from the mean, SS      55.9 ps (limit      sign-off,
-                                      55.55 ps)           clocks check
-Global skew, SS / FF                  113.1 / 83.6 ps     ``make
-                                                          report-clock-top``
-====================================  ==================  ==================
+====================================  ======================  ==============================
+Figure                                Run 14                  Source
+====================================  ======================  ==============================
+Clock insertion of clk, SS            457.0 to 503.6 ps       ``make report-clock-top``
+Clock insertion of clk, FF            290.9 to 319.7 ps       ``make report-clock-top``
+Reference arrival of the budgets      449.8 ps SS,            headers of
+(clk)                                 285.0 ps FF             cmc_top_func_*.sdc
+Port registers from the mean, SS      21.8 ps (limit          sign-off, clocks check
+                                      55.55 ps)
+Global skew of clk, SS / FF           46.6 / 28.8 ps          ``make report-clock-top``
+====================================  ======================  ==============================
 
 6 Port budgets of the top
 =========================
@@ -277,15 +278,16 @@ cmc_dir    ``scan_*``              both  444.4 / 444.4 / 444.4 ps     0
 In shift every port of a partition has 4,000 ps outside. The reference
 arrival that turns these budgets into delays from the partition's clock
 pin differs by corner. It is listed in the header of each plain SDC
-(cmc_slice_func_slow.sdc and so on) and is given by the new run only.
+(cmc_slice_func_slow.sdc and so on). Its late and early arrivals in the
+views of runs 14 and 13 are given below.
 
 =========  ==========================================  =====================
 Level      Reference arrival at SS / TT / FF           Source
 =========  ==========================================  =====================
-cmc_slice  *new run*                                   header of
-                                                       cmc_slice_func_*.sdc
-cmc_dir    *new run*                                   header of
-                                                       cmc_dir_func_*.sdc
+cmc_slice  late 298.2 / 223.2 / 182.4 ps,              header of
+           early 253.3 / 191.2 / 156.9 ps              cmc_slice_func_*.sdc
+cmc_dir    late 288.8 / 218.9 / 181.2 ps,              header of
+           early 249.0 / 188.9 / 155.7 ps              cmc_dir_func_*.sdc
 =========  ==========================================  =====================
 
 7.2 Derivation
@@ -297,19 +299,18 @@ registers and the top's registers meet within 25 ps at every corner. In
 run 7 the top's registers stood at 485.6 ps against the partitions'
 486.2 ps at SS. The top's clock-tree step reports each partition's
 insertion and the pin arrival that it gives the partition in
-hung_clock_pins.rpt. The trial tree of this commit, on abstracts of the
-rebuild's clock-tree databases, gave the figures below at SS (late rising
-arrival). The new run's figures come from the same report.
+hung_clock_pins.rpt. The tree of run 14 gave the figures below at SS
+(late rising arrival).
 
 =========  ==========  ==========  ==========  ============
 Pin        Insertion   Target      Arrival     Before target
 =========  ==========  ==========  ==========  ============
-u_slice0   294.4 ps    249.8 ps    237.5 ps    12.3 ps
-u_slice1   294.4 ps    249.8 ps    249.8 ps    0.1 ps
-u_slice2   294.4 ps    249.8 ps    248.7 ps    1.1 ps
-u_slice3   294.4 ps    249.8 ps    236.3 ps    13.5 ps
-u_dir      285.4 ps    258.8 ps    260.4 ps    -1.6 ps
-u_sensor   0           571.2 ps    574.9 ps    -3.7 ps
+u_slice0   253.0 ps    247.8 ps    235.6 ps    12.2 ps
+u_slice1   253.0 ps    247.8 ps    247.9 ps    -0.1 ps
+u_slice2   253.0 ps    247.8 ps    246.9 ps    1.0 ps
+u_slice3   253.0 ps    247.8 ps    234.4 ps    13.4 ps
+u_dir      266.8 ps    234.1 ps    234.1 ps    0.0 ps
+u_sensor   0           480.9 ps    480.9 ps    -0.1 ps
 =========  ==========  ==========  ==========  ============
 
 The target is the mean arrival at the top's own registers of the pin's
@@ -413,14 +414,15 @@ The unit has full scan with muxed scan flops and 24 chains, each from
 =========  =======  ===========================  ==============================
 Chains     Level    Length (flops)               Source
 =========  =======  ===========================  ==============================
-0 to 3     slice 0  1,034 / 1,034 / 1,034 /      run 12; new run: its
-                    1,032                        scan_chains.txt
+0 to 3     slice 0  1,034 / 1,034 / 1,034 /      run 14, its scan_chains.txt
+                    1,032
 4 to 7     slice 1  as slice 0                   same netlist
 8 to 11    slice 2  as slice 0                   same netlist
 12 to 15   slice 3  as slice 0                   same netlist
-16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      run 11; new run: its
-                    1,148                        scan_chains.txt
-20 to 23   cmc_top  *new run*                    the top's scan_chains.txt
+16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      run 13, its scan_chains.txt
+                    1,148
+20 to 23   cmc_top  448 / 448 / 448 / 447        run 14, the top's
+                                                 scan_chains.txt
 =========  =======  ===========================  ==============================
 
 No chain is longer than 1,200 flops. Shift runs at 100 MHz with
@@ -459,11 +461,11 @@ strap clear of the sensor's north pin edge. The power assumed for it is
 0.5 mW. The static drop at its pins is at most 2% of the supply.
 
 ==================================  ====================  ==================
-Figure                              Run 11                New run
+Figure                              Run 14                Source
 ==================================  ====================  ==================
-Drop at the sensor's pins, VDD      0.240%                ``make
+Drop at the sensor's pins, VDD      0.253%                ``make
                                                           report-ir-sensor``
-Drop at the sensor's pins, VSS      0.442%                ``make
+Drop at the sensor's pins, VSS      0.420%                ``make
                                                           report-ir-sensor``
 ==================================  ====================  ==================
 
@@ -476,7 +478,9 @@ Its Liberty views give 0 ps as the earliest output change, so that hold is
 checked against the earliest possible change. The sensor hangs on the
 reg_clk tree next to its readout. The port must close in every mode at SS
 and FF. ``make report-interfaces`` reports its slack for each mode and
-corner in build/reports/interfaces_CORNER_MODE.log (*new run*).
+corner in build/reports/interfaces_CORNER_MODE.log. In run 14 the worst
+were +1,912.0 ps (input) and +1,738.3 ps (output) of setup at SS, and
++17.1 ps (input) and +14.7 ps (output) of hold at FF.
 ``make check-sensor-views`` holds the sensor's LEF, its three Liberty
 files and its simulation model (sim/thermal_sensor.sv) to the figures
 above: 20 x 16 um, signal pins on the north edge, M1 to M5 blocked,
@@ -546,14 +550,14 @@ their drops add. The split and the measured drops are given below.
 =====================  ==========  ====================  ===================
 Level                  Share       VDD / VSS             Run
 =====================  ==========  ====================  ===================
-cmc_slice              1.0%        0.33% / 0.32%         run 12 sign-off
-cmc_dir                1.0%        0.58% / 0.66%         run 11 sign-off
-cmc_top                2.0%        1.36% / 1.12%         run 11 sign-off
-Sensor pins            2.0%        0.240% / 0.442%       run 11,
+cmc_slice              1.0%        0.32% / 0.36%         run 14 sign-off
+cmc_dir                1.0%        0.60% / 0.53%         run 13 sign-off
+cmc_top                2.0%        1.01% / 1.34%         run 14 sign-off
+Sensor pins            2.0%        0.253% / 0.420%       run 14,
                                                          report-ir-sensor
 =====================  ==========  ====================  ===================
 
-The new run's figures come from each level's sign-off (ir check) and from
+The figures come from each level's sign-off (ir check) and from
 ``make report-ir-sensor``. The power assumed for the SRAMs is 2.0 mW for
 each fakeram_256x64 and 1.2 mW for each fakeram7_128x64 and
 fakeram7_256x32.
@@ -564,13 +568,12 @@ fakeram7_256x32.
 The limitations known at this commit are listed below, each with its
 reason.
 
-1. The unit is not signed off. The open items of run 11 and run 12 stand
-   in signoff/pending with their figures: one hold endpoint of the
-   directory at FF (-1.3 ps), one slew pin of the top, the top's port
-   registers at 55.9 ps from the mean at SS against 55.55 ps, flat timing
-   (-16.3 ps of setup at SS and -12.4 ps of hold at FF on the command
-   queue's inputs), and a top built on the slice's run-7 views. The new run
-   replaces them.
+1. The command queue's entry gates lead their registers by 119 to 127 ps
+   at SS, because each gate clocks 57 registers spread over about 80 um.
+   The enables from ``fe_cmd_valid`` lose that time. Sign-off and flat
+   timing pass with it, and it stands in signoff/pending
+   (top_clock_tree). Flat setup at SS is met by 1.0 ps, on ``l2_3_rsp_ready``
+   into slice 3's response-output clock gate.
 2. Every figure that rests on an SRAM is an estimate. The fakeram views are
    typical-only and abstract, so they carry a 10% derate, and their cells
    are empty in every GDS. Integration has no SRAM layout to check.
@@ -596,7 +599,6 @@ reason.
 10. The testbench applies the resets alone or together, released in the
     same cycle. A release of one while the other is still asserted follows
     from the specification's rules but is not simulated.
-11. The committed copies of the LEF and Liberty in views/ and their
-    comparison in sign-off (signoff/LEVEL.rebuilt.toml) wait for the new
-    run. Until they are committed and included, sign-off does not compare
-    them.
+11. The views have not yet been built from a clean clone (``make
+    handoff`` from an empty build). The committed views/ and the figures
+    here come from the build of run 14.

@@ -51,6 +51,8 @@ Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Are
 13    cmc_dir    ECO         +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   partition_rebuild.rst
 13    cmc_top    tree trial  +2.0 ps    0           -30.7 ps  -         -    1,898 hold bufs    top_branches.rst
 14    cmc_slice  routed      +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   slice_closure.rst
+14    cmc_top    ECO         +24.4 ps   0           +11.2 ps  0         0    15,832 cells       top_closure.rst
+14    assembly   flat        +1.0 ps    0           +4.5 ps   -         -    150,981 cells      flat_run14.rst
 ====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with

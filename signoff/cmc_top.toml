@@ -2,7 +2,7 @@
 # cmc_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/cmc_top.limits.toml"
+include = ["signoff/cmc_top.limits.toml", "signoff/cmc_top.rebuilt.toml"]
 design  = "designs/cmc_top.json"
 
 [files]
