@@ -108,7 +108,7 @@ Static IR at the sensor's pins        0.253% VDD, 0.420% VSS                    
 Clock insertion of clk, SS            457.0 to 503.6 ps                           report-clock-top
 Clock insertion of clk, FF            290.9 to 319.7 ps                           report-clock-top
 Global skew of clk, SS / FF           46.6 / 28.8 ps                              report-clock-top
-Power                                 134.6 mW                                    sign-off, power
+Power, with the partitions            171.8 mW                                    sign-off, power
 DRC, router markers                   0, 0                                        sign-off
 Placed cells of the top               15,832                                      sign-off
 SLVT share                            1.4%                                        report_layout
@@ -135,7 +135,14 @@ final GDS, passed 29 checks and failed levels for both partitions::
 It had been started while the partitions' runs on the same GDS were still
 running, and those empty their folders first. Once they had ended (both
 SIGNOFF PASS, 30 checks), ``signoff run signoff/cmc_top.toml --only
-levels`` passed both items, and the whole run was started again.
+levels`` passed both items, and the whole run, started again (``-j 12
+--record``, 30 minutes), ended::
+
+    SIGNOFF PASS cmc_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures equal those of the table above, except power, which now counts
+each partition with its own run's power (171.8 mW against 134.6 mW for the
+top's own cells).
 
 The sensor and crossbar rows are the worst over the modes func, shift and
 capture at each corner. The flat run passed setup and hold in every mode
@@ -146,6 +153,8 @@ response-output clock gate, +1.0 ps.
 
 The whole assembly holds 150,981 placed cells: four slices of 25,885, the
 directory's 31,609 and the top's 15,832, against the 118,000 of the plan.
+Sign-off's own count of logic cells over every level (all_levels_cells,
+which leaves out taps, fill and the like) is 113,586.
 Hold buffers are 31% of the top's own cells, and 73% of those sit on its
 port inputs. Why the port inputs need so many was not examined.
 
