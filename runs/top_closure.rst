@@ -153,8 +153,8 @@ response-output clock gate, +1.0 ps.
 
 The whole assembly holds 150,981 placed cells: four slices of 25,885, the
 directory's 31,609 and the top's 15,832, against the 118,000 of the plan.
-Sign-off's own count of logic cells over every level (all_levels_cells,
-which leaves out taps, fill and the like) is 113,586.
+Sign-off's own count over every level (all_levels_cells, the sum of each
+copy's logic_cells figure) is 113,586.
 Hold buffers are 31% of the top's own cells, and 73% of those sit on its
 port inputs. Why the port inputs need so many was not examined.
 
