@@ -32,18 +32,24 @@ early: early-cmc_slice early-cmc_dir early-cmc_top
 # ----------------------------------------------------------------------------
 # Whole sign-off of every routed level, with the project's own scripts
 # ----------------------------------------------------------------------------
-SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS passes options to every run, e.g. SIGNOFF_FLAGS=--release
+# for the release bars, or --record to write runs/signoff.csv.
+SIGNOFF_JOBS  ?= 8
+TOP_SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-cmc_slice signoff-cmc_dir signoff-cmc_top
 
 signoff-cmc_slice: slice-final
-	signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/cmc_slice
+	signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cmc_slice
 
 signoff-cmc_dir: dir-final
-	signoff run signoff/cmc_dir.toml -j $(SIGNOFF_JOBS) --out build/signoff/cmc_dir
+	signoff run signoff/cmc_dir.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cmc_dir
 
-signoff-cmc_top: slice-views dir-views top-final
-	signoff run signoff/cmc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cmc_top
+# The top's levels check reads the partitions' runs in build/signoff, and a
+# partition's run empties its folder first: the top's run comes after both.
+signoff-cmc_top: slice-views dir-views top-final signoff-cmc_slice signoff-cmc_dir
+	signoff run signoff/cmc_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cmc_top
 
 signoff: signoff-cmc_slice signoff-cmc_dir signoff-cmc_top
 	$(MAKE) --no-print-directory reset-xcheck scan-shift
