@@ -63,6 +63,14 @@ endef
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-clock-report top-picture \
         top-picture-final doc-picture
 
+# Synthesis reads the partitions' views, so under make -j their targets must
+# come first
+ifeq ($(PARTITION_VIEWS),build/views)
+top-synth: slice-views dir-views
+else ifeq ($(PARTITION_VIEWS),build/abstract)
+top-synth: slice-abstract dir-abstract
+endif
+
 top-synth:
 	$(call top_stage_checksum,synth,clean_synth)
 	$(top_orfs) synth
