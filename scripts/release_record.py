@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+# ============================================================================
+# release_record.py: release run record from a clean build
+# ============================================================================
+"""Usage: scripts/release_record.py --root CLONE --log SIGNOFF_LOG --handoff-log HANDOFF_LOG
+          --release NAME > runs/release_NAME.rst
+
+CLONE is the clean clone in which `make signoff` and `make handoff` ran. The
+record compares its figures and checksums with the ones committed in this
+repository (runs/signoff.csv and the newest runs/handoff_run*.rst)."""
+
+import argparse
+import csv
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LEVELS = ["cmc_slice", "cmc_dir", "cmc_top"]
+MODES = ["func", "shift", "capture"]
+CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
+SUMMARY = re.compile(r"^(scan-shift \S+: (PASS|FAIL)|reset-xcheck .*: (PASS|FAIL)|report_layout .*passed|"
+                     r"report_clock .*passed|report_ir_sensor .*passed|report_interfaces: .*failed|"
+                     r"check_sensor_views: .*passed|flat_sta .*passed|SIGNOFF \w+)")
+
+
+class RecordError(Exception):
+    pass
+
+
+def need(path):
+    if not path.is_file():
+        raise RecordError(f"missing {path}")
+    return path
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule])
+
+
+def read_csv(path):
+    with open(need(path)) as handle:
+        return {(row["name"], row["figure"]): row["value"] for row in csv.DictReader(handle)}
+
+
+def previous_views():
+    records = sorted(ROOT.glob("runs/handoff_run*.rst"), key=lambda p: int(re.sub(r"\D", "", p.stem)))
+    if not records:
+        raise RecordError("no runs/handoff_run*.rst to compare with")
+    views = {}
+    for line in records[-1].read_text().splitlines():
+        match = re.match(r"^(\S+\.(gds|lef|v|lib|spef|sdc))\s+(\d+)\s+([0-9a-f]{16})$", line)
+        if match:
+            views[match.group(1)] = (int(match.group(3)), match.group(4))
+    if not views:
+        raise RecordError(f"no view rows read in {records[-1]}")
+    return records[-1].name, views
+
+
+def ps(value_ns):
+    return f"{float(value_ns) * 1000:+.1f} ps"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", type=Path, required=True)
+    parser.add_argument("--log", type=Path, required=True)
+    parser.add_argument("--handoff-log", type=Path, required=True)
+    parser.add_argument("--release", required=True)
+    args = parser.parse_args()
+    clone = args.root.resolve()
+
+    commit = subprocess.run(["git", "-C", str(clone), "rev-parse", "HEAD"], capture_output=True, text=True,
+                            check=True).stdout.strip()
+    dirty = subprocess.run(["git", "-C", str(clone), "status", "--short", "--untracked-files=no"],
+                           capture_output=True, text=True, check=True).stdout.strip()
+
+    # Verdicts
+    reports = {}
+    verdict_rows = []
+    for level in LEVELS:
+        report = json.loads(need(clone / "build" / "signoff" / level / "report.json").read_text())
+        reports[level] = report
+        states = [check["status"] for check in report["checks"].values()]
+        failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
+        verdict_rows.append([level, report["verdict"], "yes" if report["release"] else "no",
+                             states.count("pass"), states.count("n/a"), ", ".join(failed) or "none",
+                             report["version"]])
+
+    # Figures against the committed run record
+    clean_csv = read_csv(clone / "runs" / "signoff.csv")
+    committed_csv = read_csv(ROOT / "runs" / "signoff.csv")
+    keys = sorted(set(clean_csv) | set(committed_csv))
+    changed = [[name, figure, committed_csv.get((name, figure), "absent"), clean_csv.get((name, figure), "absent")]
+               for name, figure in keys if clean_csv.get((name, figure)) != committed_csv.get((name, figure))]
+
+    figure_rows = []
+    for level in LEVELS:
+        figures = reports[level]["figures"]
+        figure_rows.append([level, ps(figures["setup_slack_func_SS_ns"]), ps(figures["hold_slack_func_FF_ns"]),
+                            f"{figures['utilisation_pct']:.1f}%", f"{figures['ir_drop_pct']:.2f}%",
+                            f"{figures['power_mw']:.1f}", figures["drc_violations"], figures["placed_cells"],
+                            f"{figures['mutants_percent']:.1f}% / {figures['control_mutants_percent']:.1f}%"])
+
+    # Own scripts and reports
+    summary_lines = []
+    for log in (args.log, args.handoff_log):
+        summary_lines += [line.rstrip() for line in need(log).read_text(errors="replace").splitlines()
+                          if SUMMARY.match(line)]
+    failures = [line for line in summary_lines if re.search(r": FAIL|[1-9]\d* failed|SIGNOFF (FAIL|ERROR|OPEN)", line)]
+
+    # Flat timing
+    flat_rows = []
+    for corner, label in CORNERS:
+        for mode in MODES:
+            text = need(clone / "build" / "reports" / "flat" / f"flat_{mode}_{corner}.log").read_text()
+            found = {}
+            for key in ("setup_wns", "hold_wns", "setup_tns"):
+                match = re.search(rf"^(PASS|FAIL) {key}_{mode}_{corner}_ps (\S+)", text, re.M)
+                if not match:
+                    raise RecordError(f"no {key} line in flat_{mode}_{corner}.log")
+                found[key] = (match.group(1), float(match.group(2)))
+            flat_rows.append([mode, label, f"{found['setup_wns'][1]:+.1f} ps", f"{found['hold_wns'][1]:+.1f} ps",
+                              f"{found['setup_tns'][1]:.1f} ps",
+                              "PASS" if all(state == "PASS" for state, _ in found.values()) else "FAIL"])
+
+    # Views
+    handoff = clone / "build" / "handoff"
+    manifest = [line.split() for line in need(handoff / "manifest.sha256").read_text().splitlines() if line.strip()]
+    previous_name, previous = previous_views()
+    view_rows = []
+    differing = []
+    for digest, name in manifest:
+        size = (handoff / name).stat().st_size
+        before = previous.get(name)
+        if before is None:
+            status = "new"
+        elif before == (size, digest[:16]):
+            status = "equal"
+        else:
+            status = "differs"
+        if status != "equal":
+            differing.append(name)
+        view_rows.append([name, size, digest[:16], status])
+    distinct = {row[2]: row[1] for row in view_rows}
+    total_mb = sum(distinct.values()) / 1e6
+    missing = sorted(set(previous) - {name for _, name in manifest})
+
+    # Record
+    out = sys.stdout
+    name = args.release
+    out.write(f""".. ===========================================================================
+.. release_{name}.rst: release {name} record, written by scripts/release_record.py
+.. ===========================================================================
+
+==============================
+Release {name}
+==============================
+
+1 Build
+=======
+
+Release {name} is the design at commit {commit[:12]}, built from a clean clone
+(an empty build folder) with::
+
+    make -j4 signoff SIGNOFF_FLAGS="--release --record"
+    make handoff
+
+The first command builds every level to GDS, runs each level's sign-off
+with the release bars, then the four-state reset simulation, the scan shift
+of every chain and every report, flat timing included. The second writes
+the hand-off views into build/handoff. The clone's tracked files
+{"were unchanged after the build" if not dirty else "had these changes after the build: " + dirty.replace(chr(10), ", ")}
+(runs/signoff.csv is rewritten by ``--record``). This page was written from
+the clone's build folder by::
+
+    scripts/release_record.py --root CLONE --log SIGNOFF_LOG --handoff-log HANDOFF_LOG --release {name}
+
+2 Verdicts
+==========
+
+Each level's sign-off run is given below, from its report.json.
+
+""")
+    out.write(table(["Level", "Verdict", "Release bars", "Passed", "N/A", "Failed", "signoff"], verdict_rows) + "\n\n")
+    out.write("The main figures of those runs are given below (setup at SS and hold at FF in\n"
+              "func mode, utilization, IR drop, power in mW, DRC count, placed cells, and\n"
+              "mutants caught over all modules and in control logic).\n\n")
+    out.write(table(["Level", "Setup SS", "Hold FF", "Util.", "IR", "Power", "DRC", "Cells", "Mutants"],
+                    figure_rows) + "\n\n")
+    if changed:
+        out.write("The recorded figures that differ from the committed runs/signoff.csv are\n"
+                  "given below.\n\n")
+        out.write(table(["Level", "Figure", "Committed", "Clean build"], changed) + "\n\n")
+    else:
+        out.write("Every figure that ``--record`` wrote equals the committed runs/signoff.csv\n"
+                  f"({len(clean_csv)} figures).\n\n")
+
+    out.write("""3 Project scripts and reports
+=============================
+
+The summary lines of the reset and scan simulations, the reports and the
+verdicts are given below, as the two make runs printed them.
+
+::
+
+""")
+    out.write("".join(f"    {line}\n" for line in summary_lines) + "\n")
+    if failures:
+        out.write(f"{len(failures)} of these lines report a failure.\n\n")
+    else:
+        out.write("None of these lines reports a failure.\n\n")
+
+    out.write("""4 Flat timing
+=============
+
+``make flat-sta`` timed the assembly flat from the 6_final netlists and
+SPEF of every level, one session for each mode and corner. The summaries
+are given below.
+
+""")
+    out.write(table(["Mode", "Corner", "Setup WNS", "Hold WNS", "Setup TNS", "Result"], flat_rows) + "\n\n")
+
+    out.write(f"""5 Views
+=======
+
+build/handoff holds {len(view_rows)} files ({total_mb:.1f} MB of distinct content, since the three
+SPEF names of a level are one extraction). Each is compared below with
+{previous_name} by size and the first 16 digits of its SHA-256.
+
+""")
+    out.write(table(["File", "Bytes", "SHA-256", "Against " + previous_name.removesuffix(".rst")], view_rows) + "\n\n")
+    if differing or missing:
+        out.write(f"{len(differing)} files differ or are new, and {len(missing)} of the earlier record are "
+                  "missing" + (f" ({', '.join(missing)})" if missing else "") + ".\n")
+    else:
+        out.write(f"Every view equals {previous_name}.\n")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (RecordError, KeyError, subprocess.CalledProcessError) as error:
+        print(f"release_record: FAIL, {error}", file=sys.stderr)
+        sys.exit(1)
