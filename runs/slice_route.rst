@@ -36,7 +36,7 @@ insertion, review C6).
 - The L2 pins lie between the two SRAM columns (18.8 to 75.7 um), so no pin
   and none of its hold buffers stands above an SRAM (flow/cmc_slice/pins.tcl).
 - The top's tree aligns the slice's registers with its own (doc/spec.rst,
-  section 7.3), so the l2_ budgets carry a 25 ps allowance in place of the
+  section 7.3), so the ``l2_`` budgets carry a 25 ps allowance in place of the
   top's insertion of 80, 60 and 50 ps (constraints/cmc_slice.sdc).
 - Hold is repaired with a 10 ps margin in place of 15.
 

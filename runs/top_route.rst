@@ -79,7 +79,7 @@ The clock insertion of these views is 292.3 ps (slice) and 293.7 ps
 Run 4 is ``make top-final`` on run 3's tree, at 4 threads. Global routing
 overflowed only in the strip between the directory's south edge and the die
 (y below 8.6 um, x from 150 to 275 um), where the command and done queues,
-the fe_ port buffers and the clock port stand. The overflow fell over the
+the ``fe_`` port buffers and the clock port stand. The overflow fell over the
 congestion iterations and reached none::
 
     congestion after iteration 5, 10, 15, 20, 25: 652, 371, 285, 130, 32

@@ -46,7 +46,7 @@ derate, through the 4-way compare and the snoop acknowledgment into
 replacement bits, the walker's way choice and the retry push were moved off
 that cycle in the RTL. The clock-tree trial gave -9 ps at SS and left 27 ps
 of FF hold on ``l2_fill_data`` (RSZ-0064) after 1,104 hold buffers, because
-the l2_ minimum input delay is the negative of the top's 50 ps clock
+the ``l2_`` minimum input delay is the negative of the top's 50 ps clock
 insertion. Latency was 291 to 404 ps with 113 ps of skew, before any tuning of
 the clock-wire RC.
 
