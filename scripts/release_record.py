@@ -11,6 +11,7 @@ repository (runs/signoff.csv and the newest runs/handoff_run*.rst)."""
 
 import argparse
 import csv
+import hashlib
 import json
 import re
 import subprocess
@@ -92,6 +93,22 @@ def main():
         verdict_rows.append([level, report["verdict"], "yes" if report["release"] else "no",
                              states.count("pass"), states.count("n/a"), ", ".join(failed) or "none",
                              report["version"]])
+
+    # Committed inputs that sign-off hashed, against this checkout
+    head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True,
+                          check=True).stdout.strip()
+    since = subprocess.run(["git", "-C", str(ROOT), "diff", "--name-only", commit, head], capture_output=True,
+                           text=True, check=True).stdout.split()
+    input_count = 0
+    input_changes = []
+    for level in LEVELS:
+        for path, digest in reports[level]["inputs"].items():
+            if path.startswith("build/"):
+                continue
+            input_count += 1
+            local = ROOT / path
+            if not local.is_file() or hashlib.sha256(local.read_bytes()).hexdigest() != digest:
+                input_changes.append(f"{level}: {path}")
 
     # Figures against the committed run record
     clean_csv = read_csv(clone / "runs" / "signoff.csv")
@@ -176,11 +193,15 @@ The first command builds every level to GDS, runs each level's sign-off
 with the release bars, then the four-state reset simulation, the scan shift
 of every chain and every report, flat timing included. The second writes
 the hand-off views into build/handoff. The clone's tracked files
-{"were unchanged after the build" if not dirty else "had these changes after the build: " + dirty.replace(chr(10), ", ")}
+{"were unchanged after the build" if not dirty else "had these changes after the build: " + ", ".join(line.split()[-1] for line in dirty.splitlines())}
 (runs/signoff.csv is rewritten by ``--record``). This page was written from
 the clone's build folder by::
 
     scripts/release_record.py --root CLONE --log SIGNOFF_LOG --handoff-log HANDOFF_LOG --release {name}
+
+{"This page was written in a checkout at commit " + head[:12] + ", which changes these files since the build: " + ", ".join(since) + "." if since else "This page was written in a checkout at the built commit itself."}
+Of the {input_count} committed files that the three sign-off runs read and hashed
+(report.json, inputs), {"none differs from this commit's copy" if not input_changes else str(len(input_changes)) + " differ from this commit's copy: " + ", ".join(input_changes)}.
 
 2 Verdicts
 ==========
