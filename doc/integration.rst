@@ -598,6 +598,16 @@ reason.
 10. The testbench applies the resets alone or together, released in the
     same cycle. A release of one while the other is still asserted follows
     from the specification's rules but is not simulated.
+11. Hold buffers are 31% of the top's own cells (4,909 of 15,832 in run 14,
+    ``make report-hold-top``), and 3,589 of them are on port inputs:
+    2,099 on ``xbar_in_data``, 129 on ``xbar_in_ctrl``, 830 on
+    ``l2_N_fill_data``, 201 on ``l2_N_req_data`` and 292 on
+    ``fe_cmd_data``. They follow from the minimum input delay of 0
+    (section 6), which takes the outside launch as arriving with the
+    reference clock. The crossbar's stage-1 registers stand beside their
+    pins, so about four buffers a bit make up the hold time and the 8 ps
+    uncertainty at FF. A minimum external delay from the integrator would
+    let a later layout leave most of them out.
 11. The views have not yet been built from a clean clone (``make
     handoff`` from an empty build). The committed views/ and the figures
     here come from the build of run 14.

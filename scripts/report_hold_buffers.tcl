@@ -70,7 +70,35 @@ proc sink_of {iterm} {
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
-set causes [dict create]
+# Port name with its bus index and partition number taken out
+proc port_group {net} {
+  # Walk back through the port's input buffers
+  set bterms [$net getBTerms]
+  for {set step 0} {$step < 8 && ![llength $bterms] && $net ne "NULL"} {incr step} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set net [input_net $driver]
+    if {$net ne "NULL"} {
+      set bterms [$net getBTerms]
+    }
+  }
+  if {![llength $bterms]} {
+    return unknown
+  }
+  regsub {\[[0-9]+\]$} [[lindex $bterms 0] getName] {} name
+  regsub -all {_[0-9]+_} $name {_N_} name
+  return $name
+}
+
+set causes      [dict create]
+set port_groups [dict create]
 set chains 0
 set total  0
 foreach head [$block getInsts] {
@@ -114,6 +142,7 @@ foreach head [$block getInsts] {
     set cause "scan shift"
   } elseif {$source eq "port"} {
     set cause "port inputs"
+    dict incr port_groups [port_group [input_net $head]] $count
   } else {
     set cause "functional"
   }
@@ -140,3 +169,9 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$logic ? 100.0 * $total / $logic : 0.0}]
 puts [format "%-14s %8d %6.1f%% of %d logic cells, in %d chains" total $total $share $logic $chains]
+
+puts ""
+puts [format "%-24s %8s" "port inputs by port" buffers]
+foreach group [lsort [dict keys $port_groups]] {
+  puts [format "%-24s %8d" $group [dict get $port_groups $group]]
+}
