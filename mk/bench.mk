@@ -1,8 +1,18 @@
 # ============================================================================
-# bench.mk: testbench runs on faulty copies of the RTL
+# bench.mk: counter preload run and faulty copies of the RTL
 # ============================================================================
 
-.PHONY: bench-bad bench-survivors
+.PHONY: bench-counters bench-bad bench-survivors
+
+# ----------------------------------------------------------------------------
+# Counter preload
+# ----------------------------------------------------------------------------
+# The transition counters are forced to just below a step of their upper
+# halves, which no run of the ports reaches. The run must pass.
+COUNTER_BENCH := --top cmc_counter_tb --bench-file tb/cmc_counter_tb.sv --out build/tb_counter
+
+bench-counters:
+	python3 scripts/run_bench.py $(COUNTER_BENCH) --run "+test=counters"
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -10,7 +20,7 @@
 # Each case is a patch applied to a scratch copy of the RTL, the run that must
 # fail on it and the text of the failure. rtl/ itself is never changed.
 BENCH_BAD_CASES := owed_load_inverted tracker_1_released_early entry_19_snoops_kept toggle_stops_high \
-                   register_release_late done_event_cleared
+                   register_release_late done_event_cleared issue_count_bit_11_stuck
 
 owed_load_inverted_PATCH       := tests/cases/mutants/owed_load_inverted.patch
 owed_load_inverted_RUN         := +test=races +race_case=16
@@ -36,6 +46,12 @@ done_event_cleared_PATCH       := tests/cases/reset/done_event_cleared.patch
 done_event_cleared_RUN         := +test=resets
 done_event_cleared_TEXT        := transition-done interrupt across a core reset
 
+# Built on the counter preload bench, which the _BENCH options select
+issue_count_bit_11_stuck_PATCH := tests/cases/mutants/issue_count_bit_11_stuck.patch
+issue_count_bit_11_stuck_RUN   := +test=counters
+issue_count_bit_11_stuck_TEXT  := TRANS_ISSUED steps from
+issue_count_bit_11_stuck_BENCH := $(COUNTER_BENCH)
+
 bench-bad: $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 
 # ----------------------------------------------------------------------------
@@ -49,4 +65,4 @@ bench-survivors:
 	python3 scripts/run_bench.py --patch tests/cases/mutants/snoop_match_index.patch --run "+test=races +race_case=19"
 
 bench-bad-%:
-	python3 scripts/run_bench.py --patch $($*_PATCH) --run "$($*_RUN)" --expect-fail --expect-text "$($*_TEXT)"
+	python3 scripts/run_bench.py $($*_BENCH) --patch $($*_PATCH) --run "$($*_RUN)" --expect-fail --expect-text "$($*_TEXT)"

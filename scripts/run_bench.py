@@ -55,12 +55,17 @@ def main():
                         help="with --patch: pass only when every selected run fails")
     parser.add_argument("--expect-text", default="",
                         help="with --expect-fail: the text that every failing run must print")
+    parser.add_argument("--top", help="testbench top module to build instead of the listed one")
+    parser.add_argument("--bench-file", action="append", default=[], help="testbench file added to the listed ones")
+    parser.add_argument("--out", type=Path, help="build folder instead of build/bench")
     args = parser.parse_args()
 
-    listed = {} if args.patch else listed_misses()
+    # signoff/pending lists misses of the listed top only
+    listed = {} if args.patch or args.top else listed_misses()
     design = json.loads((ROOT / "designs" / "cmc_top.json").read_text())
     bench = design["bench"]
-    out = ROOT / "build" / "bench"
+    top = args.top or bench["top"]
+    out = ROOT / (args.out or Path("build") / "bench")
     if args.patch:
         out = out / "patched" / args.patch.stem
     out.mkdir(parents=True, exist_ok=True)
@@ -71,9 +76,9 @@ def main():
     design_files = design["files"]
     if args.patch:
         design_files = patched_sources(design_files, args.patch, out)
-    files = design_files + models + bench["files"]
+    files = design_files + models + bench["files"] + args.bench_file
     command = ["verilator", "--binary", "--timing", "-j", THREADS, "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", bench["top"], "-Mdir", str(out / "obj"), "-o", "bench"]
+               "--top-module", top, "-Mdir", str(out / "obj"), "-o", "bench"]
     command += [f"+incdir+{ROOT / folder}" for folder in bench.get("inc", []) + design.get("inc", [])]
     command += [name if Path(name).is_absolute() else str(ROOT / name) for name in files]
     # A patched bench runs one or two runs, so it is compiled without optimisation to save build time
