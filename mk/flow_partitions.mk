@@ -36,7 +36,7 @@ flow_result = $(call flow_work,$(1))/results/asap7/$(1)/base
 
 # ORFS with this project's settings; VERILOG_FILES may be given on the
 # command line to run the flow on other sources.
-flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(call flow_config,$(1))) \
   WORK_HOME=$(call flow_work,$(1)) \
   NUM_CORES=$($(1)_THREADS) \

@@ -18,7 +18,7 @@ PARTITION_VIEWS  ?= build/views
 PARTITION_GDS_MISSING ?=
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line
-top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) \

@@ -24,7 +24,7 @@ report_work   = $(abspath $(REPORT_OUT)/work/$(1))
 
 # ORFS "run" with a level's settings, for the corner's Liberty lists. Its
 # results and logs go under REPORT_OUT, never into REPORT_FLOW.
-report_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+report_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(call report_work,$(1)) \
   NUM_CORES=$(REPORT_THREADS) \
