@@ -64,6 +64,35 @@ def previous_views():
     return records[-1].name, views
 
 
+# Record types whose payload is a time stamp
+GDS_DATED = {0x0102, 0x0502}
+DATE_LINE = re.compile(rb"^(\*DATE |\s*date\s*:)")
+
+
+def content_digest(path):
+    """SHA-256 of a view with its time stamps taken out: the dates of the
+    GDS library and cells, the SPEF *DATE line and the Liberty date."""
+    data = path.read_bytes()
+    if path.suffix == ".gds":
+        out = bytearray()
+        offset = 0
+        while offset + 4 <= len(data):
+            length = int.from_bytes(data[offset:offset + 2], "big")
+            kind = int.from_bytes(data[offset + 2:offset + 4], "big")
+            if length < 4:
+                out += data[offset:]
+                break
+            record = data[offset:offset + length]
+            if kind in GDS_DATED:
+                record = record[:4] + bytes(length - 4)
+            out += record
+            offset += length
+        data = bytes(out)
+    else:
+        data = b"\n".join(line for line in data.split(b"\n") if not DATE_LINE.match(line))
+    return hashlib.sha256(data).hexdigest()
+
+
 def ps(value_ns):
     return f"{float(value_ns) * 1000:+.1f} ps"
 
@@ -74,6 +103,8 @@ def main():
     parser.add_argument("--log", type=Path, required=True)
     parser.add_argument("--handoff-log", type=Path, required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--previous-folder", type=Path,
+                        help="the earlier hand-off folder, to compare views that differ with their time stamps taken out")
     args = parser.parse_args()
     clone = args.root.resolve()
 
@@ -153,6 +184,7 @@ def main():
     previous_name, previous = previous_views()
     view_rows = []
     differing = []
+    dated = []
     for digest, name in manifest:
         size = (handoff / name).stat().st_size
         before = previous.get(name)
@@ -160,9 +192,14 @@ def main():
             status = "new"
         elif before == (size, digest[:16]):
             status = "equal"
+        elif args.previous_folder and (args.previous_folder / name).is_file() and \
+                hashlib.sha256((args.previous_folder / name).read_bytes()).hexdigest()[:16] == before[1] and \
+                content_digest(args.previous_folder / name) == content_digest(handoff / name):
+            status = "equal but dates"
+            dated.append(name)
         else:
             status = "differs"
-        if status != "equal":
+        if status not in ("equal", "equal but dates"):
             differing.append(name)
         view_rows.append([name, size, digest[:16], status])
     distinct = {row[2]: row[1] for row in view_rows}
@@ -257,6 +294,11 @@ SPEF names of a level are one extraction). Each is compared below with
 
 """)
     out.write(table(["File", "Bytes", "SHA-256", "Against " + previous_name.removesuffix(".rst")], view_rows) + "\n\n")
+    if dated:
+        out.write(f"{len(dated)} views differ from {previous_name} only in their time stamps: their SHA-256\n"
+                  "is equal once the GDS library and cell dates, the SPEF *DATE line and the\n"
+                  "Liberty date are taken out of both copies (``--previous-folder``, the earlier\n"
+                  "folder whose files still carry the recorded checksums).\n\n")
     if differing or missing:
         out.write(f"{len(differing)} files differ or are new, and {len(missing)} of the earlier record are "
                   "missing" + (f" ({', '.join(missing)})" if missing else "") + ".\n")
