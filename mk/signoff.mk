@@ -33,7 +33,9 @@ early: early-cmc_slice early-cmc_dir early-cmc_top
 # Whole sign-off of every routed level, with the project's own scripts
 # ----------------------------------------------------------------------------
 # SIGNOFF_FLAGS passes options to every run, e.g. SIGNOFF_FLAGS=--release
-# for the release bars, or --record to write runs/signoff.csv.
+# for the release bars, or --record to write runs/signoff.csv. The command
+# refuses both in one run, since a release compares its figures with the
+# record.
 SIGNOFF_JOBS  ?= 8
 TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
