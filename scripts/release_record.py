@@ -2,10 +2,11 @@
 # ============================================================================
 # release_record.py: release run record from a clean build
 # ============================================================================
-"""Usage: scripts/release_record.py --root CLONE --log SIGNOFF_LOG --handoff-log HANDOFF_LOG
-          --release NAME > runs/release_NAME.rst
+"""Usage: scripts/release_record.py --root CLONE --log LOG [--log LOG ...]
+          --command COMMAND [--command COMMAND ...] --release NAME
+          [--previous-folder FOLDER] > runs/release_NAME.rst
 
-CLONE is the clean clone in which `make signoff` and `make handoff` ran. The
+CLONE is the clean clone in which the build commands ran. The
 record compares its figures and checksums with the ones committed in this
 repository (runs/signoff.csv and the newest runs/handoff_run*.rst)."""
 
@@ -100,8 +101,8 @@ def ps(value_ns):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", type=Path, required=True)
-    parser.add_argument("--log", type=Path, required=True)
-    parser.add_argument("--handoff-log", type=Path, required=True)
+    parser.add_argument("--log", type=Path, action="append", required=True, help="log of a build command")
+    parser.add_argument("--command", action="append", required=True, help="a build command, in the order run")
     parser.add_argument("--release", required=True)
     parser.add_argument("--previous-folder", type=Path,
                         help="the earlier hand-off folder, to compare views that differ with their time stamps taken out")
@@ -158,7 +159,7 @@ def main():
 
     # Own scripts and reports
     summary_lines = []
-    for log in (args.log, args.handoff_log):
+    for log in args.log:
         summary_lines += [line.rstrip() for line in need(log).read_text(errors="replace").splitlines()
                           if SUMMARY.match(line)]
     failures = [line for line in summary_lines if re.search(r": FAIL|[1-9]\d* failed|SIGNOFF (FAIL|ERROR|OPEN)", line)]
@@ -221,20 +222,16 @@ Release {name}
 =======
 
 Release {name} is the design at commit {commit[:12]}, built from a clean clone
-(an empty build folder) with::
+(an empty build folder) with the commands below, run in the clone in this
+order. Commands on one line with ``&`` ran side by side.
 
-    make -j4 signoff SIGNOFF_FLAGS="--release --record"
-    make handoff
+::
 
-The first command builds every level to GDS, runs each level's sign-off
-with the release bars, then the four-state reset simulation, the scan shift
-of every chain and every report, flat timing included. The second writes
-the hand-off views into build/handoff. The clone's tracked files
-{"were unchanged after the build" if not dirty else "had these changes after the build: " + ", ".join(line.split()[-1] for line in dirty.splitlines())}
-(runs/signoff.csv is rewritten by ``--record``). This page was written from
-the clone's build folder by::
+{"".join("    " + command + chr(10) for command in args.command)}
+The clone's tracked files {"were unchanged after the build." if not dirty else "had these changes after the build: " + ", ".join(line.split()[-1] for line in dirty.splitlines()) + "."} This page was
+written from the clone's build folder by::
 
-    scripts/release_record.py --root CLONE --log SIGNOFF_LOG --handoff-log HANDOFF_LOG --release {name}
+    scripts/release_record.py --root CLONE --log LOG ... --command COMMAND ... --release {name}
 
 {"This page was written in a checkout at commit " + head[:12] + ", which changes these files since the build: " + ", ".join(since) + "." if since else "This page was written in a checkout at the built commit itself."}
 Of the {input_count} committed files that the three sign-off runs read and hashed
@@ -264,7 +261,7 @@ Each level's sign-off run is given below, from its report.json.
 =============================
 
 The summary lines of the reset and scan simulations, the reports and the
-verdicts are given below, as the two make runs printed them.
+verdicts are given below, as the build commands printed them.
 
 ::
 
