@@ -19,12 +19,14 @@ east. Ports, formats and registers are given in the interface document
 (doc/interface.rst), and the design itself in the specification
 (doc/spec.rst).
 
-Every level is signed off on the views given here: the slice of run 14,
-the directory of run 13 and the top of run 14, built on those two
-partitions' views, each ``SIGNOFF PASS``. Flat timing of the routed assembly passes in every mode
-at SS, TT and FF. Figures marked with a run come from that run's record in
-runs/ (runs/slice_closure.rst, runs/partition_rebuild.rst,
-runs/top_closure.rst and runs/flat_run14.rst).
+Every level of release 1.0 is signed off on the views given here, each
+``SIGNOFF PASS`` with the release bars, after a rebuild from a clean clone
+(runs/release_1.0.rst). The slice and the directory of the release equal
+those of runs 14 and 13, and the top was rebuilt on their views. Flat timing
+of the routed assembly passes in every mode at SS, TT and FF. Figures marked
+with a run come from that run's record in runs/ (runs/release_1.0.rst,
+runs/slice_closure.rst, runs/partition_rebuild.rst, runs/top_closure.rst and
+runs/flat_run14.rst).
 
 2 Hand-off views
 ================
@@ -77,7 +79,8 @@ by more than 0.1 ps. On trial databases of this commit (the partitions'
 clock-tree databases, and the top placed and with its clock tree on their
 abstracts) every endpoint agreed within 0.001 ps, in every mode, at SS, TT
 and FF. On the top's trial tree, reg_clk's source-path spread was 75.2 ps
-at SS.
+at SS. In the release build all 21 plain SDCs (every level, mode and
+corner) passed this comparison (runs/release_1.0.rst).
 
 The timing models are written without the clock port's driving cell,
 because write_timing_model would count it into every arc. On the top's
@@ -97,7 +100,7 @@ the built ones (signoff/LEVEL.rebuilt.toml).
 
 The levels' outlines are given below. The partitions' dies are those of
 their configurations. The top's die and every position follow from them by
-flow/cmc_top/geometry.tcl. The routed top of run 14 has these figures
+flow/cmc_top/geometry.tcl. The routed top of release 1.0 has these figures
 (``make report-layout-top``).
 
 ===========  ====================  ====================  ===================
@@ -212,15 +215,15 @@ insertion delay, so that the partitions' registers align with the top's.
 The top's clock figures are given below.
 
 ====================================  ======================  ==============================
-Figure                                Run 14                  Source
+Figure                                Release 1.0             Source
 ====================================  ======================  ==============================
-Clock insertion of clk, SS            457.0 to 503.6 ps       ``make report-clock-top``
-Clock insertion of clk, FF            290.9 to 319.7 ps       ``make report-clock-top``
-Reference arrival of the budgets      449.8 ps SS,            headers of
-(clk)                                 285.0 ps FF             cmc_top_func_*.sdc
-Port registers from the mean, SS      21.8 ps (limit          sign-off, clocks check
+Clock insertion of clk, SS            457.2 to 503.3 ps       ``make report-clock-top``
+Clock insertion of clk, FF            291.2 to 320.0 ps       ``make report-clock-top``
+Reference arrival of the budgets      450.4 ps SS,            ``make flat-sta``, REFERENCE
+(clk)                                 285.6 ps FF             lines of the top
+Port registers from the mean, SS      22.3 ps (limit          sign-off, clocks check
                                       55.55 ps)
-Global skew of clk, SS / FF           46.6 / 28.8 ps          ``make report-clock-top``
+Global skew of clk, SS / FF           46.1 / 28.8 ps          ``make report-clock-top``
 ====================================  ======================  ==============================
 
 6 Port budgets of the top
@@ -298,7 +301,7 @@ registers and the top's registers meet within 25 ps at every corner. In
 run 7 the top's registers stood at 485.6 ps against the partitions'
 486.2 ps at SS. The top's clock-tree step reports each partition's
 insertion and the pin arrival that it gives the partition in
-hung_clock_pins.rpt. The tree of run 14 gave the figures below at SS
+hung_clock_pins.rpt. The tree of release 1.0 (as of run 14) gave the figures below at SS
 (late rising arrival).
 
 =========  ==========  ==========  ==========  ============
@@ -413,14 +416,14 @@ The unit has full scan with muxed scan flops and 24 chains, each from
 =========  =======  ===========================  ==============================
 Chains     Level    Length (flops)               Source
 =========  =======  ===========================  ==============================
-0 to 3     slice 0  1,034 / 1,034 / 1,034 /      run 14, its scan_chains.txt
+0 to 3     slice 0  1,034 / 1,034 / 1,034 /      release 1.0, scan_chains.txt
                     1,032
 4 to 7     slice 1  as slice 0                   same netlist
 8 to 11    slice 2  as slice 0                   same netlist
 12 to 15   slice 3  as slice 0                   same netlist
-16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      run 13, its scan_chains.txt
+16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      release 1.0, scan_chains.txt
                     1,148
-20 to 23   cmc_top  448 / 448 / 448 / 447        run 14, the top's
+20 to 23   cmc_top  448 / 448 / 448 / 447        release 1.0, the top's
                                                  scan_chains.txt
 =========  =======  ===========================  ==============================
 
@@ -477,9 +480,9 @@ Its Liberty views give 0 ps as the earliest output change, so that hold is
 checked against the earliest possible change. The sensor hangs on the
 reg_clk tree next to its readout. The port must close in every mode at SS
 and FF. ``make report-interfaces`` reports its slack for each mode and
-corner in build/reports/interfaces_CORNER_MODE.log. In run 14 the worst
-were +1,912.0 ps (input) and +1,738.3 ps (output) of setup at SS, and
-+17.1 ps (input) and +14.7 ps (output) of hold at FF.
+corner in build/reports/interfaces_CORNER_MODE.log. In release 1.0 the
+worst were +1,910.3 ps (input) and +1,739.3 ps (output) of setup at SS,
+and +15.7 ps (input) and +13.9 ps (output) of hold at FF.
 ``make check-sensor-views`` holds the sensor's LEF, its three Liberty
 files and its simulation model (sim/thermal_sensor.sv) to the figures
 above: 20 x 16 um, signal pins on the north edge, M1 to M5 blocked,
@@ -549,10 +552,10 @@ their drops add. The split and the measured drops are given below.
 =====================  ==========  ====================  ===================
 Level                  Share       VDD / VSS             Run
 =====================  ==========  ====================  ===================
-cmc_slice              1.0%        0.32% / 0.36%         run 14 sign-off
-cmc_dir                1.0%        0.60% / 0.53%         run 13 sign-off
-cmc_top                2.0%        1.01% / 1.34%         run 14 sign-off
-Sensor pins            2.0%        0.253% / 0.420%       run 14,
+cmc_slice              1.0%        0.32% / 0.36%         release 1.0 sign-off
+cmc_dir                1.0%        0.60% / 0.53%         release 1.0 sign-off
+cmc_top                2.0%        1.07% / 1.34%         release 1.0 sign-off
+Sensor pins            2.0%        0.253% / 0.420%       release 1.0,
                                                          report-ir-sensor
 =====================  ==========  ====================  ===================
 
@@ -571,8 +574,9 @@ reason.
    at SS, because each gate clocks 57 registers spread over about 80 um.
    The enables from ``fe_cmd_valid`` lose that time. Sign-off and flat
    timing pass with it, and it stands in signoff/pending
-   (top_clock_tree). Flat setup at SS is met by 1.0 ps, on ``l2_3_rsp_ready``
-   into slice 3's response-output clock gate.
+   (top_clock_tree). Flat setup at SS is met by 2.0 ps, on a path inside
+   the directory (``u_dir/u_decide.x[78]``), which the directory's own
+   sign-off also meets by 2.0 ps.
 2. Every figure that rests on an SRAM is an estimate. The fakeram views are
    typical-only and abstract, so they carry a 10% derate, and their cells
    are empty in every GDS. Integration has no SRAM layout to check.
@@ -598,7 +602,7 @@ reason.
 10. The testbench applies the resets alone or together, released in the
     same cycle. A release of one while the other is still asserted follows
     from the specification's rules but is not simulated.
-11. Hold buffers are 31% of the top's own cells (4,909 of 15,832 in run 14,
+11. Hold buffers are 31% of the top's own cells (4,909 of 15,833 in release 1.0,
     ``make report-hold-top``), and 3,589 of them are on port inputs:
     2,099 on ``xbar_in_data``, 129 on ``xbar_in_ctrl``, 830 on
     ``l2_N_fill_data``, 201 on ``l2_N_req_data`` and 292 on
@@ -608,6 +612,3 @@ reason.
     pins, so about four buffers a bit make up the hold time and the 8 ps
     uncertainty at FF. A minimum external delay from the integrator would
     let a later layout leave most of them out.
-11. The views have not yet been built from a clean clone (``make
-    handoff`` from an empty build). The committed views/ and the figures
-    here come from the build of run 14.

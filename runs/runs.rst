@@ -53,6 +53,10 @@ Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Are
 14    cmc_slice  routed      +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   slice_closure.rst
 14    cmc_top    ECO         +24.4 ps   0           +11.2 ps  0         0    15,832 cells       top_closure.rst
 14    assembly   flat        +1.0 ps    0           +4.5 ps   -         -    150,981 cells      flat_run14.rst
+1.0   cmc_slice  release     +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   release_1.0.rst
+1.0   cmc_dir    release     +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   release_1.0.rst
+1.0   cmc_top    release     +26.1 ps   0           +12.2 ps  0         0    15,833 cells       release_1.0.rst
+1.0   assembly   flat        +2.0 ps    0           +4.5 ps   -         -    150,982 cells      release_1.0.rst
 ====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -113,6 +117,15 @@ whose figures are run 12's). Its directory row is the whole sign-off run
 after the ECO. The top row is the tree trial of the top on abstracts of
 the partitions' 4_cts databases, with placement parasitics. Utilization is
 scripts/report_layout.tcl's on 5_3_fillcell.
+
+Release 1.0 rebuilds every level from a clean clone with the committed
+flow (runs/release_1.0.rst). The slice and the directory equal runs 14 and
+13. The top's placement equals run 14's but its clock-tree database does
+not. Run 14's tree log ends before the scan reorder and the timing repair
+that the committed post-tree script runs, so its tree did not come from the
+flow as committed. The top's rows are the release's own, and
+runs/pictures/cmc_top_release_1.0.png is its routed picture
+(flow/cmc_top/picture.tcl on the release's 6_final).
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.

@@ -3,7 +3,8 @@
 # release_record.py: release run record from a clean build
 # ============================================================================
 """Usage: scripts/release_record.py --root CLONE --log LOG [--log LOG ...]
-          --command COMMAND [--command COMMAND ...] --release NAME
+          --command COMMAND [--command COMMAND ...] [--note TEXT ...] [--unchecked TEXT ...]
+          --release NAME
           [--previous-folder FOLDER] > runs/release_NAME.rst
 
 CLONE is the clean clone in which the build commands ran. The
@@ -17,6 +18,7 @@ import json
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -103,6 +105,10 @@ def main():
     parser.add_argument("--root", type=Path, required=True)
     parser.add_argument("--log", type=Path, action="append", required=True, help="log of a build command")
     parser.add_argument("--command", action="append", required=True, help="a build command, in the order run")
+    parser.add_argument("--written-by", default="scripts/release_record.py --root CLONE --log LOG ... --command COMMAND ...",
+                        help="the command line to name as this page's writer")
+    parser.add_argument("--note", action="append", default=[], help="a paragraph on how the build went")
+    parser.add_argument("--unchecked", action="append", default=[], help="an item that the release did not check, with why")
     parser.add_argument("--release", required=True)
     parser.add_argument("--previous-folder", type=Path,
                         help="the earlier hand-off folder, to compare views that differ with their time stamps taken out")
@@ -143,11 +149,15 @@ def main():
                 input_changes.append(f"{level}: {path}")
 
     # Figures against the committed run record
-    clean_csv = read_csv(clone / "runs" / "signoff.csv")
     committed_csv = read_csv(ROOT / "runs" / "signoff.csv")
-    keys = sorted(set(clean_csv) | set(committed_csv))
-    changed = [[name, figure, committed_csv.get((name, figure), "absent"), clean_csv.get((name, figure), "absent")]
-               for name, figure in keys if clean_csv.get((name, figure)) != committed_csv.get((name, figure))]
+    changed = []
+    for (level, figure), value in sorted(committed_csv.items()):
+        built = reports[level]["figures"].get(figure) if level in reports else None
+        if built is None:
+            changed.append([level, figure, value, "absent"])
+            continue
+        if abs(float(built) - float(value)) > 1e-5 * max(1.0, abs(float(value))):
+            changed.append([level, figure, value, f"{float(built):.6g}"])
 
     figure_rows = []
     for level in LEVELS:
@@ -228,10 +238,10 @@ order. Commands on one line with ``&`` ran side by side.
 ::
 
 {"".join("    " + command + chr(10) for command in args.command)}
-The clone's tracked files {"were unchanged after the build." if not dirty else "had these changes after the build: " + ", ".join(line.split()[-1] for line in dirty.splitlines()) + "."} This page was
+{"".join(textwrap.fill(note, 76, break_on_hyphens=False) + chr(10) + chr(10) for note in args.note)}The clone's tracked files {"were unchanged after the build." if not dirty else "had these changes after the build: " + ", ".join(line.split()[-1] for line in dirty.splitlines()) + "."} This page was
 written from the clone's build folder by::
 
-    scripts/release_record.py --root CLONE --log LOG ... --command COMMAND ... --release {name}
+    {args.written_by}
 
 {"This page was written in a checkout at commit " + head[:12] + ", which changes these files since the build: " + ", ".join(since) + "." if since else "This page was written in a checkout at the built commit itself."}
 Of the {input_count} committed files that the three sign-off runs read and hashed
@@ -250,12 +260,12 @@ Each level's sign-off run is given below, from its report.json.
     out.write(table(["Level", "Setup SS", "Hold FF", "Util.", "IR", "Power", "DRC", "Cells", "Mutants"],
                     figure_rows) + "\n\n")
     if changed:
-        out.write("The recorded figures that differ from the committed runs/signoff.csv are\n"
-                  "given below.\n\n")
-        out.write(table(["Level", "Figure", "Committed", "Clean build"], changed) + "\n\n")
+        out.write(f"Of the {len(committed_csv)} figures in the committed runs/signoff.csv, those whose\n"
+                  "value in the release runs' report.json differs are given below.\n\n")
+        out.write(table(["Level", "Figure", "Committed", "Release"], changed) + "\n\n")
     else:
-        out.write("Every figure that ``--record`` wrote equals the committed runs/signoff.csv\n"
-                  f"({len(clean_csv)} figures).\n\n")
+        out.write(f"Each of the {len(committed_csv)} figures in the committed runs/signoff.csv equals its value\n"
+                  "in the release runs' report.json.\n\n")
 
     out.write("""3 Project scripts and reports
 =============================
@@ -293,7 +303,7 @@ SPEF names of a level are one extraction). Each is compared below with
     out.write(table(["File", "Bytes", "SHA-256", "Against " + previous_name.removesuffix(".rst")], view_rows) + "\n\n")
     if dated:
         out.write(f"{len(dated)} views differ from {previous_name} only in their time stamps: their SHA-256\n"
-                  "is equal once the GDS library and cell dates, the SPEF *DATE line and the\n"
+                  "is equal once the GDS library and cell dates, the SPEF ``*DATE`` line and the\n"
                   "Liberty date are taken out of both copies (``--previous-folder``, the earlier\n"
                   "folder whose files still carry the recorded checksums).\n\n")
     if differing or missing:
@@ -301,6 +311,22 @@ SPEF names of a level are one extraction). Each is compared below with
                   "missing" + (f" ({', '.join(missing)})" if missing else "") + ".\n")
     else:
         out.write(f"Every view equals {previous_name}.\n")
+
+    # What was left out
+    na_rows = [[level, name, check.get("text") or "; ".join(check.get("notes", [])) or "not applicable"]
+               for level in LEVELS for name, check in reports[level]["checks"].items() if check["status"] == "n/a"]
+    out.write("""
+6 Not checked
+=============
+
+The checks that the sign-off runs found not applicable are given below.
+
+""")
+    out.write(table(["Level", "Check", "Reason"], [[l, n, r[:70]] for l, n, r in na_rows]) + "\n\n")
+    if args.unchecked:
+        out.write("The release did not check the following either.\n\n")
+        for number, item in enumerate(args.unchecked, 1):
+            out.write(textwrap.fill(item, 76, initial_indent=f"{number}. ", subsequent_indent="   ", break_on_hyphens=False) + "\n")
     return 0
 
 
