@@ -49,7 +49,7 @@ written from the clone's build folder by::
 
     scripts/release_1.0_record.sh CACHE
 
-This page was written in a checkout at the built commit itself.
+This page was written in a checkout at commit 31ce07e6fe84, which changes these files since the build: README.rst, doc/design_review.rst, doc/integration.rst, doc/layout_small.png, runs/pictures/cmc_top_release_1.0.png, runs/release_1.0.rst, runs/runs.rst, scripts/release_1.0_record.sh, scripts/release_record.py.
 Of the 166 committed files that the three sign-off runs read and hashed
 (report.json, inputs), none differs from this commit's copy.
 
@@ -164,6 +164,36 @@ func     FF      +247.0 ps   +4.5 ps   0.0 ps     PASS
 shift    FF      +5510.7 ps  +4.5 ps   0.0 ps     PASS
 capture  FF      +5510.7 ps  +4.5 ps   0.0 ps     PASS
 =======  ======  ==========  ========  =========  ======
+
+The five worst setup endpoints in func mode at each corner are given below,
+from the PATH lines of build/reports/flat/flat_func_CORNER.log.
+
+SS::
+
+    PATH rank   slack_ps  endpoint                                                     startpoint
+    PATH 1           2.0  u_dir/u_decide.x[78]$_DFF_P_/D                               u_dir/u_issue.op_l[9]$_SDFF_PP0_/QN
+    PATH 2           2.7  u_slice3/u_response.u_output_icg.u_icg/ENA                   l2_3_rsp_ready
+    PATH 3           3.7  u_dir/u_decide.x[77]$_DFF_P_/D                               u_dir/u_issue.op_l[9]$_SDFF_PP0_/QN
+    PATH 4           4.2  u_dir/u_decide.x[79]$_DFF_P_/D                               u_dir/u_issue.op_l[9]$_SDFF_PP0_/QN
+    PATH 5           6.3  u_dir/u_decide.x[80]$_DFF_P_/D                               u_dir/u_issue.op_l[9]$_SDFF_PP0_/QN
+
+TT::
+
+    PATH rank   slack_ps  endpoint                                                     startpoint
+    PATH 1         164.7  u_done_queue.u_done_counter.u_high_gate.u_icg/ENA            fe_done_ready
+    PATH 2         180.0  u_cmd_queue.g_entry[1].u_entry_gate.u_icg/ENA                fe_cmd_valid
+    PATH 3         182.1  u_cmd_queue.g_entry[5].u_entry_gate.u_icg/ENA                fe_cmd_valid
+    PATH 4         182.6  u_cmd_queue.g_entry[3].u_entry_gate.u_icg/ENA                fe_cmd_valid
+    PATH 5         192.8  u_cmd_queue.g_entry[7].u_entry_gate.u_icg/ENA                fe_cmd_valid
+
+FF::
+
+    PATH rank   slack_ps  endpoint                                                     startpoint
+    PATH 1         247.0  u_done_queue.u_done_counter.u_high_gate.u_icg/ENA            fe_done_ready
+    PATH 2         262.9  u_cmd_queue.g_entry[1].u_entry_gate.u_icg/ENA                fe_cmd_valid
+    PATH 3         263.3  u_cmd_queue.g_entry[3].u_entry_gate.u_icg/ENA                fe_cmd_valid
+    PATH 4         266.3  u_cmd_queue.g_entry[5].u_entry_gate.u_icg/ENA                fe_cmd_valid
+    PATH 5         271.6  u_cmd_queue.g_entry[7].u_entry_gate.u_icg/ENA                fe_cmd_valid
 
 5 Views
 =======

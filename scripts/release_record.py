@@ -189,6 +189,15 @@ def main():
                               f"{found['setup_tns'][1]:.1f} ps",
                               "PASS" if all(state == "PASS" for state, _ in found.values()) else "FAIL"])
 
+    # Worst setup endpoints in func mode
+    path_lines = {}
+    for corner, label in CORNERS:
+        text = need(clone / "build" / "reports" / "flat" / f"flat_func_{corner}.log").read_text()
+        lines = [line for line in text.splitlines() if line.startswith("PATH ")]
+        if len(lines) < 2:
+            raise RecordError(f"no PATH lines in flat_func_{corner}.log")
+        path_lines[label] = lines[:6]
+
     # Views
     handoff = clone / "build" / "handoff"
     manifest = [line.split() for line in need(handoff / "manifest.sha256").read_text().splitlines() if line.strip()]
@@ -291,6 +300,11 @@ are given below.
 
 """)
     out.write(table(["Mode", "Corner", "Setup WNS", "Hold WNS", "Setup TNS", "Result"], flat_rows) + "\n\n")
+
+    out.write("The five worst setup endpoints in func mode at each corner are given below,\n"
+              "from the PATH lines of build/reports/flat/flat_func_CORNER.log.\n\n")
+    for label, lines in path_lines.items():
+        out.write(f"{label}::\n\n" + "".join(f"    {line.rstrip()}\n" for line in lines) + "\n")
 
     out.write(f"""5 Views
 =======
