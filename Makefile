@@ -6,6 +6,12 @@ SHELL   := bash
 LEVELS  := cmc_slice cmc_dir cmc_top
 SIGNOFF_CORES ?= 8
 
+# Every OpenROAD step of the flow runs through this wrapper, which turns the
+# kernel's address-space randomisation off (see the wrapper and
+# runs/top_repeat.rst): without it, the top's tree stage came out in one of
+# two orders from one run to the next.
+FLOW_OPENROAD := $(abspath flow/common/openroad_fixed_layout.sh)
+
 .PHONY: all test lint signoff-quick signoff-early ci
 
 all: test

@@ -40,6 +40,7 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(call flow_config,$(1))) \
   WORK_HOME=$(call flow_work,$(1)) \
   NUM_CORES=$($(1)_THREADS) \
+  OPENROAD_EXE=$(FLOW_OPENROAD) \
   DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
@@ -109,7 +110,7 @@ flow_clean_final     = clean_finish
 define flow_stage_checksum
 	@mkdir -p $(call flow_work,$(1))/checksums
 	@( echo "$(PARTITION_DONT_USE)"; \
-	   $(FLOW_CHECKSUM) $(call flow_files_$(2),$(1)); \
+	   $(FLOW_CHECKSUM) $(call flow_files_$(2),$(1)) $(FLOW_OPENROAD); \
 	   for section in $(flow_sections_$(2)); do \
 	     awk -v section="$$$$section" -f flow/common/config_section.awk $(call flow_config,$(1)); \
 	   done; \

@@ -22,6 +22,7 @@ top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
   WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_THREADS) \
+  OPENROAD_EXE=$(FLOW_OPENROAD) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
   PARTITION_GDS_MISSING="$(PARTITION_GDS_MISSING)" \
@@ -52,7 +53,7 @@ top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
 define top_stage_checksum
 	@mkdir -p $(TOP_WORK)/checksums
 	@( echo "$(TOP_DONT_USE) $(abspath $(PARTITION_VIEWS)) $(PARTITION_GDS_MISSING)"; \
-	   sha256sum $(top_inputs_$(1)) $(top_views_$(1)) /dev/null ) > $(TOP_WORK)/checksums/$(1).new
+	   sha256sum $(top_inputs_$(1)) $(top_views_$(1)) $(FLOW_OPENROAD) /dev/null ) > $(TOP_WORK)/checksums/$(1).new
 	@if ! cmp -s $(TOP_WORK)/checksums/$(1).new $(TOP_WORK)/checksums/$(1); then \
 	  echo "cmc_top: inputs of $(1) changed, rebuilding it"; \
 	  $(top_orfs) $(2) >/dev/null; \

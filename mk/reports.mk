@@ -28,6 +28,7 @@ report_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(call report_work,$(1)) \
   NUM_CORES=$(REPORT_THREADS) \
+  OPENROAD_EXE=$(FLOW_OPENROAD) \
   PARTITION_VIEWS=$(abspath $(REPORT_FLOW)/../views)
 
 report_print = $(call report_orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p'
