@@ -121,11 +121,14 @@ scripts/report_layout.tcl's on 5_3_fillcell.
 Release 1.0 rebuilds every level from a clean clone with the committed
 flow (runs/release_1.0.rst). The slice and the directory equal runs 14 and
 13. The top's placement equals run 14's but its clock-tree database does
-not. Run 14's tree log ends before the scan reorder and the timing repair
-that the committed post-tree script runs, so its tree did not come from the
-flow as committed. The top's rows are the release's own, and
+not. The top's rows are the release's own, and
 runs/pictures/cmc_top_release_1.0.png is its routed picture
-(flow/cmc_top/picture.tcl on the release's 6_final).
+(flow/cmc_top/picture.tcl on the release's 6_final). The release's record
+put the difference down to run 14's tree log, which lacks the scan reorder
+and the timing repair. That log was written by a later tree run that was
+stopped. The cause was the top's tree-stage timing repair, which ordered its
+buffer removal by memory address, so that two builds of one commit placed
+the same cells under swapped database ids (runs/top_repeat.rst).
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.

@@ -5,11 +5,15 @@
 """Usage: scripts/release_record.py --root CLONE --log LOG [--log LOG ...]
           --command COMMAND [--command COMMAND ...] [--note TEXT ...] [--unchecked TEXT ...]
           --release NAME
-          [--previous-folder FOLDER] > runs/release_NAME.rst
+          [--previous-folder FOLDER] [--previous-record RECORD]
+          [--previous-root CLONE --previous-name NAME] > runs/release_NAME.rst
 
 CLONE is the clean clone in which the build commands ran. The
 record compares its figures and checksums with the ones committed in this
-repository (runs/signoff.csv and the newest runs/handoff_run*.rst)."""
+repository (runs/signoff.csv, and the views of RECORD: the newest
+runs/handoff_run*.rst unless --previous-record names another record, such as
+an earlier release's). With --previous-root, each level's verdict and
+figures are also compared with the report.json of that earlier build."""
 
 import argparse
 import csv
@@ -53,18 +57,20 @@ def read_csv(path):
         return {(row["name"], row["figure"]): row["value"] for row in csv.DictReader(handle)}
 
 
-def previous_views():
-    records = sorted(ROOT.glob("runs/handoff_run*.rst"), key=lambda p: int(re.sub(r"\D", "", p.stem)))
-    if not records:
-        raise RecordError("no runs/handoff_run*.rst to compare with")
+def previous_views(record=None):
+    if record is None:
+        records = sorted(ROOT.glob("runs/handoff_run*.rst"), key=lambda p: int(re.sub(r"\D", "", p.stem)))
+        if not records:
+            raise RecordError("no runs/handoff_run*.rst to compare with")
+        record = records[-1]
     views = {}
-    for line in records[-1].read_text().splitlines():
-        match = re.match(r"^(\S+\.(gds|lef|v|lib|spef|sdc))\s+(\d+)\s+([0-9a-f]{16})$", line)
+    for line in need(record).read_text().splitlines():
+        match = re.match(r"^(\S+\.(gds|lef|v|lib|spef|sdc))\s+(\d+)\s+([0-9a-f]{16})(\s.*)?$", line)
         if match:
             views[match.group(1)] = (int(match.group(3)), match.group(4))
     if not views:
-        raise RecordError(f"no view rows read in {records[-1]}")
-    return records[-1].name, views
+        raise RecordError(f"no view rows read in {record}")
+    return record.name, views
 
 
 # Record types whose payload is a time stamp
@@ -112,6 +118,11 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--previous-folder", type=Path,
                         help="the earlier hand-off folder, to compare views that differ with their time stamps taken out")
+    parser.add_argument("--previous-record", type=Path,
+                        help="the record whose view table the views are compared with (default: newest runs/handoff_run*.rst)")
+    parser.add_argument("--previous-root", type=Path,
+                        help="the earlier release's clean clone, whose report.json verdicts and figures are compared")
+    parser.add_argument("--previous-name", help="the earlier release's name, for --previous-root")
     args = parser.parse_args()
     clone = args.root.resolve()
 
@@ -167,6 +178,25 @@ def main():
                             f"{figures['power_mw']:.1f}", figures["drc_violations"], figures["placed_cells"],
                             f"{figures['mutants_percent']:.1f}% / {figures['control_mutants_percent']:.1f}%"])
 
+    # Verdicts and figures against an earlier release's build
+    previous_rows = []
+    previous_changes = []
+    if args.previous_root:
+        if not args.previous_name:
+            raise RecordError("--previous-root needs --previous-name")
+        for level in LEVELS:
+            before = json.loads(need(args.previous_root / "build" / "signoff" / level / "report.json").read_text())
+            previous_rows.append([level, before["verdict"], reports[level]["verdict"]])
+            now = reports[level]["figures"]
+            for figure, value in sorted(before["figures"].items()):
+                if figure not in now:
+                    previous_changes.append([level, figure, f"{value:.6g}" if isinstance(value, float) else str(value), "absent"])
+                elif now[figure] != value and not (isinstance(value, (int, float)) and isinstance(now[figure], (int, float))
+                                                   and abs(now[figure] - value) <= 1e-9 * max(1.0, abs(value))):
+                    previous_changes.append([level, figure, str(value), str(now[figure])])
+            for figure in sorted(set(now) - set(before["figures"])):
+                previous_changes.append([level, figure, "absent", str(now[figure])])
+
     # Own scripts and reports
     summary_lines = []
     for log in args.log:
@@ -201,7 +231,7 @@ def main():
     # Views
     handoff = clone / "build" / "handoff"
     manifest = [line.split() for line in need(handoff / "manifest.sha256").read_text().splitlines() if line.strip()]
-    previous_name, previous = previous_views()
+    previous_name, previous = previous_views(args.previous_record)
     view_rows = []
     differing = []
     dated = []
@@ -268,6 +298,19 @@ Each level's sign-off run is given below, from its report.json.
               "mutants caught over all modules and in control logic).\n\n")
     out.write(table(["Level", "Setup SS", "Hold FF", "Util.", "IR", "Power", "DRC", "Cells", "Mutants"],
                     figure_rows) + "\n\n")
+    if args.previous_root:
+        count = sum(len(json.loads((args.previous_root / "build" / "signoff" / level / "report.json").read_text())["figures"])
+                    for level in LEVELS)
+        out.write(f"Each level's verdict in release {args.previous_name}'s build and in this one is given below.\n\n")
+        out.write(table(["Level", f"Release {args.previous_name}", f"Release {name}"], previous_rows) + "\n\n")
+        if previous_changes:
+            out.write(f"Of the {count} figures in release {args.previous_name}'s report.json files, those that differ\n"
+                      "in this release's are given below.\n\n")
+            out.write(table(["Level", "Figure", f"Release {args.previous_name}", f"Release {name}"],
+                            previous_changes) + "\n\n")
+        else:
+            out.write(f"Each of the {count} figures in release {args.previous_name}'s report.json files equals its\n"
+                      "value in this release's.\n\n")
     if changed:
         out.write(f"Of the {len(committed_csv)} figures in the committed runs/signoff.csv, those whose\n"
                   "value in the release runs' report.json differs are given below.\n\n")

@@ -1,0 +1,165 @@
+.. ===========================================================================
+.. top_repeat.rst: why two clean builds of the top differed, and the fix
+.. ===========================================================================
+
+==============================
+Top builds that repeat
+==============================
+
+1 What differed
+===============
+
+Two builds of one commit gave two different tops. Run 14 and a later clean
+build of commit 613c65a gave the top's clock arc ``min_clock_tree_path``
+cell_fall at FF as 271.35 ps, with setup +24.4 ps at SS and hold +11.2 ps
+at FF. The release 1.0 build, whose views were committed in 95a6bc5, gave
+131.81 ps, with +26.1 and +12.2 ps. Signoff's ``rebuilt`` check therefore
+failed on the three Liberty files of whichever build did not match the
+committed views.
+
+The two builds of the top that are still on disk were compared stage by
+stage: run 14's, which is the working build, and release 1.0's clean build.
+Their partition views were compared first.
+
+* **Partition views.** The slice's and the directory's LEF and Liberty
+  files were equal once the Liberty date line was taken out, and their GDS
+  was equal once the GDS dates were taken out (scripts/release_record.py's
+  content digest). So the top's stages read the same partition views in
+  both builds. The top's post-CTS hook reads each partition's insertion
+  delay from its slow Liberty (``block_insertion``), and it logged the same
+  figures in both builds: branch registers at 326.8 ps, top registers at
+  355.4 ps against partition registers at 503.9 ps, and 6 delay stages
+  ahead of the top's tree.
+  In the release 1.0 build, the slice's views were written at 00:04 and
+  the directory's at 01:21, and the top's synthesis started at 01:23, so
+  every stage of the top read the views in their final state. The way in
+  which that build's targets were reached (a stopped ``make signoff``,
+  then ``make handoff``) therefore left the top's inputs as a single
+  ``make`` would have.
+* **Thread counts.** Every stage ran with 12 threads (ORD-0030) in both
+  builds.
+* **Placement.** 3_place.odb had the same SHA-256 in both builds.
+* **Tree stage.** 4_cts.odb differed. scripts/odb_order_dump.tcl lists
+  each instance and net in database order. Sorted, the two lists were
+  equal: the same cells, masters, locations and connections. Unsorted,
+  they differed in 8 lines. Repair buffers rebuffer10306 and rebuffer10307
+  took the database slots that rebuffer10335 and rebuffer10336 took in the
+  other build, and the reverse, and four nets moved with them.
+* **Global route.** The logs were the same apart from run times, and so
+  was route.guide. The database kept the same 8 swapped lines and nothing
+  else.
+* **Detailed route.** The two builds parted at track assignment: 6,477
+  vertical and 11,449 horizontal wires in run 14, against 6,485 and 11,446
+  in release 1.0. The first pass ended with 3,417 and 3,379 violations.
+  The final wire length was 414,595 and 414,570 um. The ECO, the
+  extraction, the netlist, the GDS and every view then differed.
+
+The summary of release 1.0 put the difference down to run 14's tree log,
+which lacked the scan reorder and the timing repair. That was a misreading.
+The tree log in the working build was written by a later tree run of the
+top that was stopped, and it had overwritten run 14's own log. Run 14's
+4_cts.odb came from the full tree stage, as an unloaded rerun (run a
+below) showed.
+
+2 Reruns of the tree stage
+==========================
+
+Each rerun started from the placement of release 1.0's clean build, on its
+partition views, at 12 threads, with ORFS's tree stage and the committed
+hooks. Runs p1 to p4 and t1 to t3 also wrote the database at three points
+of the post-CTS hook: after the tree, just before the timing repair, and
+just after it. Each 4_cts.odb is named below by the first 16 digits of its
+SHA-256. The run-14 database is 977b2b1299d10a3d, and the release 1.0
+database is 16a510647f0b6cbb.
+
+=====  ==============================================================  ================
+Run    Conditions                                                      4_cts.odb
+=====  ==============================================================  ================
+a      synthesis to tree in one make, machine otherwise idle           977b2b1299d10a3d
+b      as a, with 12 busy loops beside it                              16a510647f0b6cbb
+p1-p3  tree stage only, three side by side, probes                     16a510647f0b6cbb
+p4     tree stage only, alone, probes                                  16a510647f0b6cbb
+s1-s3  as p1-p3 without probes, address-space randomisation off        16a510647f0b6cbb
+s4     as s1, alone                                                    16a510647f0b6cbb
+u1     as s4, with the checkout and work folder at a longer path       16a510647f0b6cbb
+t1-t3  as s1 with probes, and the heap padded before the tree by       977b2b1299d10a3d
+       2,000, 20,000 and 100,000 small Tcl objects
+u2     as s4, with SKIP_BUFFER_REMOVAL=1                               a1df07d99403f38f
+u3     as u2, with the heap padded by 2,000 objects                    a1df07d99403f38f
+=====  ==============================================================  ================
+
+These runs showed four things.
+
+* **Not the machine's load.** Runs a and b differ, and so do run a and
+  the unloaded p4.
+* **The cause is where objects lie in memory.** With randomisation off
+  (``setarch -R``), the database was the same in every run: side by side
+  or alone (s1 to s4), and at another checkout path (u1). Padding the heap
+  with small objects before the tree changed it to the other database
+  (t1 to t3).
+* **The order enters at the timing repair.** The probe databases of p1 to
+  p4 and t1 to t3 were equal in database order after the tree and before
+  the timing repair. After the repair they differed in the same 8 lines as
+  above. The repair's log was the same line for line: 10 buffers removed,
+  13 inserted, 64 resized, 2 cloned, 24 hold buffers. So the repair made
+  the same changes, but it created and freed cells in an order that
+  follows their addresses, and freed database slots are taken by the next
+  cells created.
+* **Buffer removal follows addresses.** With buffer removal skipped (u2,
+  u3), padding no longer changed the database. Skipping it is no fix,
+  though, because it changes the design: the tree stage's repair then
+  inserted 1,470 hold buffers instead of 24.
+
+Timing repair alone, run six times (three side by side, twice) on the
+database written just before it, with randomisation on, gave one database
+each time. So a repair that starts from a freshly read database did not
+show the order. In the tree stage, the repair starts after the tree
+builder and the post-CTS hook have created and freed cells.
+
+3 The fix
+=========
+
+The flow now runs every OpenROAD step through
+flow/common/openroad_fixed_layout.sh, as ORFS's OPENROAD_EXE. The wrapper
+starts OpenROAD under ``setarch -R``, so that the process's memory layout
+is the same in every run. This covers each level's flow targets, the
+ECOs, the views and the reports' ORFS runs. The wrapper is part of every
+stage's input checksum, so a build made without it is rebuilt.
+
+Where the kernel refuses ``setarch -R``, the wrapper stops the step.
+Only CI, whose flow runs end at placement and are compared with no other
+build, sets FLOW_ALLOW_RANDOM_LAYOUT=1 to go on with a warning. The
+refusal was seen: with a setarch that fails placed first on PATH, the
+wrapper exits with status 2, and with the variable set it warns and
+runs.
+
+The slice's and the directory's tree stages were rerun through the wrapper
+from run 14's placement, at 4 and 8 threads. Each gave its run-14 4_cts.odb
+byte for byte (b246c68b6de78c57 and 8994d855c4e1f05e), so the wrapper
+leaves their results as they were.
+
+What remains:
+
+* The result now follows the OpenROAD process's memory layout, which is
+  fixed for one OpenROAD binary, one set of inputs and one environment.
+  Anything that changes the allocations before the repair can still
+  select the other order, as the padding did. This covers a new OpenROAD
+  build, and possibly a much larger environment. Run u1 showed a longer
+  checkout path not doing so; that is one test, not a proof. Section 4
+  and release 1.0.1 show that whole builds repeat.
+* OpenROAD's buffer removal is the step whose order follows addresses.
+  No option of the flow removes that order without changing the design
+  (u2).
+* The project's own scripts that call ``openroad`` directly read
+  databases and write reports or pictures (report_layout,
+  report_hold_buffers, the pictures, the checks' bad cases), and they run
+  without the wrapper. None of them writes a database that a later stage
+  reads.
+
+4 Two builds of the top
+=======================
+
+Two builds of the top from empty work folders, on release 1.0's partition
+views and through the wrapper, were started at commit e900e66 beside the
+release 1.0.1 build. Both gave the tree database 16a510647f0b6cbb, release
+1.0's. Their comparison after routing is not yet written here.
