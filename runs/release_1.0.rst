@@ -6,6 +6,18 @@
 Release 1.0
 ==============================
 
+.. note::
+
+   This note was added after the page was written. A clean build of this
+   release's commit does not reliably repeat its top: the top's tree-stage
+   timing repair orders its buffer removal by memory address, so a build
+   gives one of two tops, and a later clean build of 613c65a gave the other
+   one, run 14's (runs/top_repeat.rst). The explanation given in section 1,
+   that run 14's tree log lacked the scan reorder and repair, is wrong: that
+   log came from a later tree run that was stopped. Release 1.0.1
+   (runs/release_1.0.1.rst) runs the flow with the memory layout fixed and
+   replaces this release. The text below is as it was written.
+
 1 Build
 =======
 

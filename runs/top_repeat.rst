@@ -159,7 +159,58 @@ What remains:
 4 Two builds of the top
 =======================
 
-Two builds of the top from empty work folders, on release 1.0's partition
-views and through the wrapper, were started at commit e900e66 beside the
-release 1.0.1 build. Both gave the tree database 16a510647f0b6cbb, release
-1.0's. Their comparison after routing is not yet written here.
+Two builds of the top, top_1 and top_2, were made from empty work folders
+at commit e900e66, through the wrapper, on release 1.0's partition views,
+with::
+
+    make top-views TOP_WORK=TOP_n TOP_VIEWS=TOP_n_views HANDOFF_WORK=TOP_n_handoff \
+      PARTITION_VIEWS=RELEASE_1.0_BUILD/views
+
+They ran at 12 threads, niced, beside the release 1.0.1 build. A memory
+guard stopped a build's processes (SIGSTOP) while it would have been a
+third detailed router on the machine, and resumed them later. Both gave the
+tree database 16a510647f0b6cbb, release 1.0's.
+
+scripts/compare_builds.py compared top_1 with release 1.0's clean build
+(its results folder and its views; the plain SDCs are written by ``make
+handoff``, not by ``top-views``, and are compared in
+runs/release_1.0.1.rst). The table below is its output.
+
+::
+
+    ======  ===================  ================  ================  =======
+    Kind    File                 Build A           Build B           Result
+    ======  ===================  ================  ================  =======
+    result  3_place.odb          168455daa73f8d63  168455daa73f8d63  equal
+    result  4_cts.odb            16a510647f0b6cbb  16a510647f0b6cbb  equal
+    result  5_1_grt.odb          989eb65fd7b74f44  623fec84ea35ba06  DIFFERS
+    result  5_2_route.odb        8803fa2937343769  8803fa2937343769  equal
+    result  5_route.odb          b87560ec6b0e18ce  b87560ec6b0e18ce  equal
+    result  6_final.odb          3ce3010928390961  3ce3010928390961  equal
+    result  6_final.def          0817b3366333771c  0817b3366333771c  equal
+    result  6_final.v            10f6e50487328bf9  10f6e50487328bf9  equal
+    result  6_final.spef         6a3969cbcabe800b  6a3969cbcabe800b  equal
+    result  6_final.gds          edefe088c23afaf4  edefe088c23afaf4  equal
+    view    cmc_top.gds          6bc4e8830849231e  6bc4e8830849231e  equal
+    view    cmc_top.lef          d1c7e5eba5b02e03  d1c7e5eba5b02e03  equal
+    view    cmc_top.sdc          4286f8199a14fbd7  4286f8199a14fbd7  equal
+    view    cmc_top.spef         6a3969cbcabe800b  6a3969cbcabe800b  equal
+    view    cmc_top.v            10f6e50487328bf9  10f6e50487328bf9  equal
+    view    cmc_top_fast.lib     080a89f4207aa76c  080a89f4207aa76c  equal
+    view    cmc_top_slow.lib     dded9fd7d50d7134  dded9fd7d50d7134  equal
+    view    cmc_top_typical.lib  4bf46ac4c4f249b5  4bf46ac4c4f249b5  equal
+    view    source.sha256        5235cdd137698712  5235cdd137698712  equal
+    ======  ===================  ================  ================  =======
+    
+    compare_builds: FAIL, 1 of 19 files differ or are missing: 5_1_grt.odb
+
+Every database from the tree stage on, the final netlist, the SPEF, the
+GDS and every view equals release 1.0's. Only 5_1_grt.odb differs: 48,488,802
+bytes against 48,488,854. Its instances and nets stand under the same ids,
+with the same connections (scripts/odb_order_dump.tcl), and detailed
+routing made the same 5_2_route.odb from both. So global routing stores
+something in the database that varies between runs, and detailed routing
+does not read it. The committed top views (those of 95a6bc5) equal top_1's
+LEF and Liberty.
+
+The comparison of top_2 with top_1 is not yet written here.
