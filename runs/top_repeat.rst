@@ -213,4 +213,43 @@ something in the database that varies between runs, and detailed routing
 does not read it. The committed top views (those of 95a6bc5) equal top_1's
 LEF and Liberty.
 
-The comparison of top_2 with top_1 is not yet written here.
+top_2 ended at 15:04 and top_1 at 14:14. The table below compares them.
+
+::
+
+    ======  ===================  ================  ================  =======
+    Kind    File                 Build A           Build B           Result
+    ======  ===================  ================  ================  =======
+    result  3_place.odb          168455daa73f8d63  168455daa73f8d63  equal
+    result  4_cts.odb            16a510647f0b6cbb  16a510647f0b6cbb  equal
+    result  5_1_grt.odb          989eb65fd7b74f44  ab3082f265d1caaa  DIFFERS
+    result  5_2_route.odb        8803fa2937343769  8803fa2937343769  equal
+    result  5_route.odb          b87560ec6b0e18ce  b87560ec6b0e18ce  equal
+    result  6_final.odb          3ce3010928390961  3ce3010928390961  equal
+    result  6_final.def          0817b3366333771c  0817b3366333771c  equal
+    result  6_final.v            10f6e50487328bf9  10f6e50487328bf9  equal
+    result  6_final.spef         6a3969cbcabe800b  6a3969cbcabe800b  equal
+    result  6_final.gds          edefe088c23afaf4  edefe088c23afaf4  equal
+    view    cmc_top.gds          6bc4e8830849231e  6bc4e8830849231e  equal
+    view    cmc_top.lef          d1c7e5eba5b02e03  d1c7e5eba5b02e03  equal
+    view    cmc_top.sdc          4286f8199a14fbd7  4286f8199a14fbd7  equal
+    view    cmc_top.spef         6a3969cbcabe800b  6a3969cbcabe800b  equal
+    view    cmc_top.v            10f6e50487328bf9  10f6e50487328bf9  equal
+    view    cmc_top_fast.lib     080a89f4207aa76c  080a89f4207aa76c  equal
+    view    cmc_top_slow.lib     dded9fd7d50d7134  dded9fd7d50d7134  equal
+    view    cmc_top_typical.lib  4bf46ac4c4f249b5  4bf46ac4c4f249b5  equal
+    view    source.sha256        5235cdd137698712  5235cdd137698712  equal
+    ======  ===================  ================  ================  =======
+    
+    compare_builds: FAIL, 1 of 19 files differ or are missing: 5_1_grt.odb
+
+The two builds are equal in 4_cts.odb, 6_final.odb and every view. Their
+5_1_grt.odb differ again: a third copy, with the same instances, nets and
+connections, and the same route guides in the same order per net. What
+differs was not found. Detailed routing made the same database from all
+three copies, so it does not reach the layout. It is left as a known
+difference of the global-route stage, and compare_builds.py reports it.
+
+In three builds through the wrapper (top_1, top_2, and the release
+1.0.1 build of runs/release_1.0.1.rst), at two checkout paths, the top
+therefore came out equal to release 1.0's clean build.
