@@ -34,6 +34,14 @@ runs/flat_run14.rst).
 ``make handoff`` brings every level up to date through its flow targets
 (``slice-views``, ``dir-views``, ``top-final``), which rerun a stage only
 where its inputs' content changed, and collects the views in build/handoff.
+Two clean builds of release 1.0's flow gave two different tops, because
+OpenROAD's buffer removal in the top's tree stage follows memory addresses
+(runs/top_repeat.rst). The flow now runs every OpenROAD step with
+address-space randomisation off (flow/common/openroad_fixed_layout.sh; on a
+machine that refuses ``setarch -R`` the flow stops), and the top's
+tree-stage repair in a process of its own, which first puts the database's
+free slots in id order (flow/common/cts_repair.tcl). The views given here
+are still release 1.0's, built before that change.
 Every view is written from the level's 6_final database, which is the one
 that the level's sign-off reads. The folder holds the files below, for each
 level (LEVEL is ``cmc_slice``, ``cmc_dir`` or ``cmc_top``).
@@ -612,3 +620,9 @@ reason.
     pins, so about four buffers a bit make up the hold time and the 8 ps
     uncertainty at FF. A minimum external delay from the integrator would
     let a later layout leave most of them out.
+12. A clean build of release 1.0's commit does not reliably repeat its
+    top (section 2): it gives release 1.0's top or run 14's. The flow's
+    fix, the top's tree-stage repair in a process of its own, changes the
+    top, which has not yet been signed off or released. The partitions
+    still repair in their tree stage's process, and their results have
+    repeated in every build so far (runs/top_repeat.rst).

@@ -44,7 +44,8 @@ top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow
                        flow/cmc_top/macros.tcl flow/cmc_top/pdn.tcl flow/cmc_top/pdn_check.tcl \
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl
 top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl
-top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl
+top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl \
+                       flow/common/cts_repair.tcl
 top_inputs_route     = flow/cmc_top/pre_grt.tcl
 top_inputs_eco       = flow/cmc_top/eco_route.tcl flow/cmc_top/eco_checks.tcl
 top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
@@ -86,10 +87,18 @@ top-place: top-floorplan
 
 # The tree step's own report is written before the post-CTS hook, so the
 # tree and the repaired slack are reported again from 4_cts, one corner a
-# session
+# session. ORFS's tree stage leaves the timing repair out
+# (CTS_REPAIR_SEPARATE) and copies its 4_1_cts.odb to 4_cts.odb;
+# cts_repair.tcl then repairs that copy in a process of its own, and a
+# 4_cts.odb that differs from 4_1_cts.odb is taken as repaired.
 top-cts: top-place
 	$(call top_stage_checksum,cts,clean_cts)
 	$(top_orfs) cts
+	@if cmp -s $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb; then \
+	  echo "cmc_top: timing repair of the tree stage in a process of its own"; \
+	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/common/cts_repair.tcl) RUN_LOG_NAME_STEM=4_2_cts_repair || \
+	    { rm -f $(TOP_RESULTS)/4_cts.odb; exit 1; }; \
+	fi
 
 # Global and detailed routing, antenna repair and filler cells
 top-route: top-cts

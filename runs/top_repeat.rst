@@ -250,6 +250,83 @@ differs was not found. Detailed routing made the same database from all
 three copies, so it does not reach the layout. It is left as a known
 difference of the global-route stage, and compare_builds.py reports it.
 
-In three builds through the wrapper (top_1, top_2, and the release
-1.0.1 build of runs/release_1.0.1.rst), at two checkout paths, the top
-therefore came out equal to release 1.0's clean build.
+So two builds through the wrapper, at one checkout path, came out equal to
+each other and to release 1.0's clean build.
+
+5 The wrapper is not enough
+===========================
+
+A fresh clone of commit e900e66 was then built in another folder by the
+release commands, ``make -j4 signoff SIGNOFF_FLAGS=--release`` and then
+``make handoff``, starting at 11:41. The slice and the directory signed off
+(``SIGNOFF PASS``, 30 checks each). The top's tree database came out as
+run 14's, 977b2b1299d10a3d, although every OpenROAD process ran under
+``setarch -R`` (personality 0x0040000 seen on the running router). Its
+detailed routing then went run 14's way (6,477 vertical and 11,449
+horizontal wires at track assignment). So the top would have failed
+``rebuilt`` against the committed views, as in the earlier clean build. The
+build was stopped at 15:41, in the top's detailed routing.
+
+With the layout fixed, the memory layout still follows what the process is
+given: the clone's paths and make's variables differ from the working
+checkout's. Run u1 of section 2 had not shown it. The wrapper alone is
+therefore no fix.
+
+6 Repair in a process of its own
+================================
+
+Timing repair alone, on the database written just before it (section 2),
+was run with the heap padded by 0, 2,000, 20,000 and 100,000 objects,
+randomisation on. All four gave one database, byte for byte
+(f7587277498c4908). So a repair that starts from a database read from its
+file does not follow addresses. The tree stage was then split: ORFS's tree
+stage runs the post-CTS hook without the repair and writes 4_1_cts.odb, and
+flow/common/cts_repair.tcl repairs it in a process of its own (``make
+top-cts``; CTS_REPAIR_SEPARATE in flow/cmc_top/config.mk).
+
+=====  ===================================================  ================  ================
+Run    Conditions                                           4_1_cts.odb       4_cts.odb
+=====  ===================================================  ================  ================
+v1     split, wrapper, working checkout                     9108a1924703ca44  1bd91d483a6ae941
+v2     split, randomisation on, tree's heap padded by       5adbba1d69160022  0b23b42ac89f317c
+       2,000 objects
+v3     split, wrapper, the clone's checkout                 9108a1924703ca44  1bd91d483a6ae941
+w1     v1's 4_1_cts.odb, repair, free slots in id order     9108a1924703ca44  cf66a062bbe4dd3d
+w2     v2's 4_1_cts.odb, as w1, randomisation on            5adbba1d69160022  cf66a062bbe4dd3d
+w3     v3's 4_1_cts.odb, as w1                              9108a1924703ca44  cf66a062bbe4dd3d
+=====  ===================================================  ================  ================
+
+The split alone left v2 apart. Its 4_1_cts.odb held the same instances
+and nets under the same ids, and the same pins in the same order, as v1's.
+The database file, though, keeps the list of free slots in the order in
+which they were freed, and the next cell created takes the head of that
+list. The first free instance slots read 21636, 21635, 21634, 19216, 19218,
+21633, 21632 in v1's file and 21636, 21635, 21634, 21633, 21632, 19216,
+19218 in v2's. cts_repair.tcl therefore first fills every free instance,
+pin and net slot with dummy objects and frees them again in the order of
+their ids (70 instance slots and 12 net slots here). The lists then depend
+only on which slots are free. With that, all three tree databases were
+repaired into one 4_cts.odb, byte for byte, w2 with randomisation on too.
+
+The top's tree stage is therefore now built in two processes. The wrapper
+stays, since it takes the randomisation out of every other step; w2 shows
+that the repair repeats without it. The repair in its own process does
+not take the same decisions as before: it inserted 15 hold buffers where
+the tree stage's own repair inserted 24, and resized 63 cells where that
+one resized 64. So the top changes, and it has to be routed, closed and
+signed off again, and its views committed, before a release can rest on
+it. A build of the top with the split flow, on release 1.0's partition
+views, was started at 15:52.
+
+What remains:
+
+* The partitions still repair in the tree stage's process. Their tree
+  databases were equal in every build so far (runs 13 and 14, release 1.0's
+  clean build, the clone of section 5, and the reruns of section 3), but the
+  same mechanism can reach them. Splitting their repair changes their
+  databases, and so their closure and sign-off.
+* Before the repair, the tree builder and the post-CTS hook create and free
+  cells in their own process. Their databases were equal in every run
+  here, but that was observed, not shown to hold.
+* Global routing writes a 5_1_grt.odb whose bytes vary (section 4), and
+  routing did not carry it into the layout in any build.

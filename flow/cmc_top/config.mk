@@ -100,6 +100,14 @@ export PRE_CTS_TCL         = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(LEVEL_DIR)/post_cts.tcl
+# The tree stage's timing repair runs in an OpenROAD process of its own
+# (flow/common/cts_repair.tcl, called by make top-cts), with the tree's
+# clock-wire estimate. Run in the tree stage's process, its buffer removal
+# followed memory addresses, and two builds of one commit gave two tops
+# (runs/top_repeat.rst).
+export CTS_REPAIR_SEPARATE = 1
+export CTS_REPAIR_CLOCK_LAYER = M5
+export CTS_REPAIR_DUMMY_CELL = BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN   = 15
 export SETUP_SLACK_MARGIN  = 0
 

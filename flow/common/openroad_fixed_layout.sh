@@ -9,8 +9,10 @@
 # swapped between them. Detailed routing visits nets by id, so the routed top,
 # its parasitics and its timing views then differed between two builds of the
 # same commit (runs/top_repeat.rst). The flow runs every OpenROAD step through
-# this wrapper, with the layout held fixed, so that a stage's result depends
-# only on its inputs and its thread count.
+# this wrapper, so that such an order no longer changes from run to run. It
+# can still change with what the process is given (a clone in another folder
+# got the other order), so the top's tree-stage repair also runs in a process
+# of its own (flow/common/cts_repair.tcl).
 #
 # If the kernel refuses to fix the layout (some container sandboxes forbid
 # it), the step stops, since its result might not repeat. Only where no

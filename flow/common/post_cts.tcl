@@ -93,8 +93,19 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
+# A level that sets CTS_REPAIR_SEPARATE repairs in an OpenROAD process of
+# its own (cts_repair.tcl, run by the level's make target on 4_1_cts.odb).
+# In this process the tree builder and the hooks have created and freed
+# cells, and the timing repair's buffer removal then follows their memory
+# addresses: the same repair came out under other database ids from one
+# build to the next. On a database read fresh from its file it did not
+# (runs/top_repeat.rst).
+if {[info exists ::env(CTS_REPAIR_SEPARATE)] && $::env(CTS_REPAIR_SEPARATE)} {
+  utl::info FLW 995 "post_cts: timing repair left to cts_repair.tcl"
+} else {
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+}
