@@ -129,6 +129,11 @@ and the timing repair. That log was written by a later tree run that was
 stopped. The cause was the top's tree-stage timing repair, which ordered its
 buffer removal by memory address, so that two builds of one commit placed
 the same cells under swapped database ids (runs/top_repeat.rst).
+That record also holds the tree stage's reruns, two builds of the top
+through the fixed-layout wrapper (equal to each other and to release 1.0's
+top), a clone at another path that got run 14's tree database despite the
+wrapper, and the split of the top's tree-stage repair into a process of its
+own that put an end to it.
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.
