@@ -322,9 +322,12 @@ What remains:
 
 * The partitions still repair in the tree stage's process. Their tree
   databases were equal in every build so far (runs 13 and 14, release 1.0's
-  clean build, the clone of section 5, and the reruns of section 3), but the
-  same mechanism can reach them. Splitting their repair changes their
-  databases, and so their closure and sign-off.
+  clean build, the clone of section 5, and the reruns of section 3). With
+  their heap padded by 2,000 objects before the tree, through the wrapper,
+  the slice's and the directory's tree stages again gave run 14's
+  4_cts.odb byte for byte. The same mechanism could still reach them;
+  splitting their repair would change their databases, and so their
+  closure and sign-off.
 * Before the repair, the tree builder and the post-CTS hook create and free
   cells in their own process. Their databases were equal in every run
   here, but that was observed, not shown to hold.
