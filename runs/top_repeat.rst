@@ -308,6 +308,13 @@ their ids (70 instance slots and 12 net slots here). The lists then depend
 only on which slots are free. With that, all three tree databases were
 repaired into one 4_cts.odb, byte for byte, w2 with randomisation on too.
 
+Through ``make top-cts`` itself, from empty work folders on release 1.0's
+partition views, the working checkout (split_1, at 12 threads beside other
+runs) and the clone's checkout of section 5 (split_c2) both gave
+4_1_cts.odb 9108a1924703ca44 and 4_cts.odb cf66a062bbe4dd3d, the database
+of w1 to w3. The clone's checkout had given run 14's tree with the wrapper
+alone.
+
 The top's tree stage is therefore now built in two processes. The wrapper
 stays, since it takes the randomisation out of every other step; w2 shows
 that the repair repeats without it. The repair in its own process does
