@@ -315,15 +315,34 @@ runs) and the clone's checkout of section 5 (split_c2) both gave
 of w1 to w3. The clone's checkout had given run 14's tree with the wrapper
 alone.
 
-The top's tree stage is therefore now built in two processes. The wrapper
-stays, since it takes the randomisation out of every other step; w2 shows
-that the repair repeats without it. The repair in its own process does
-not take the same decisions as before: it inserted 15 hold buffers where
-the tree stage's own repair inserted 24, and resized 63 cells where that
-one resized 64. So the top changes, and it has to be routed, closed and
-signed off again, and its views committed, before a release can rest on
-it. A build of the top with the split flow, on release 1.0's partition
-views, was started at 15:52.
+The first version of cts_repair.tcl read the SDC before estimating the
+wires. The SDC picks the register at the tree's mean arrival as the
+reference of the port budgets (at_mean_arrival), so it took other budgets
+than the tree stage's own process, whose wires had been estimated long
+before. Its repair inserted 15 hold buffers where the tree stage's own
+inserted 24. A whole top built with it (split_1) showed the effect at global
+route: 252 hold buffers against release 1.0's 1,965, and 475 setup endpoints
+to repair against 195. That build was stopped in its detailed route.
+cts_repair.tcl now estimates the wires before it reads the SDC. The
+databases v1 to v3, w1 to w3 and split_1's above come from the first
+version; they show the order, not the new top.
+
+With that, ``make top-cts`` from empty work folders at the working
+checkout (fx_1) and at the clone's checkout (fx_2), side by side, both gave
+4_cts.odb 6624323a23025a5b. Their tree databases (4_1_cts.odb
+5adbba1d69160022 in both) carried the other free list this time, which the
+repair puts in order. The repair's log equals the tree stage's own repair
+in release 1.0's build line for line: 239 setup endpoints, 10 buffers
+removed, 13 inserted, 64 cells resized, 2 cloned, 1,236 hold endpoints and
+24 hold buffers. fx_1's 4_cts.odb holds the same cells, masters, locations
+and connections as release 1.0's, sorted, but 76 of its lines stand under
+other ids than release 1.0's, and 77 than run 14's. So the new flow builds a
+third top from the same tree. It has to be routed, closed and signed off,
+and its views committed, before a release can rest on it. fx_1 was taken
+on towards routing at 17:03, and had not ended when this was written.
+
+The wrapper stays, since it takes the randomisation out of every other
+step. w2 shows that the repair repeats without it.
 
 What remains:
 

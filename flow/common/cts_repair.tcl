@@ -81,6 +81,13 @@ canonical_free_slots
 if {[info exists ::env(CTS_REPAIR_CLOCK_LAYER)]} {
   set_wire_rc -clock -layer $::env(CTS_REPAIR_CLOCK_LAYER)
 }
+
+# The SDC picks the register at the tree's mean arrival as the reference of
+# the port budgets (at_mean_arrival), so the wires are estimated before it
+# is read, as they were in the tree stage's process. Read without them, it
+# took other budgets, and the repair and the routed top's hold repair came
+# out different (1,965 hold buffers at global route became 252).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
