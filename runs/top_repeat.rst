@@ -339,7 +339,10 @@ and connections as release 1.0's, sorted, but 76 of its lines stand under
 other ids than release 1.0's, and 77 than run 14's. So the new flow builds a
 third top from the same tree. It has to be routed, closed and signed off,
 and its views committed, before a release can rest on it. fx_1 was taken
-on towards routing at 17:03, and had not ended when this was written.
+on towards routing at 17:03. Its global route's repair found 204 setup and
+915 hold endpoints and inserted 1,957 hold buffers, against 195, 927 and
+1,965 in release 1.0's build, so the budgets are the tree stage's again.
+Its detailed routing had not ended when this was written.
 
 The wrapper stays, since it takes the randomisation out of every other
 step. w2 shows that the repair repeats without it.
