@@ -40,8 +40,10 @@ OpenROAD's buffer removal in the top's tree stage follows memory addresses
 address-space randomisation off (flow/common/openroad_fixed_layout.sh; on a
 machine that refuses ``setarch -R`` the flow stops), and the top's
 tree-stage repair in a process of its own, which first puts the database's
-free slots in id order (flow/common/cts_repair.tcl). The views given here
-are still release 1.0's, built before that change.
+free slots in id order (flow/common/cts_repair.tcl). The committed top
+Liberty views are those of a top built with that flow (commit a4d759f,
+runs/top_repeat.rst section 7), and the figures given here are still
+release 1.0's.
 Every view is written from the level's 6_final database, which is the one
 that the level's sign-off reads. The folder holds the files below, for each
 level (LEVEL is ``cmc_slice``, ``cmc_dir`` or ``cmc_top``).
@@ -623,6 +625,7 @@ reason.
 12. A clean build of release 1.0's commit does not reliably repeat its
     top (section 2): it gives release 1.0's top or run 14's. The flow's
     fix, the top's tree-stage repair in a process of its own, changes the
-    top, which has not yet been signed off or released. The partitions
+    top. That top signs off with the release bars but has not yet been
+    released from a clean clone. The partitions
     still repair in their tree stage's process, and their results have
     repeated in every build so far (runs/top_repeat.rst).

@@ -57,6 +57,7 @@ Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Are
 1.0   cmc_dir    release     +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   release_1.0.rst
 1.0   cmc_top    release     +26.1 ps   0           +12.2 ps  0         0    15,833 cells       release_1.0.rst
 1.0   assembly   flat        +2.0 ps    0           +4.5 ps   -         -    150,982 cells      release_1.0.rst
+fx_1  cmc_top    sign-off    +28.3 ps   0           +11.8 ps  0         0    15,825 cells       top_repeat.rst
 ====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -134,6 +135,11 @@ through the fixed-layout wrapper (equal to each other and to release 1.0's
 top), a clone at another path that got run 14's tree database despite the
 wrapper, and the split of the top's tree-stage repair into a process of its
 own that put an end to it.
+
+Run fx_1 is the top built with that split, from an empty work folder on
+release 1.0's partition views. Its row is its sign-off run with the release
+bars at commit a4d759f, which holds its Liberty views (runs/top_repeat.rst
+section 7).
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.

@@ -342,7 +342,7 @@ and its views committed, before a release can rest on it. fx_1 was taken
 on towards routing at 17:03. Its global route's repair found 204 setup and
 915 hold endpoints and inserted 1,957 hold buffers, against 195, 927 and
 1,965 in release 1.0's build, so the budgets are the tree stage's again.
-Its detailed routing had not ended when this was written.
+Its routing, closure and sign-off are given in section 7.
 
 The wrapper stays, since it takes the randomisation out of every other
 step. w2 shows that the repair repeats without it.
@@ -362,3 +362,45 @@ What remains:
   here, but that was observed, not shown to hold.
 * Global routing writes a 5_1_grt.odb whose bytes vary (section 4), and
   routing did not carry it into the layout in any build.
+
+7 The split-flow top
+====================
+
+fx_1's detailed route was stopped once, to leave memory to the release
+1.0.1 clone, and was run again from its global route at 12 threads,
+niced, with ``make top-views`` as in section 4. It routed in 31.7 minutes
+(peak 20.1 GB) to 0 violations. The post-route ECO's lines are below.
+
+::
+
+    eco_route: before   slow  setup WNS     24.6 ps, TNS       0.0 ps, hold    22.0 ps
+    eco_route: before   fast  setup WNS    244.4 ps, TNS       0.0 ps, hold     7.2 ps
+    eco_route: before   slew violations 20
+    eco_route: round 1: 0 hold buffers removed, 10 cells added (9 splits), 0 resized
+    eco_route: round1   slow  setup WNS     24.0 ps, TNS       0.0 ps, hold    22.4 ps
+    eco_route: round1   fast  setup WNS    243.8 ps, TNS       0.0 ps, hold     7.5 ps
+    eco_route: round1   slew violations 0
+
+fx_1's LEF equals release 1.0's, and its three Liberty files differ, so
+they were committed in a4d759f. ``signoff run signoff/cmc_top.toml -j 6
+--release`` then ran on fx_1 in a checkout at that commit, with the
+partitions' signed-off builds of the clone of section 5 beside it. It
+ended ``SIGNOFF PASS cmc_top: 31 passed; not applicable: frozen,
+antenna, faults``, rebuilt included. The table below gives its main
+figures against release 1.0's top.
+
+============================  ================  ================
+Figure (sign-off)             Release 1.0       fx_1
+============================  ================  ================
+Setup, func, SS               +26.1 ps          +28.3 ps
+Hold, func, FF                +12.2 ps          +11.8 ps
+Hold, func, TT                +22.1 ps          +23.2 ps
+Port registers from the mean  22.3 ps           20.5 ps
+Clock skew                    39.5 ps           34.5 ps
+Placed cells                  15,833            15,825
+Utilization                   57.92%            57.92%
+Static IR                     1.335%            1.335%
+Power                         171.83 mW         171.83 mW
+Wire length                   414,509 um        414,420 um
+DRC                           0                 0
+============================  ================  ================
