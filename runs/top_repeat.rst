@@ -404,3 +404,49 @@ Power                         171.83 mW         171.83 mW
 Wire length                   414,509 um        414,420 um
 DRC                           0                 0
 ============================  ================  ================
+
+The release 1.0.1 clone (a fresh clone of commit 3b19f0a at another path,
+built by ``make -j4 signoff SIGNOFF_FLAGS=--release``, runs/release_1.0.1.rst)
+built its own partitions and then its top from an empty work folder. Its
+tree stage wrote 4_1_cts.odb 9108a1924703ca44, with the other free list
+than fx_1's 5adbba1d69160022, and the repair put both into 4_cts.odb
+6624323a23025a5b. scripts/compare_builds.py compared fx_1 (build A) with
+the clone's top (build B). The table below is its output.
+
+::
+
+    ======  ===================  ================  ================  =======
+    Kind    File                 Build A           Build B           Result
+    ======  ===================  ================  ================  =======
+    result  3_place.odb          168455daa73f8d63  168455daa73f8d63  equal
+    result  4_cts.odb            6624323a23025a5b  6624323a23025a5b  equal
+    result  5_1_grt.odb          f132a6625d9e88db  01bd7c724c5689fe  DIFFERS
+    result  5_2_route.odb        58a6650e377b1e90  58a6650e377b1e90  equal
+    result  5_route.odb          51fd2086f702f065  51fd2086f702f065  equal
+    result  6_final.odb          9b54edffe350900c  9b54edffe350900c  equal
+    result  6_final.def          9d62e682aad41b5e  9d62e682aad41b5e  equal
+    result  6_final.v            f8eac80eb2a5a47d  f8eac80eb2a5a47d  equal
+    result  6_final.spef         6472fd6f96f71210  6472fd6f96f71210  equal
+    result  6_final.gds          077f266ba4942fc3  077f266ba4942fc3  equal
+    view    cmc_top.gds          b98ed92796bb112c  b98ed92796bb112c  equal
+    view    cmc_top.lef          d1c7e5eba5b02e03  d1c7e5eba5b02e03  equal
+    view    cmc_top.sdc          4286f8199a14fbd7  4286f8199a14fbd7  equal
+    view    cmc_top.spef         6472fd6f96f71210  6472fd6f96f71210  equal
+    view    cmc_top.v            f8eac80eb2a5a47d  f8eac80eb2a5a47d  equal
+    view    cmc_top_fast.lib     6178fe1b3b36797f  6178fe1b3b36797f  equal
+    view    cmc_top_slow.lib     c22f2cfe7f816d76  c22f2cfe7f816d76  equal
+    view    cmc_top_typical.lib  649d04d267bab93f  649d04d267bab93f  equal
+    view    source.sha256        e58162694603dc22  e58162694603dc22  equal
+    ======  ===================  ================  ================  =======
+    
+    compare_builds: FAIL, 1 of 19 files differ or are missing: 5_1_grt.odb
+
+Every database from the tree stage on, apart from 5_1_grt.odb as in
+section 4, the netlist, the SPEF, the GDS and every view are equal. So the
+committed views of a4d759f are the clone's views too. The clone's
+directory equals release 1.0's clean build in every file above, and its
+slice in the final DEF, netlist, SPEF, GDS, LEF and Liberty, while the
+slice's 5_1_grt.odb, 5_2_route.odb and 6_final.odb differ in bytes. Their
+partition views, which the top reads, are therefore equal, and fx_1 (on
+release 1.0's partition views) and the clone's top were built on the same
+views.
