@@ -14,8 +14,8 @@ through it. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``) and are described in tb/README.rst. Every
 bench run named here is a run of the sign-off bench, which passed on the RTL
-and on every level's netlists in the release 1.0 sign-off runs
-(runs/release_1.0.rst).
+and on every level's netlists in the release 1.0.1 sign-off runs
+(runs/release_1.0.1.rst).
 
 1.1 First review of the plan
 ----------------------------
@@ -66,8 +66,8 @@ R8    high      Directory SRAM columns on the   SRAMs in two inner columns of   
                 east and west edges left 18 um  back-to-back pairs; cmd and     floorplan check (pin sides,
                 for 220 east pins               done on the south edge          macro orientation)
 R9    medium    done ran from the directory     Two-entry done queue in the     Top sign-off and flat timing,
-                straight to the ``fe_`` pins    top                             release 1.0
-                                                                                (runs/release_1.0.rst)
+                straight to the ``fe_`` pins    top                             release 1.0.1
+                                                                                (runs/release_1.0.1.rst)
                 with 0.5 ps of top wire
 R10   medium    The sensor's FF Liberty gave    Every corner's Liberty gives    Top hold at FF in every mode
                 200 ps as the earliest output   0 ps earliest and 200 ps

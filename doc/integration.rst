@@ -19,14 +19,14 @@ east. Ports, formats and registers are given in the interface document
 (doc/interface.rst), and the design itself in the specification
 (doc/spec.rst).
 
-Every level of release 1.0 is signed off on the views given here, each
-``SIGNOFF PASS`` with the release bars, after a rebuild from a clean clone
-(runs/release_1.0.rst). The slice and the directory of the release equal
-those of runs 14 and 13, and the top was rebuilt on their views. Flat timing
-of the routed assembly passes in every mode at SS, TT and FF. Figures marked
-with a run come from that run's record in runs/ (runs/release_1.0.rst,
-runs/slice_closure.rst, runs/partition_rebuild.rst, runs/top_closure.rst and
-runs/flat_run14.rst).
+Every level of release 1.0.1 is signed off on the views given here, each
+``SIGNOFF PASS`` with the release bars, after a build in a fresh clone
+(runs/release_1.0.1.rst). The slice and the directory of the release equal
+those of release 1.0 and of runs 14 and 13, and the top was built on their
+views. Flat timing of the routed assembly passes in every mode at SS, TT and
+FF. Figures marked with a run come from that run's record in runs/
+(runs/release_1.0.1.rst, runs/release_1.0.rst, runs/slice_closure.rst,
+runs/partition_rebuild.rst, runs/top_closure.rst and runs/flat_run14.rst).
 
 2 Hand-off views
 ================
@@ -40,10 +40,10 @@ OpenROAD's buffer removal in the top's tree stage follows memory addresses
 address-space randomisation off (flow/common/openroad_fixed_layout.sh; on a
 machine that refuses ``setarch -R`` the flow stops), and the top's
 tree-stage repair in a process of its own, which first puts the database's
-free slots in id order (flow/common/cts_repair.tcl). The committed top
-Liberty views are those of a top built with that flow (commit a4d759f,
-runs/top_repeat.rst section 7), and the figures given here are still
-release 1.0's.
+free slots in id order (flow/common/cts_repair.tcl). Release 1.0.1 is
+built with that flow, and its top differs from release 1.0's in routing and
+in its Liberty views.
+
 Every view is written from the level's 6_final database, which is the one
 that the level's sign-off reads. The folder holds the files below, for each
 level (LEVEL is ``cmc_slice``, ``cmc_dir`` or ``cmc_top``).
@@ -110,7 +110,7 @@ the built ones (signoff/LEVEL.rebuilt.toml).
 
 The levels' outlines are given below. The partitions' dies are those of
 their configurations. The top's die and every position follow from them by
-flow/cmc_top/geometry.tcl. The routed top of release 1.0 has these figures
+flow/cmc_top/geometry.tcl. The routed top of release 1.0.1 has these figures
 (``make report-layout-top``).
 
 ===========  ====================  ====================  ===================
@@ -225,15 +225,15 @@ insertion delay, so that the partitions' registers align with the top's.
 The top's clock figures are given below.
 
 ====================================  ======================  ==============================
-Figure                                Release 1.0             Source
+Figure                                Release 1.0.1           Source
 ====================================  ======================  ==============================
-Clock insertion of clk, SS            457.2 to 503.3 ps       ``make report-clock-top``
-Clock insertion of clk, FF            291.2 to 320.0 ps       ``make report-clock-top``
-Reference arrival of the budgets      450.4 ps SS,            ``make flat-sta``, REFERENCE
-(clk)                                 285.6 ps FF             lines of the top
-Port registers from the mean, SS      22.3 ps (limit          sign-off, clocks check
+Clock insertion of clk, SS            456.9 to 496.0 ps       ``make report-clock-top``
+Clock insertion of clk, FF            291.1 to 315.3 ps       ``make report-clock-top``
+Reference arrival of the budgets      448.4 ps SS,            ``make flat-sta``, REFERENCE
+(clk)                                 284.1 ps FF             lines of the top
+Port registers from the mean, SS      20.5 ps (limit          sign-off, clocks check
                                       55.55 ps)
-Global skew of clk, SS / FF           46.1 / 28.8 ps          ``make report-clock-top``
+Global skew of clk, SS / FF           39.1 / 24.2 ps          ``make report-clock-top``
 ====================================  ======================  ==============================
 
 6 Port budgets of the top
@@ -311,7 +311,8 @@ registers and the top's registers meet within 25 ps at every corner. In
 run 7 the top's registers stood at 485.6 ps against the partitions'
 486.2 ps at SS. The top's clock-tree step reports each partition's
 insertion and the pin arrival that it gives the partition in
-hung_clock_pins.rpt. The tree of release 1.0 (as of run 14) gave the figures below at SS
+hung_clock_pins.rpt. The tree of release 1.0.1, which equals release 1.0's
+and run 14's there, gave the figures below at SS
 (late rising arrival).
 
 =========  ==========  ==========  ==========  ============
@@ -426,14 +427,14 @@ The unit has full scan with muxed scan flops and 24 chains, each from
 =========  =======  ===========================  ==============================
 Chains     Level    Length (flops)               Source
 =========  =======  ===========================  ==============================
-0 to 3     slice 0  1,034 / 1,034 / 1,034 /      release 1.0, scan_chains.txt
+0 to 3     slice 0  1,034 / 1,034 / 1,034 /      release 1.0.1, scan_chains.txt
                     1,032
 4 to 7     slice 1  as slice 0                   same netlist
 8 to 11    slice 2  as slice 0                   same netlist
 12 to 15   slice 3  as slice 0                   same netlist
-16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      release 1.0, scan_chains.txt
+16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      release 1.0.1, scan_chains.txt
                     1,148
-20 to 23   cmc_top  448 / 448 / 448 / 447        release 1.0, the top's
+20 to 23   cmc_top  448 / 448 / 448 / 447        release 1.0.1, the top's
                                                  scan_chains.txt
 =========  =======  ===========================  ==============================
 
@@ -473,11 +474,11 @@ strap clear of the sensor's north pin edge. The power assumed for it is
 0.5 mW. The static drop at its pins is at most 2% of the supply.
 
 ==================================  ====================  ==================
-Figure                              Run 14                Source
+Figure                              Release 1.0.1         Source
 ==================================  ====================  ==================
 Drop at the sensor's pins, VDD      0.253%                ``make
                                                           report-ir-sensor``
-Drop at the sensor's pins, VSS      0.420%                ``make
+Drop at the sensor's pins, VSS      0.419%                ``make
                                                           report-ir-sensor``
 ==================================  ====================  ==================
 
@@ -490,9 +491,9 @@ Its Liberty views give 0 ps as the earliest output change, so that hold is
 checked against the earliest possible change. The sensor hangs on the
 reg_clk tree next to its readout. The port must close in every mode at SS
 and FF. ``make report-interfaces`` reports its slack for each mode and
-corner in build/reports/interfaces_CORNER_MODE.log. In release 1.0 the
-worst were +1,910.3 ps (input) and +1,739.3 ps (output) of setup at SS,
-and +15.7 ps (input) and +13.9 ps (output) of hold at FF.
+corner in build/reports/interfaces_CORNER_MODE.log. In release 1.0.1 the
+worst in func mode were +1,909.2 ps (input) and +1,740.4 ps (output) of
+setup at SS, and +16.1 ps (input) and +13.6 ps (output) of hold at FF.
 ``make check-sensor-views`` holds the sensor's LEF, its three Liberty
 files and its simulation model (sim/thermal_sensor.sv) to the figures
 above: 20 x 16 um, signal pins on the north edge, M1 to M5 blocked,
@@ -562,10 +563,10 @@ their drops add. The split and the measured drops are given below.
 =====================  ==========  ====================  ===================
 Level                  Share       VDD / VSS             Run
 =====================  ==========  ====================  ===================
-cmc_slice              1.0%        0.32% / 0.36%         release 1.0 sign-off
-cmc_dir                1.0%        0.60% / 0.53%         release 1.0 sign-off
-cmc_top                2.0%        1.07% / 1.34%         release 1.0 sign-off
-Sensor pins            2.0%        0.253% / 0.420%       release 1.0,
+cmc_slice              1.0%        0.32% / 0.36%         release 1.0.1 sign-off
+cmc_dir                1.0%        0.60% / 0.53%         release 1.0.1 sign-off
+cmc_top                2.0%        1.07% / 1.34%         release 1.0.1 sign-off
+Sensor pins            2.0%        0.253% / 0.419%       release 1.0.1,
                                                          report-ir-sensor
 =====================  ==========  ====================  ===================
 
@@ -612,10 +613,10 @@ reason.
 10. The testbench applies the resets alone or together, released in the
     same cycle. A release of one while the other is still asserted follows
     from the specification's rules but is not simulated.
-11. Hold buffers are 31% of the top's own cells (4,909 of 15,833 in release 1.0,
-    ``make report-hold-top``), and 3,589 of them are on port inputs:
-    2,099 on ``xbar_in_data``, 129 on ``xbar_in_ctrl``, 830 on
-    ``l2_N_fill_data``, 201 on ``l2_N_req_data`` and 292 on
+11. Hold buffers are 31% of the top's own cells (4,901 of 15,825 in
+    release 1.0.1, ``make report-hold-top``), and 3,583 of them are on port
+    inputs: 2,099 on ``xbar_in_data``, 129 on ``xbar_in_ctrl``, 830 on
+    ``l2_N_fill_data``, 201 on ``l2_N_req_data`` and 286 on
     ``fe_cmd_data``. They follow from the minimum input delay of 0
     (section 6), which takes the outside launch as arriving with the
     reference clock. The crossbar's stage-1 registers stand beside their
@@ -623,9 +624,10 @@ reason.
     uncertainty at FF. A minimum external delay from the integrator would
     let a later layout leave most of them out.
 12. A clean build of release 1.0's commit does not reliably repeat its
-    top (section 2): it gives release 1.0's top or run 14's. The flow's
-    fix, the top's tree-stage repair in a process of its own, changes the
-    top. That top signs off with the release bars but has not yet been
-    released from a clean clone. The partitions
-    still repair in their tree stage's process, and their results have
-    repeated in every build so far (runs/top_repeat.rst).
+    top (section 2): it gives release 1.0's top or run 14's. Release 1.0.1
+    builds the top with its tree-stage repair in a process of its own, and
+    two builds of it at two checkouts gave one top. The partitions still
+    repair in their tree stage's process, and their results have repeated
+    in every build so far (runs/top_repeat.rst). The result still rests on
+    the OpenROAD binary and its environment, so a new OpenROAD build can
+    give another top.

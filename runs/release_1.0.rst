@@ -14,10 +14,10 @@ Release 1.0
    gives one of two tops, and a later clean build of 613c65a gave the other
    one, run 14's (runs/top_repeat.rst). The explanation given in section 1,
    that run 14's tree log lacked the scan reorder and repair, is wrong: that
-   log came from a later tree run that was stopped. Release 1.0.1 is to
-   replace this release, built with the flow that runs the top's tree-stage
-   repair in a process of its own. It had not been built when this note was
-   written. The text below is as it was written.
+   log came from a later tree run that was stopped. Release 1.0.1
+   (runs/release_1.0.1.rst) replaces this release. It is built with the
+   flow that runs the top's tree-stage repair in a process of its own. The
+   text below is as it was written.
 
 1 Build
 =======

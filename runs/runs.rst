@@ -19,46 +19,50 @@ utilisation counts macros as in doc/spec.rst.
 
 The runs are listed below, newest last.
 
-====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
-Run   Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Area               Record
-====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
-1     cmc_slice  placed      +61 ps     0           -50 ps    -         -    4,052 um2, 49%     trial_placement.rst
-1     cmc_slice  CTS trial   -9 ps      -0.09 ns    -27 ps    -         -    -                  trial_placement.rst
-1     cmc_dir    placed      -467 ps    -473 ns     -0.4 ps   -         -    4,615 um2, 51%     trial_placement.rst
-1     cmc_top    placed      +133 ps    0           +0.9 ps   -         -    1,513 um2          trial_placement.rst
-2     cmc_slice  placed      +45 ps     0           -79 ps    -         -    3,214 um2, 49%     sizing.rst
-3     cmc_slice  global rt.  -          -           -         559       -    -                  slice_route.rst
-4     cmc_slice  routed      +90 ps     0           -43 ps    0         0    -                  slice_route.rst
-5     cmc_slice  placed      +70 ps     0           -25 ps    -         -    49.7%              this page
-5     cmc_slice  routed      +9.4 ps    0           +0.1 ps   0         0    3,767 um2, 53.4%   this page
-5     cmc_dir    placed      +24 ps     0           -0.3 ps   -         -    50.5%              dir_timing.rst
-5     cmc_top    placed      +220 ps    0           -         -         -    9,790 cells        this page
-6     cmc_dir    global rt.  +0.5 ps    0           +10 ps    319       -    +3.6% hold bufs    dir_route.rst
-7     cmc_slice  routed      +18.1 ps   0           +11.5 ps  0         0    3,840 um2, 54.3%   full_pass.rst
-7     cmc_dir    routed      -22.7 ps   -0.024 ns   +0.1 ps   0         0    56%                full_pass.rst
-7     cmc_dir    Vt ECO      +3.8 ps    0           +0.1 ps   0         -    21 cells to SLVT   full_pass.rst
-7     cmc_top    tree        +42.1 ps   0           +9.9 ps   -         -    -                  full_pass.rst
-7     cmc_top    global rt.  -          -           -         1,157     -    -                  full_pass.rst
-8     cmc_top    routed      -130.4 ps  -0.891 ns   see rec.  0         -    2,167 um2 std.     full_pass.rst
-9     cmc_slice  routed      -          -           -         0         -    26 slew misses     full_pass.rst
-9     cmc_top    global rt.  -          -           -         1,066     -    dense M6           full_pass.rst
-9     cmc_top    detail rt.  -          -           -         0         14   stopped            full_pass.rst
-10    cmc_slice  routed      -5.4 ps    -0.021 ns   see rec.  0         0    38 slew misses     full_pass.rst
-11    cmc_dir    routed      +0.35 ps   0           -1.3 ps   0         0    4,835 um2, 56.8%   full_pass.rst
-11    cmc_top    ECO         +11.8 ps   0           +3.5 ps   0         0    2,117 um2 std.     full_pass.rst
-12    cmc_slice  ECO         +17.9 ps   0           +13.6 ps  0         0    3,850 um2, 54.4%   partition_eco.rst
-13    cmc_slice  routed      +22.9 ps   0           +7.0 ps   0         0    3,694 um2, 51.9%   partition_rebuild.rst
-13    cmc_dir    ECO         +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   partition_rebuild.rst
-13    cmc_top    tree trial  +2.0 ps    0           -30.7 ps  -         -    1,898 hold bufs    top_branches.rst
-14    cmc_slice  routed      +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   slice_closure.rst
-14    cmc_top    ECO         +24.4 ps   0           +11.2 ps  0         0    15,832 cells       top_closure.rst
-14    assembly   flat        +1.0 ps    0           +4.5 ps   -         -    150,981 cells      flat_run14.rst
-1.0   cmc_slice  release     +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   release_1.0.rst
-1.0   cmc_dir    release     +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   release_1.0.rst
-1.0   cmc_top    release     +26.1 ps   0           +12.2 ps  0         0    15,833 cells       release_1.0.rst
-1.0   assembly   flat        +2.0 ps    0           +4.5 ps   -         -    150,982 cells      release_1.0.rst
-fx_1  cmc_top    sign-off    +28.3 ps   0           +11.8 ps  0         0    15,825 cells       top_repeat.rst
-====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
+=====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
+Run    Level      Stage       WNS SS     TNS SS      Hold FF   Overflow  DRC  Area               Record
+=====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
+1      cmc_slice  placed      +61 ps     0           -50 ps    -         -    4,052 um2, 49%     trial_placement.rst
+1      cmc_slice  CTS trial   -9 ps      -0.09 ns    -27 ps    -         -    -                  trial_placement.rst
+1      cmc_dir    placed      -467 ps    -473 ns     -0.4 ps   -         -    4,615 um2, 51%     trial_placement.rst
+1      cmc_top    placed      +133 ps    0           +0.9 ps   -         -    1,513 um2          trial_placement.rst
+2      cmc_slice  placed      +45 ps     0           -79 ps    -         -    3,214 um2, 49%     sizing.rst
+3      cmc_slice  global rt.  -          -           -         559       -    -                  slice_route.rst
+4      cmc_slice  routed      +90 ps     0           -43 ps    0         0    -                  slice_route.rst
+5      cmc_slice  placed      +70 ps     0           -25 ps    -         -    49.7%              this page
+5      cmc_slice  routed      +9.4 ps    0           +0.1 ps   0         0    3,767 um2, 53.4%   this page
+5      cmc_dir    placed      +24 ps     0           -0.3 ps   -         -    50.5%              dir_timing.rst
+5      cmc_top    placed      +220 ps    0           -         -         -    9,790 cells        this page
+6      cmc_dir    global rt.  +0.5 ps    0           +10 ps    319       -    +3.6% hold bufs    dir_route.rst
+7      cmc_slice  routed      +18.1 ps   0           +11.5 ps  0         0    3,840 um2, 54.3%   full_pass.rst
+7      cmc_dir    routed      -22.7 ps   -0.024 ns   +0.1 ps   0         0    56%                full_pass.rst
+7      cmc_dir    Vt ECO      +3.8 ps    0           +0.1 ps   0         -    21 cells to SLVT   full_pass.rst
+7      cmc_top    tree        +42.1 ps   0           +9.9 ps   -         -    -                  full_pass.rst
+7      cmc_top    global rt.  -          -           -         1,157     -    -                  full_pass.rst
+8      cmc_top    routed      -130.4 ps  -0.891 ns   see rec.  0         -    2,167 um2 std.     full_pass.rst
+9      cmc_slice  routed      -          -           -         0         -    26 slew misses     full_pass.rst
+9      cmc_top    global rt.  -          -           -         1,066     -    dense M6           full_pass.rst
+9      cmc_top    detail rt.  -          -           -         0         14   stopped            full_pass.rst
+10     cmc_slice  routed      -5.4 ps    -0.021 ns   see rec.  0         0    38 slew misses     full_pass.rst
+11     cmc_dir    routed      +0.35 ps   0           -1.3 ps   0         0    4,835 um2, 56.8%   full_pass.rst
+11     cmc_top    ECO         +11.8 ps   0           +3.5 ps   0         0    2,117 um2 std.     full_pass.rst
+12     cmc_slice  ECO         +17.9 ps   0           +13.6 ps  0         0    3,850 um2, 54.4%   partition_eco.rst
+13     cmc_slice  routed      +22.9 ps   0           +7.0 ps   0         0    3,694 um2, 51.9%   partition_rebuild.rst
+13     cmc_dir    ECO         +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   partition_rebuild.rst
+13     cmc_top    tree trial  +2.0 ps    0           -30.7 ps  -         -    1,898 hold bufs    top_branches.rst
+14     cmc_slice  routed      +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   slice_closure.rst
+14     cmc_top    ECO         +24.4 ps   0           +11.2 ps  0         0    15,832 cells       top_closure.rst
+14     assembly   flat        +1.0 ps    0           +4.5 ps   -         -    150,981 cells      flat_run14.rst
+1.0    cmc_slice  release     +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   release_1.0.rst
+1.0    cmc_dir    release     +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   release_1.0.rst
+1.0    cmc_top    release     +26.1 ps   0           +12.2 ps  0         0    15,833 cells       release_1.0.rst
+1.0    assembly   flat        +2.0 ps    0           +4.5 ps   -         -    150,982 cells      release_1.0.rst
+fx_1   cmc_top    sign-off    +28.3 ps   0           +11.8 ps  0         0    15,825 cells       top_repeat.rst
+1.0.1  cmc_slice  release     +25.2 ps   0           +7.1 ps   0         0    3,697 um2, 51.9%   release_1.0.1.rst
+1.0.1  cmc_dir    release     +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   release_1.0.1.rst
+1.0.1  cmc_top    release     +28.3 ps   0           +11.8 ps  0         0    15,825 cells       release_1.0.1.rst
+1.0.1  assembly   flat        +2.0 ps    0           +3.7 ps   -         -    150,974 cells      release_1.0.1.rst
+=====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
 the flow of commit 068074b, on the RTL in the working tree while commits
@@ -140,6 +144,12 @@ Run fx_1 is the top built with that split, from an empty work folder on
 release 1.0's partition views. Its row is its sign-off run with the release
 bars at commit a4d759f, which holds its Liberty views (runs/top_repeat.rst
 section 7).
+
+Release 1.0.1 builds every level in a fresh clone with the split flow
+(runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,
+and the top equals fx_1. The rows are the release's sign-off runs and its
+flat timing, and runs/pictures/cmc_top_release_1.0.1.png is its routed
+picture (flow/cmc_top/picture.tcl on the release's 6_final).
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.
