@@ -53,7 +53,7 @@ written from the clone's build folder by::
 
     scripts/release_1.0.1_record.sh CACHE
 
-This page was written in a checkout at the built commit itself.
+This page was written in a checkout at commit 4d0338f136bd, which changes these files since the build: README.rst, doc/design_review.rst, doc/integration.rst, doc/layout_small.png, runs/pictures/cmc_top_release_1.0.1.png, runs/release_1.0.1.rst, runs/release_1.0.rst, runs/runs.rst, scripts/release_1.0.1_record.sh.
 Of the 166 committed files that the three sign-off runs read and hashed
 (report.json, inputs), none differs from this commit's copy.
 
@@ -318,7 +318,7 @@ cmc_slice_slow.lib           532576     ae1e0a3553a9b150  equal
 cmc_slice_slow.spef          46823447   f2b71256491a4f47  equal but dates
 cmc_slice_typical.lib        531655     9dbe2c8832d3d325  equal
 cmc_slice_typical.spef       46823447   f2b71256491a4f47  equal but dates
-cmc_top.gds                  139661304  622944de20e4b720  differs
+cmc_top.gds                  139661304  09dc01c00679a1f4  differs
 cmc_top.lef                  537955     d1c7e5eba5b02e03  equal
 cmc_top.v                    1620551    f8eac80eb2a5a47d  differs
 cmc_top_capture_fast.sdc     1302660    04f31bf661f2f070  differs
@@ -336,7 +336,7 @@ cmc_top_slow.lib             2625084    c22f2cfe7f816d76  differs
 cmc_top_slow.spef            25745298   06799c4b0017017d  differs
 cmc_top_typical.lib          2620545    649d04d267bab93f  differs
 cmc_top_typical.spef         25745298   06799c4b0017017d  differs
-commit.txt                   13         1be912ac42400819  new
+commit.txt                   13         d0c5de937c00a9ab  new
 sources.sha256               752        f007f9dc887f2a1e  new
 thermal_sensor.lef           3737       7c3ec09c6979cee6  equal
 thermal_sensor.sv            1276       35da7b3ab2e33351  new
