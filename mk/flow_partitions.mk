@@ -51,9 +51,10 @@ flow_files_floorplan = $(call flow_sdc,$(1)) flow/$(1)/pins.tcl flow/$(1)/macros
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl flow/common/pdn_block.tcl
 flow_files_place     = $(call flow_sdc,$(1)) flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 flow_files_cts       = $(call flow_sdc,$(1)) flow/common/pre_cts.tcl flow/common/post_cts.tcl \
-                       flow/common/scan_reorder.tcl $($(1)_files_cts)
-flow_files_route     = $(call flow_sdc,$(1)) $(wildcard flow/$(1)/pre_grt.tcl)
-flow_files_eco       = $(call flow_sdc,$(1)) flow/common/eco_route.tcl flow/cmc_top/eco_checks.tcl
+                       flow/common/scan_reorder.tcl flow/common/hold_repair.tcl $($(1)_files_cts)
+flow_files_route     = $(call flow_sdc,$(1)) $(wildcard flow/$(1)/pre_grt.tcl) flow/common/hold_repair.tcl
+flow_files_eco       = $(call flow_sdc,$(1)) flow/common/eco_route.tcl flow/cmc_top/eco_checks.tcl \
+                       flow/common/hold_repair.tcl
 flow_files_final     = $(call flow_sdc,$(1)) flow/common/eco_vt_swap.tcl $($(1)_files_final)
 
 # Results of an earlier stage that a stage reads, by content. The floorplan

@@ -45,9 +45,9 @@ top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl
 top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl
 top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl \
-                       flow/common/cts_repair.tcl
-top_inputs_route     = flow/cmc_top/pre_grt.tcl
-top_inputs_eco       = flow/cmc_top/eco_route.tcl flow/cmc_top/eco_checks.tcl
+                       flow/common/cts_repair.tcl flow/common/hold_repair.tcl
+top_inputs_route     = flow/cmc_top/pre_grt.tcl flow/common/hold_repair.tcl
+top_inputs_eco       = flow/cmc_top/eco_route.tcl flow/cmc_top/eco_checks.tcl flow/common/hold_repair.tcl
 top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
 
 # $(1) stage, $(2) ORFS clean target

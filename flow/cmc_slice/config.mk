@@ -70,10 +70,10 @@ export PORT_BUFFER_CELL    = BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL         = $(COMMON_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(COMMON_DIR)/post_cts.tcl
-# Hold is repaired to 15 ps: sign-off read the slice's fast-corner hold
-# 10 ps below the flow's margin of 10 (run 5), and timing across the whole
-# assembly reads hold inside a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN   = 15
+# Hold is repaired to 12 ps. On the release 1.0.1 slice, the endpoints that
+# the repair left within 10 ps of its margin moved by -11.8 ps at worst from
+# the tree stage to sign-off (runs/hold_recovery.rst).
+export HOLD_SLACK_MARGIN   = 12
 export SETUP_SLACK_MARGIN  = 0
 
 

@@ -9,3 +9,6 @@
 # global route is therefore held 25% under the limit, in this stage only:
 # the earlier stages' repairs are unchanged.
 set ::env(SLEW_MARGIN) 25
+
+# Hold repair with delay cells (reason in the script)
+source [file join [file dirname [file normalize [info script]]] .. common hold_repair.tcl]

@@ -108,7 +108,11 @@ export POST_CTS_TCL        = $(LEVEL_DIR)/post_cts.tcl
 export CTS_REPAIR_SEPARATE = 1
 export CTS_REPAIR_CLOCK_LAYER = M5
 export CTS_REPAIR_DUMMY_CELL = BUFx2_ASAP7_75t_R
-export HOLD_SLACK_MARGIN   = 15
+# Hold is repaired to 8 ps. On the release 1.0.1 top, the endpoints that the
+# repair left within 10 ps of its margin moved by -7.9 ps at worst from the
+# tree stage to sign-off (runs/hold_recovery.rst), and the post-route ECO
+# repairs what routing leaves below its own 5 ps.
+export HOLD_SLACK_MARGIN   = 8
 export SETUP_SLACK_MARGIN  = 0
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] eco_checks.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common hold_repair.tcl]
 
 # Functional mode as sign-off reads it. The flow leaves scan_en free, whose
 # paths exist only at the functional period, so they are left out here.
@@ -411,7 +412,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # Hold
   # The few endpoints below the hold target after routing get delay
   # buffers, without giving up setup.
-  repair_timing -hold -hold_margin $hold_target -setup_margin $setup_margin -verbose
+  repair_hold_passes -hold_margin $hold_target -setup_margin $setup_margin
 
   # --------------------------------------------------------------------------
   # Legalisation

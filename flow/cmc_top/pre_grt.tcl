@@ -15,3 +15,6 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # at 371.9 ps (21% more). The repair at global route is held 25% under the
 # limit, in this stage only, so that the ECO starts with few or no misses.
 set ::env(SLEW_MARGIN) 25
+
+# Hold repair with delay cells (reason in the script)
+source [file join [file dirname [file normalize [info script]]] .. common hold_repair.tcl]

@@ -92,6 +92,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -15,6 +15,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] .. cmc_top eco_checks.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_repair.tcl]
 
 # Registers and latches keep their masters, so that the clock tree's loads
 # stay as they were. They are not made dont_touch instead, because then no
@@ -231,7 +232,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # that abuts a register has left a pin without access (DRT-1231), so hold
   # is repaired to the flow's margin only in a round that a hold miss began.
   if {$hold_missed} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    repair_hold_passes -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN)
   }
 
   # --------------------------------------------------------------------------

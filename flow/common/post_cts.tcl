@@ -103,6 +103,7 @@ estimate_parasitics -placement
 if {[info exists ::env(CTS_REPAIR_SEPARATE)] && $::env(CTS_REPAIR_SEPARATE)} {
   utl::info FLW 995 "post_cts: timing repair left to cts_repair.tcl"
 } else {
+  source [file join [file dirname [info script]] hold_repair.tcl]
   repair_timing_helper
   detailed_placement
   check_placement -verbose
