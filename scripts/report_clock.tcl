@@ -175,6 +175,81 @@ dict for {sram entry} [lsort -stride 2 $srams] {
 }
 
 # ----------------------------------------------------------------------------
+# Designed offsets of the top
+# ----------------------------------------------------------------------------
+# The crossbar stages are clocked apart by 4% of the common latency each
+# (flow/cmc_top/post_cts.tcl): stage 1 ahead of it and stage 2 behind. Each
+# stage's mean is held at least half that share from the clock's mean, on
+# its own side; how far it may go is the port-register window, which
+# sign-off holds. Each partition's registers, at its clock pin's arrival
+# plus the mean register insertion that its Liberty view gives in a comment
+# (write_abstract.tcl), are held within 25 ps of the top's mean (review case
+# C6), which the slices' -25 ps minimum input delay assumes.
+proc insertion_from_liberty {master} {
+  foreach file $::env([string toupper $::corner]_LIB_FILES) {
+    if {![string match ${master}_* [file tail $file]]} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp {register clock insertion, mean late arrival at [0-9]+ registers: ([-0-9.]+) ps} $text -> value]} {
+      return $value
+    }
+  }
+  return ""
+}
+
+if {$level eq "cmc_top"} {
+  lassign [dict get $means clk] clk_mean
+  set stage_shares {u_xbar_stage1 -0.04 u_xbar_stage2 0.04}
+  set stage_arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    foreach {stage share} $stage_shares {
+      if {[string match $stage.* $cell]} {
+        dict lappend stage_arrivals $stage [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  foreach {stage share} $stage_shares {
+    if {![dict exists $stage_arrivals $stage]} {
+      item offset_${stage}_${corner} none "registers of $stage" 0
+      continue
+    }
+    set arrivals [dict get $stage_arrivals $stage]
+    set offset [expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $clk_mean) / $clk_mean}]
+    set bound  [expr {$share / 2.0}]
+    if {$share < 0.0} {
+      item offset_${stage}_${corner}_pct [format %+.2f [expr {100.0 * $offset}]] \
+        [format <=%+.1f [expr {100.0 * $bound}]] [expr {$offset <= $bound}]
+    } else {
+      item offset_${stage}_${corner}_pct [format %+.2f [expr {100.0 * $offset}]] \
+        [format >=%+.1f [expr {100.0 * $bound}]] [expr {$offset >= $bound}]
+    }
+  }
+
+  set partitions 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {cmc_slice cmc_dir}} {
+      continue
+    }
+    incr partitions
+    set name [$inst getName]
+    set insertion [insertion_from_liberty $master]
+    if {$insertion eq "" || $insertion <= 0.0} {
+      item partition_${name}_${corner}_ps none "clock insertion in the view of $master" 0
+      continue
+    }
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set offset [expr {$arrival + $insertion - $clk_mean}]
+    item partition_${name}_${corner}_ps [format %+.1f $offset] -25.0..+25.0 [expr {abs($offset) <= 25.0}]
+  }
+  item partition_count_${corner} $partitions 5 [expr {$partitions == 5}]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 puts "report_clock $level $corner: [expr {$items - $failures}] passed, $failures failed"

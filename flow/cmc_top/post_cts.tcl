@@ -18,11 +18,12 @@ proc late_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# A block's own insertion delay in ps: the midpoint of the rising
-# min_clock_tree_path and max_clock_tree_path of its clock pin, as its slow
-# view gives them. A block without them (the sensor) has none, and neither
-# has a view written before its tree, whose minimum is 0 and whose maximum
-# is the delay of its ideal clock net.
+# A block's own insertion delay in ps: the mean late arrival at its
+# registers, which its slow view gives in a comment (write_abstract.tcl).
+# The view's min_clock_tree_path is a clock gate's, so the midpoint of the
+# two clock-tree paths read 44 ps under the slice's registers at SS. A block
+# without it (the sensor) has none, and neither has a view written before
+# its tree.
 proc block_insertion {master} {
   foreach file $::env(ADDITIONAL_LIBS) {
     set channel [open $file]
@@ -31,15 +32,8 @@ proc block_insertion {master} {
     if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
       continue
     }
-    set pattern {_clock_tree_path;[^\}]*?cell_rise[^\{]*\{\s*values\("([-0-9.eE+]+)"\)}
-    set values {}
-    foreach side {min max} {
-      if {[regexp $side$pattern $text -> value]} {
-        lappend values $value
-      }
-    }
-    if {[llength $values] == 2 && [lindex $values 0] > 0.0} {
-      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    if {[regexp {register clock insertion, mean late arrival at [0-9]+ registers: ([-0-9.]+) ps} $text -> value]} {
+      return $value
     }
     return 0.0
   }
@@ -346,16 +340,35 @@ dict for {group values} $insertions {
 }
 
 # The common latency is that of the branch whose registers come last as built
-set level 0.0
-foreach entry $main {
-  lassign $entry inst group insertion
-  if {[is_branch $inst]} {
-    set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
-    set built  [expr {[late_arrival [iterm_pin [gate_input $inst]]] + $insertion}]
-    set level  [expr {max($level, $built - $offset)}]
+proc common_latency {main offsets} {
+  set level 0.0
+  foreach entry $main {
+    lassign $entry inst group insertion
+    if {[is_branch $inst]} {
+      set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
+      set built  [expr {[late_arrival [iterm_pin [gate_input $inst]]] + $insertion}]
+      set level  [expr {max($level, $built - $offset)}]
+    }
   }
+  return $level
 }
-utl::info FLW 994 [format "post_cts: branch registers at %.1f ps" $level]
+
+# Crossbar stages clocked apart
+# Stage 1 captures from the xbar_in_ pins, whose minimum delay of 0 against
+# the reference register left it about 30 ps short of hold at FF before
+# repair, while its setup had 175 ps to spare at SS (release 1.0.1). It is
+# clocked ahead of the common latency, and stage 2, whose xbar_out_ paths
+# had 247 ps of setup and 66 ps of hold, as far behind it, so that the mean
+# of the top's registers stays in place. The offset is a share of the
+# common latency, so that it follows the corner, and report_clock.tcl holds
+# each stage to it.
+set xbar_share 0.04
+set level [common_latency $main $offsets]
+dict set offsets xbar_stage1 [expr {-$xbar_share * $level}]
+dict set offsets xbar_stage2 [expr {$xbar_share * $level}]
+set level [common_latency $main $offsets]
+utl::info FLW 994 [format "post_cts: branch registers at %.1f ps, crossbar stages %+.1f and %+.1f ps" \
+  $level [dict get $offsets xbar_stage1] [dict get $offsets xbar_stage2]]
 
 # Branches first, then the gates, each behind delay buffers where no net of
 # the main tree comes late enough

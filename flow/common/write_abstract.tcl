@@ -39,6 +39,28 @@ if {$tree_built} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $output/${design}_$corner.lib
+
+# Register clock insertion
+# The view's min_clock_tree_path comes from the clock gates, which lead the
+# registers, so the midpoint of the two clock-tree paths read 44 ps under the
+# slice's mean register insertion at SS (release 1.0.1). The mean late
+# arrival at the registers' clock pins is written into the view as a
+# comment, for the top's tree to align the registers with its own.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_memory]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+if {![llength $arrivals] || !$tree_built} {
+  set insertion 0.0
+} else {
+  set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set channel [open $output/${design}_$corner.lib a]
+puts $channel [format "/* register clock insertion, mean late arrival at %d registers: %.2f ps */" \
+  [llength $arrivals] $insertion]
+close $channel
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output/$design.lef
 }
