@@ -177,11 +177,10 @@ dict for {sram entry} [lsort -stride 2 $srams] {
 # ----------------------------------------------------------------------------
 # Designed offsets of the top
 # ----------------------------------------------------------------------------
-# The crossbar stages are clocked apart by 4% of the common latency each
+# The crossbar stages are clocked apart by 12% of the common latency each
 # (flow/cmc_top/post_cts.tcl): stage 1 ahead of it and stage 2 behind. Each
-# stage's mean is held at least half that share from the clock's mean, on
-# its own side; how far it may go is the port-register window, which
-# sign-off holds. Each partition's registers, at its clock pin's arrival
+# stage's mean is held within half that share of it, against the clock's
+# mean, at every corner. Each partition's registers, at its clock pin's arrival
 # plus the mean register insertion that its Liberty view gives in a comment
 # (write_abstract.tcl), are held within 25 ps of the top's mean (review case
 # C6), which the slices' -25 ps minimum input delay assumes.
@@ -202,7 +201,7 @@ proc insertion_from_liberty {master} {
 
 if {$level eq "cmc_top"} {
   lassign [dict get $means clk] clk_mean
-  set stage_shares {u_xbar_stage1 -0.04 u_xbar_stage2 0.04}
+  set stage_shares {u_xbar_stage1 -0.12 u_xbar_stage2 0.12}
   set stage_arrivals {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set cell [get_full_name [get_cells -of_objects $pin]]
@@ -219,14 +218,11 @@ if {$level eq "cmc_top"} {
     }
     set arrivals [dict get $stage_arrivals $stage]
     set offset [expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $clk_mean) / $clk_mean}]
-    set bound  [expr {$share / 2.0}]
-    if {$share < 0.0} {
-      item offset_${stage}_${corner}_pct [format %+.2f [expr {100.0 * $offset}]] \
-        [format <=%+.1f [expr {100.0 * $bound}]] [expr {$offset <= $bound}]
-    } else {
-      item offset_${stage}_${corner}_pct [format %+.2f [expr {100.0 * $offset}]] \
-        [format >=%+.1f [expr {100.0 * $bound}]] [expr {$offset >= $bound}]
-    }
+    set low  [expr {min($share * 0.5, $share * 1.5)}]
+    set high [expr {max($share * 0.5, $share * 1.5)}]
+    item offset_${stage}_${corner}_pct [format %+.2f [expr {100.0 * $offset}]] \
+      [format %+.1f..%+.1f [expr {100.0 * $low}] [expr {100.0 * $high}]] \
+      [expr {$offset >= $low && $offset <= $high}]
   }
 
   set partitions 0

@@ -359,10 +359,13 @@ proc common_latency {main offsets} {
 # repair, while its setup had 175 ps to spare at SS (release 1.0.1). It is
 # clocked ahead of the common latency, and stage 2, whose xbar_out_ paths
 # had 247 ps of setup and 66 ps of hold, as far behind it, so that the mean
-# of the top's registers stays in place. The offset is a share of the
-# common latency, so that it follows the corner, and report_clock.tcl holds
-# each stage to it.
-set xbar_share 0.04
+# of the top's registers stays in place. The stage-to-stage paths had at
+# least 110 ps of hold at FF, which the two offsets together take 75 ps of.
+# The offset is a share of the common latency, so that it follows the
+# corner (about 60 ps at SS and 36 ps at FF). Sign-off lists both stages as
+# clocked apart ([[timing.offset]]), and report_clock.tcl holds each stage
+# to its share.
+set xbar_share 0.12
 set level [common_latency $main $offsets]
 dict set offsets xbar_stage1 [expr {-$xbar_share * $level}]
 dict set offsets xbar_stage2 [expr {$xbar_share * $level}]
