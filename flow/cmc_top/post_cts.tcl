@@ -512,6 +512,13 @@ foreach load $loads {
 }
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 80
+
+# The buffers that cut the long wires stand on the wire's straight line,
+# which crosses the directory. Legalised only by the repair after this
+# script, one of them moved 61 um and the slices' clock pins came 57 ps
+# later than they had been aligned (release 1.0.1). They are legalised
+# before any arrival is measured.
+detailed_placement
 estimate_parasitics -placement
 
 proc partition_arrival {partitions} {
@@ -629,6 +636,9 @@ foreach entry $delayed {
 }
 
 # Each hung pin's arrival against its target, once every pin has its place
+# and every new buffer a legal site
+detailed_placement
+estimate_parasitics -placement
 set top_mean [mean_arrival [tree_registers $root 1]]
 set report [open $::env(REPORTS_DIR)/hung_clock_pins.rpt w]
 puts $report "late rising arrival at the slowest corner loaded, ps"
