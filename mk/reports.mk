@@ -142,6 +142,7 @@ report-clock:
 
 report-clock-bad:
 	$(call report_expect_failure,bad_clock_slice,$(call report_clock,cmc_slice,slow,CLOCK_PATCH=$(abspath $(REPORT_CASES)/bad_clock_slice.tcl)))
+	$(call report_expect_failure,bad_clock_top,$(call report_clock,cmc_top,slow,CLOCK_PATCH=$(abspath $(REPORT_CASES)/bad_clock_top.tcl)))
 
 # ----------------------------------------------------------------------------
 # Flat timing
