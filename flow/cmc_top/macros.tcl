@@ -53,7 +53,7 @@ odb::dbBox_create [lindex $sensor 0] $halo $halo $halo $halo
 # Fences hold the registers of each unit, and the logic between them follows
 # by placement. Each fence stops short of the die edge, so that the port
 # buffers, which join no group, keep their place next to the pins.
-proc fence_members {name insts boxes} {
+proc fence {name patterns boxes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -65,30 +65,20 @@ proc fence_members {name insts boxes} {
       [to_dbu [snap_down $x1 0.054]] [to_dbu [snap_down $y1 0.27]]
   }
   set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  if {![llength $insts]} {
-    utl::error FLW 965 "macros: no instance for $name"
-  }
-  utl::info FLW 966 "macros: [llength $insts] instances in $name"
-}
-
-# Instances that match a pattern and are in no fence yet
-proc fence {name patterns boxes} {
-  set members {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
-      continue
-    }
+  set members 0
+  foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
+        $group addInst $inst
+        incr members
         break
       }
     }
   }
-  fence_members $name $members $boxes
+  if {!$members} {
+    utl::error FLW 965 "macros: no instance matches $patterns for $name"
+  }
+  utl::info FLW 966 "macros: $members instances in $name"
 }
 
 set width      [dict get $geometry die_width]
@@ -119,68 +109,8 @@ set register_y1 [expr {$readout_y1 + 30.0}]
 fence readout u_sensor_readout.* [list [list $readout_x0 $readout_y0 $readout_x1 $readout_y1]]
 fence registers u_regs.* [list [list $readout_x0 $readout_y1 $readout_x1 $register_y1]]
 
-# Command-queue entries
-# Each entry's registers are clocked by the entry's own gate. Left to the
-# placer, every entry's 57 registers spread over the whole queue, next to
-# their bits' read multiplexers, and each gate led its registers by 119 to
-# 127 ps at SS. Each entry gets a box of its own, in two rows of four
-# centred on the fe_cmd_data pins, where the entries stood before.
+# Command and done queues below the directory's south edge, above a band of
+# rows left free for the fe_ port buffers
 set queue_floor 2.16
 set queue_top   [expr {$dir_y0 - $row_halo}]
-set entry_density 0.45
-set entry_aspect  2.5
-set entry_gap     1.08
-
-set pins_x {}
-foreach bterm [$block getBTerms] {
-  if {[string match fe_cmd_data* [$bterm getName]]} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  }
-}
-if {![llength $pins_x]} {
-  utl::error FLW 967 "macros: no fe_cmd_data pin placed"
-}
-set pins_centre [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
-
-set entries [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_cmd_queue\.g_entry\\?\[([0-9]+)\\?\]\.} [$inst getName] -> entry]} {
-    dict lappend entries $entry $inst
-  }
-}
-if {[dict size $entries] != 8} {
-  utl::error FLW 968 "macros: expected 8 command-queue entries, found [dict size $entries]"
-}
-set entry_area 0.0
-dict for {entry insts} $entries {
-  set area 0.0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  set entry_area [expr {max($entry_area, $area / [$block getDbUnitsPerMicron] ** 2)}]
-}
-set entry_height [snap_up [expr {sqrt($entry_area / $entry_density / $entry_aspect)}] 0.27]
-set entry_width  [snap_up [expr {$entry_area / $entry_density / $entry_height}] 0.054]
-set array_x0 [expr {$pins_centre - 2.0 * $entry_width - 1.5 * $entry_gap}]
-set array_x1 [expr {$array_x0 + 4.0 * $entry_width + 3.0 * $entry_gap}]
-set array_y1 [expr {$queue_floor + 2.0 * $entry_height + 3.0 * $entry_gap}]
-if {$array_y1 > $queue_top} {
-  utl::error FLW 969 "macros: the entries' boxes reach $array_y1 um, above the queue strip's $queue_top um"
-}
-dict for {entry insts} $entries {
-  set column [expr {$entry % 4}]
-  set row    [expr {$entry / 4}]
-  set x0 [expr {$array_x0 + $column * ($entry_width + $entry_gap)}]
-  set y0 [expr {$queue_floor + $entry_gap + $row * ($entry_height + $entry_gap)}]
-  fence_members cmd_entry_$entry $insts \
-    [list [list $x0 $y0 [expr {$x0 + $entry_width}] [expr {$y0 + $entry_height}]]]
-}
-
-# Command and done queues below the directory's south edge, above a band of
-# rows left free for the fe_ port buffers, around the entries' boxes
-fence queues {u_cmd_queue.* u_done_queue.*} [list \
-  [list $dir_x0 $queue_floor [expr {$array_x0 - $entry_gap}] $queue_top] \
-  [list [expr {$array_x1 + $entry_gap}] $queue_floor $dir_x1 $queue_top] \
-  [list $array_x0 $array_y1 $array_x1 $queue_top]]
+fence queues {u_cmd_queue.* u_done_queue.*} [list [list $dir_x0 $queue_floor $dir_x1 $queue_top]]

@@ -32,6 +32,8 @@ module cmc_cmd_queue
 
   localparam int DEPTH      = 8;
   localparam int ENTRY_BITS = 57;
+  localparam int GATE_PARTS = 3;
+  localparam int PART_BITS  = ENTRY_BITS / GATE_PARTS;
 
   // ==========================================================================
   // Clearing
@@ -84,22 +86,31 @@ module cmc_cmd_queue
                      fe_cmd_data[CMD_FIRST_HI:CMD_FIRST_LO],
                      fe_cmd_data[CMD_COUNT_HI:CMD_COUNT_LO]};
 
+  // Each entry's registers are clocked by three gates of one enable, 19
+  // registers each. One gate for all 57 led its registers by 119 to 127 ps
+  // at SS through its subtree, which the enable lost from its budget.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic                  entry_clk;
-    logic [ENTRY_BITS-1:0] stored;
+    logic entry_enable;
 
-    cmc_icg u_entry_gate (
-      .clk         (clk),
-      .enable      (push & (write_index == 3'(entry))),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
+    assign entry_enable = push & (write_index == 3'(entry));
 
-    always_ff @(posedge entry_clk) begin
-      stored <= incoming;
+    for (genvar part = 0; part < GATE_PARTS; part++) begin : g_part
+      logic                 part_clk;
+      logic [PART_BITS-1:0] stored;
+
+      cmc_icg u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (test_enable),
+        .gated_clk   (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        stored <= incoming[part*PART_BITS +: PART_BITS];
+      end
+
+      assign entries[entry][part*PART_BITS +: PART_BITS] = stored;
     end
-
-    assign entries[entry] = stored;
   end
 
   assign fill_next = fill + {3'd0, push} - {3'd0, pop};
@@ -142,7 +153,7 @@ module cmc_cmd_queue
   logic [2:0]            head_index;
   logic                  head_load;
   logic                  head_available;
-  logic                  head_clk;
+  logic                  head_enable;
   logic [ENTRY_BITS-1:0] head;
 
   assign head_index     = pop ? read_index + 3'd1 : read_index;
@@ -156,15 +167,25 @@ module cmc_cmd_queue
       cmd_valid_q <= head_available;
   end
 
-  cmc_icg u_head_gate (
-    .clk         (clk),
-    .enable      (head_load & head_available),
-    .test_enable (test_enable),
-    .gated_clk   (head_clk)
-  );
+  // Three gates, as for the entries
+  assign head_enable = head_load & head_available;
 
-  always_ff @(posedge head_clk) begin
-    head <= entries[head_index];
+  for (genvar part = 0; part < GATE_PARTS; part++) begin : g_head_part
+    logic                 part_clk;
+    logic [PART_BITS-1:0] stored;
+
+    cmc_icg u_head_gate (
+      .clk         (clk),
+      .enable      (head_enable),
+      .test_enable (test_enable),
+      .gated_clk   (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      stored <= entries[head_index][part*PART_BITS +: PART_BITS];
+    end
+
+    assign head[part*PART_BITS +: PART_BITS] = stored;
   end
 
   assign cmd_valid = cmd_valid_q;
