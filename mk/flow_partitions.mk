@@ -24,10 +24,9 @@ cmc_dir_RTL   = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/dir/*.
 cmc_slice_THREADS ?= $(FLOW_THREADS)
 cmc_dir_THREADS   ?= 8
 
-# The directory's own synthesis and finishing hooks
+# The directory's own synthesis and tree-stage hooks
 cmc_dir_files_synth = flow/cmc_dir/synth_registers.tcl
 cmc_dir_files_cts   = flow/cmc_dir/post_cts.tcl
-cmc_dir_files_final = flow/cmc_dir/eco_vt_swap.tcl flow/cmc_dir/extract_spef.tcl
 
 flow_config = flow/$(1)/config.mk
 flow_sdc    = constraints/$(1).sdc
@@ -55,7 +54,7 @@ flow_files_cts       = $(call flow_sdc,$(1)) flow/common/pre_cts.tcl flow/common
 flow_files_route     = $(call flow_sdc,$(1)) $(wildcard flow/$(1)/pre_grt.tcl) flow/common/hold_repair.tcl
 flow_files_eco       = $(call flow_sdc,$(1)) flow/common/eco_route.tcl flow/cmc_top/eco_checks.tcl \
                        flow/common/hold_repair.tcl
-flow_files_final     = $(call flow_sdc,$(1)) flow/common/eco_vt_swap.tcl $($(1)_files_final)
+flow_files_final     = $(call flow_sdc,$(1)) flow/common/eco_vt_swap.tcl flow/common/extract_spef.tcl $($(1)_files_final)
 
 # Results of an earlier stage that a stage reads, by content. The floorplan
 # reads the synthesized netlist; its source-location attributes are left out,

@@ -91,8 +91,10 @@ if {$spef ne ""} {
   read_spef $extracted
   set parasitics "parasitics extracted in this session"
 } else {
+  # Clock wires as the tree stage estimates them (pre_cts.tcl)
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated parasitics"
+  set parasitics "estimated parasitics, clock wires on M5"
 }
 
 # Functional mode with the tree built. The flow's free scan enable is

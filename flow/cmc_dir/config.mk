@@ -94,4 +94,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
 # The last setup misses after routing are closed by Vt swap on the routed
 # database, ahead of extraction and the final report (run 7: 2 endpoints,
 # -22.7 ps at SS on the link 0 receiver's paths to bank 3).
-export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/eco_vt_swap.tcl
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/eco_vt_swap.tcl

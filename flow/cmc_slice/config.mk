@@ -82,3 +82,12 @@ export SETUP_SLACK_MARGIN  = 0
 # ----------------------------------------------------------------------------
 # A slew margin for the repair at global route (reason in the script)
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The last setup misses after routing are closed by Vt swap on the routed
+# database, ahead of extraction and the final report. The delay cells of the
+# hold repair left the slice's down_flit inputs with 0.8 ps of setup at
+# global route and -6.7 ps after routing.
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/eco_vt_swap.tcl

@@ -412,7 +412,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # Hold
   # The few endpoints below the hold target after routing get delay
   # buffers, without giving up setup.
-  repair_hold_passes -hold_margin $hold_target -setup_margin $setup_margin
+  repair_hold_passes $hold_target $setup_margin
 
   # --------------------------------------------------------------------------
   # Legalisation

@@ -205,6 +205,51 @@ proc hang {iterm root target reach} {
 }
 
 # ----------------------------------------------------------------------------
+# Command-queue gates without a subtree
+# ----------------------------------------------------------------------------
+# Each of the queue's part gates clocks 19 registers in one column of the
+# queue strip. Behind a root buffer and a leaf level of the tree builder's,
+# each gate led its registers by 103 to 116 ps at SS, against 119 to 127 ps
+# for one gate of 57 registers, so the lead comes from the levels and not
+# from the spread. The subtree is taken out and the gate, sized up, drives
+# its registers itself.
+set direct_cell  ICGx5_ASAP7_75t_R
+set direct_limit 24
+set direct_gates 0
+foreach inst [$block getInsts] {
+  if {![string match u_cmd_queue.* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [gate_output $inst]
+  set sinks  [tree_registers $output 0]
+  if {![llength $sinks] || [llength $sinks] > $direct_limit} {
+    continue
+  }
+  set buffers {}
+  foreach net [tree_nets $output] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+      lappend buffers [$driver getInst]
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach buffer $buffers {
+    set net [[$buffer getFirstOutput] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $direct_cell]
+  incr direct_gates
+}
+estimate_parasitics -placement
+utl::info FLW 979 "post_cts: $direct_gates command-queue gates drive their registers through no subtree"
+
+# ----------------------------------------------------------------------------
 # Clock gates and branches
 # ----------------------------------------------------------------------------
 # The tree builder clocks every gate and branch root like a register, so the
@@ -339,13 +384,15 @@ dict for {group values} $insertions {
   dict set offsets $group [expr {min([tcl::mathop::+ {*}$values] / [llength $values] / 2.0, $offset_limit)}]
 }
 
-# The common latency is that of the branch whose registers come last as built
+# The common latency is that of the branch whose registers come last as
+# built. A branch that is to stand ahead of it is left out, since it can be
+# hung higher up the tree.
 proc common_latency {main offsets} {
   set level 0.0
   foreach entry $main {
     lassign $entry inst group insertion
-    if {[is_branch $inst]} {
-      set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
+    set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
+    if {[is_branch $inst] && $offset >= 0.0} {
       set built  [expr {[late_arrival [iterm_pin [gate_input $inst]]] + $insertion}]
       set level  [expr {max($level, $built - $offset)}]
     }
@@ -375,21 +422,33 @@ utl::info FLW 994 [format "post_cts: branch registers at %.1f ps, crossbar stage
   $level [dict get $offsets xbar_stage1] [dict get $offsets xbar_stage2]]
 
 # Branches first, then the gates, each behind delay buffers where no net of
-# the main tree comes late enough
-foreach kind {branch gate} {
-  foreach entry $main {
-    lassign $entry inst group insertion
-    if {($kind eq "branch") != [is_branch $inst]} {
-      continue
+# the main tree comes late enough. A pin hung far from its net gets the long
+# wire's repeaters only afterwards (repair_clock_nets), which moved stage 1
+# 37 ps later than its target, so every pin is hung a second time once the
+# repeaters and their legal sites are in place.
+foreach pass {1 2} {
+  foreach kind {branch gate} {
+    foreach entry $main {
+      lassign $entry inst group insertion
+      if {($kind eq "branch") != [is_branch $inst]} {
+        continue
+      }
+      set offset    [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
+      set clock_pin [gate_input $inst]
+      set target    [expr {$level + $offset - $insertion}]
+      hang $clock_pin [tree_root [$clock_pin getNet]] $target 150.0
+      set stages [delay_pin $clock_pin $target BUFx24_ASAP7_75t_L]
+      if {$pass == 1} {
+        lappend hung [list $kind [$inst getName]/[[$clock_pin getMTerm] getName] $insertion $offset]
+      }
+      utl::info FLW 989 [format "post_cts: pass %d, %s %s, insertion %.1f ps, target %.1f ps, arrival %.1f ps, %d delay buffers" \
+        $pass $kind [$inst getName] $insertion $target [late_arrival [iterm_pin $clock_pin]] $stages]
     }
-    set offset    [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
-    set clock_pin [gate_input $inst]
-    set target    [expr {$level + $offset - $insertion}]
-    hang $clock_pin [tree_root [$clock_pin getNet]] $target 150.0
-    set stages [delay_pin $clock_pin $target BUFx24_ASAP7_75t_L]
-    lappend hung [list $kind [$inst getName]/[[$clock_pin getMTerm] getName] $insertion $offset]
-    utl::info FLW 989 [format "post_cts: %s %s, insertion %.1f ps, target %.1f ps, arrival %.1f ps, %d delay buffers" \
-      $kind [$inst getName] $insertion $target [late_arrival [iterm_pin $clock_pin]] $stages]
+  }
+  if {$pass == 1} {
+    repair_clock_nets -max_wire_length 80
+    detailed_placement
+    estimate_parasitics -placement
   }
 }
 

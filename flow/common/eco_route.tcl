@@ -232,7 +232,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # that abuts a register has left a pin without access (DRT-1231), so hold
   # is repaired to the flow's margin only in a round that a hold miss began.
   if {$hold_missed} {
-    repair_hold_passes -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_hold_passes $hold_margin $::env(SETUP_SLACK_MARGIN)
   }
 
   # --------------------------------------------------------------------------

@@ -14,10 +14,15 @@ set eco_paths     50
 set eco_hold_ps   [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
 
 # Extracted parasitics, as the final report reads them
+# Extraction runs in a session of its own. extract_parasitics rewrites the
+# wires of the loaded block and drops the router's patches, and this block
+# is written to 6_final.odb and the GDS right after this hook.
 set eco_spef $::env(OBJECTS_DIR)/eco_vt_swap.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
+set ::env(EXTRACT_DB)   $::env(RESULTS_DIR)/6_1_fill.odb
+set ::env(EXTRACT_SPEF) $eco_spef
+file delete $eco_spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+  -exit [file join [file dirname $::env(PRE_FINAL_REPORT_TCL)] extract_spef.tcl] >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
 }

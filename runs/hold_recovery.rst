@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. hold_recovery.rst: hold buffers of release 1.0.1 by cause, and the fixes
+.. ===========================================================================
+
+==============================
+Hold-buffer recovery
+==============================
+
+1 Release 1.0.1 by cause
+========================
+
+Release 1.0.1 signs off with 4,901 hold buffers among the top's 15,825
+placed cells, 2,653 in each slice and 2,853 in the directory. Every one of
+them is a BUFx2_ASAP7_75t_R, counted on the release clone's routed
+databases. The counts by cause are those of ``make report-hold-slice
+report-hold-dir report-hold-top`` on the release 1.0.1 build.
+
+=============  ======  =====  =====
+Cause          Top     Slice  Dir
+=============  ======  =====  =====
+scan shift     157     453    695
+macro inputs   695     138    182
+port inputs    3,583   1,413  963
+functional     466     649    1,013
+total          4,901   2,653  2,853
+=============  ======  =====  =====
+
+The worst paths of the largest port group were read at FF on the release
+clone's sign-off parasitics, in an OpenSTA session with the sign-off
+run's own libraries, SPEF and SDC. ``xbar_in_data[100]`` to
+``u_xbar_stage1.data_out[100]`` is typical::
+
+    263.4 ^ u_cmd_queue.g_entry[1].stored[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.0  263.4 v input external delay
+     11.9  276.0 v hold15682/Y (BUFx2_ASAP7_75t_R)
+    ...                                 four more hold buffers, the port buffer
+    347.8   data arrival time
+    297.3 ^ u_xbar_stage1.data_out[100]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      8.0  305.3   clock uncertainty
+      0.0  305.3   clock reconvergence pessimism
+      5.9  311.2   library hold time
+     36.6   slack (MET)
+
+The reference register (the register nearest the mean arrival) is read
+with the early derate and the capture register with the late one. An input
+delay counts from a reference pin, so no clock reconvergence pessimism is
+credited, and the derates alone part the two clocks by about 10% of the
+latency, 28 ps at FF. The capture register also stood 6 ps after the mean.
+Without its buffers the path would miss hold by about 30 ps. The five
+buffers of about 12 ps each then left 36.6 ps of slack, 21 ps more than the
+flow's 15 ps margin.
+
+``l2_0_fill_data[40]`` into slice 0 is met by one buffer against the slice
+view's hold time of 71.1 ps, with 29.5 ps of slack. The slice itself pads
+the same bit with about six buffers for its -25 ps minimum input delay.
+
+Two causes are common to every class. The hold buffer is the weakest delay
+cell that the flow allows, since the platform's dont-use list bars every
+``*xp*`` cell and with them the kit's HB delay cells. Each level also
+repairs to 15 ps above the uncertainty and the derates.
+
+2 Hold margins from the movement to sign-off
+============================================
+
+For each level, the hold slack of every endpoint was dumped twice: as the
+tree stage's repair saw it (scripts/hold_cts_view.tcl on 4_cts.odb, both
+flow corners, placement parasitics, the clock wires on M5), and at
+sign-off (scripts/hold_endpoints.tcl in a session of each sign-off mode
+at FF, on the sign-off run's parasitics, the least over the modes).
+scripts/hold_movement.py compares the endpoints that the repair left
+within 10 ps of its margin. The databases are the release 1.0.1 clone's.
+Its slice equals run 14's and release 1.0's, and its directory equals run
+13's and release 1.0's, in DEF, netlist and views, so the slice and
+directory figures stand for runs 13 and 14 too. The top of runs 13 and 14
+was not measured.
+
+=====  =========  ==========  =======  ======  =====  ======  =========
+Level  Endpoints  Least move  1%       10%     Median  90%     Margin now
+=====  =========  ==========  =======  ======  =====  ======  =========
+Slice  3,685      -11.8 ps    -5.2     -1.0    +0.0    +2.3    12 ps
+Dir    3,659      -17.2 ps    -5.6     -0.9    +0.1    +7.7    15 ps
+Top    2,286      -7.9 ps     -2.6     -0.8    +3.4    +44.4   8 ps
+=====  =========  ==========  =======  ======  =====  ======  =========
+
+The least moves were::
+
+    cmc_slice: u_replace.tree[38][1]$_DFFE_PP_/SI: +20.4 ps at the tree stage, +8.7 ps at sign-off
+    cmc_dir: u_txn_table.g_entry[18].pending_q[1]$_SDFF_PN0_/D: +20.7 ps at the tree stage, +3.5 ps at sign-off
+    cmc_top: u_cmd_queue.g_entry[0].stored[32]$_DFF_P_/SI: +23.9 ps at the tree stage, +16.0 ps at sign-off
+
+Flat timing read the assembly's worst hold at FF on the directory's own
+worst endpoint, +3.7 ps flat against +3.5 ps in the directory's run, so no
+extra margin is kept for the flat run. Each level's margin is now the
+least move, rounded up. The slice repairs to 12 ps and the top to 8 ps.
+The directory keeps 15 ps, 2.2 ps short of its least move, since a miss
+would send it to the post-route ECO, whose router took 46 minutes for nine
+cells (runs/partition_rebuild.rst). The top's ECO repairs any miss after
+routing to 5 ps.
+
+3 Delay cells
+=============
+
+flow/common/hold_repair.tcl frees HB1xp67 to HB4xp67 (RVT) around each hold
+repair, at the tree stage, at global route and in the post-route ECO, and
+bars them again afterwards, so that no other repair sizes a cell into them.
+The resizer then picks HB4xp67_ASAP7_75t_R, about 36 ps at FF against 12 ps
+for BUFx2_ASAP7_75t_R, at 0.102 against 0.073 um2. HB4xp67 costs 70 to
+100 ps at SS, so the resizer skips endpoints whose setup slack can't take
+it, and a second pass with the plain buffer repairs those.
+
+4 Crossbar stages clocked apart
+===============================
+
+5 Command-queue gates
+=====================
+
+6 Partition alignment at the top
+================================
+
+7 Counts after
+==============
+
+8 Not checked
+=============
