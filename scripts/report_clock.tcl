@@ -179,13 +179,14 @@ dict for {sram entry} [lsort -stride 2 $srams] {
 # ----------------------------------------------------------------------------
 # Designed offsets of the top
 # ----------------------------------------------------------------------------
-# The crossbar stages are clocked apart by 12% of the common latency each
-# (flow/cmc_top/post_cts.tcl): stage 1 ahead of it and stage 2 behind. Each
-# stage's mean is held within half that share of it, against the clock's
-# mean, at every corner. Each partition's registers, at its clock pin's arrival
-# plus the mean register insertion that its Liberty view gives in a comment
-# (write_abstract.tcl), are held within 25 ps of the top's mean (review case
-# C6), which the slices' -25 ps minimum input delay assumes.
+# Crossbar stage 1 is clocked 20 ps at SS ahead of the common latency and
+# stage 2 as far behind (flow/cmc_top/post_cts.tcl), 8% of the latency
+# between them. The two stages' means are held at least 7% of the clock's
+# mean insertion apart at every corner. Each partition's registers, at its
+# clock pin's arrival plus the mean register insertion that its Liberty
+# view gives in a comment (write_abstract.tcl), are held within 25 ps of the
+# top's mean (review case C6), which the slices' -25 ps minimum input delay
+# assumes.
 proc insertion_from_liberty {master} {
   foreach file $::env([string toupper $::corner]_LIB_FILES) {
     if {![string match ${master}_* [file tail $file]]} {
@@ -203,28 +204,26 @@ proc insertion_from_liberty {master} {
 
 if {$level eq "cmc_top"} {
   lassign [dict get $means clk] clk_mean
-  set stage_shares {u_xbar_stage1 -0.12 u_xbar_stage2 0.12}
   set stage_arrivals {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set cell [get_full_name [get_cells -of_objects $pin]]
-    foreach {stage share} $stage_shares {
+    foreach stage {u_xbar_stage1 u_xbar_stage2} {
       if {[string match $stage.* $cell]} {
         dict lappend stage_arrivals $stage [get_property $pin arrival_max_rise]
       }
     }
   }
-  foreach {stage share} $stage_shares {
-    if {![dict exists $stage_arrivals $stage]} {
-      item offset_${stage}_${corner} none "registers of $stage" 0
-      continue
+  if {[dict size $stage_arrivals] != 2} {
+    item stage_separation_${corner}_pct none "registers of both crossbar stages" 0
+  } else {
+    set stage_means {}
+    foreach stage {u_xbar_stage1 u_xbar_stage2} {
+      set arrivals [dict get $stage_arrivals $stage]
+      lappend stage_means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
-    set arrivals [dict get $stage_arrivals $stage]
-    set offset [expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $clk_mean) / $clk_mean}]
-    set low  [expr {min($share * 0.5, $share * 1.5)}]
-    set high [expr {max($share * 0.5, $share * 1.5)}]
-    item offset_${stage}_${corner}_pct [format %+.2f [expr {100.0 * $offset}]] \
-      [format %+.1f..%+.1f [expr {100.0 * $low}] [expr {100.0 * $high}]] \
-      [expr {$offset >= $low && $offset <= $high}]
+    set separation [expr {([lindex $stage_means 1] - [lindex $stage_means 0]) / $clk_mean}]
+    item stage_separation_${corner}_pct [format %.2f [expr {100.0 * $separation}]] >=7.0 \
+      [expr {$separation >= 0.07}]
   }
 
   set partitions 0

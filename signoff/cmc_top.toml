@@ -106,10 +106,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the top's own logic forms chains 20 to 23"
-
-# ----------------------------------------------------------------------------
-# Timing
-# ----------------------------------------------------------------------------
-[[timing.offset]]
-name   = ["u_xbar_stage1.*", "u_xbar_stage2.*"]
-reason = "the crossbar's stage 1 is clocked 65 ps at SS (about 12% of the common latency) ahead of the top's other registers and stage 2 as far behind, so that stage 1 meets hold on the xbar_in_ pins without delay cells; both stages' port budgets are timed against these arrivals, and report_clock.tcl holds each stage to its share (doc/spec.rst, section 7.3)"

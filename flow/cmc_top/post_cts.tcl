@@ -385,14 +385,15 @@ dict for {group values} $insertions {
 }
 
 # The common latency is that of the branch whose registers come last as
-# built. A branch that is to stand ahead of it is left out, since it can be
-# hung higher up the tree.
+# built, less its offset. Crossbar stage 1 stands at the west edge, where no
+# net of the tree comes much earlier than the one that it was built on, so
+# its offset ahead of the others is made by delaying the others.
 proc common_latency {main offsets} {
   set level 0.0
   foreach entry $main {
     lassign $entry inst group insertion
-    set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
-    if {[is_branch $inst] && $offset >= 0.0} {
+    if {[is_branch $inst]} {
+      set offset [expr {[dict exists $offsets $group] ? [dict get $offsets $group] : 0.0}]
       set built  [expr {[late_arrival [iterm_pin [gate_input $inst]]] + $insertion}]
       set level  [expr {max($level, $built - $offset)}]
     }
@@ -403,18 +404,14 @@ proc common_latency {main offsets} {
 # Crossbar stages clocked apart
 # Stage 1 captures from the xbar_in_ pins, whose minimum delay of 0 against
 # the reference register left it about 30 ps short of hold at FF before
-# repair, while its setup had 175 ps to spare at SS (release 1.0.1). It is
-# clocked ahead of the common latency, and stage 2, whose xbar_out_ paths
-# had 247 ps of setup and 66 ps of hold, as far behind it, so that the mean
-# of the top's registers stays in place. The stage-to-stage paths had at
-# least 110 ps of hold at FF, which the two offsets together take about
-# 80 ps of. The offset is 65 ps at the slowest corner loaded: the 30 ps and
-# the repair's margin at FF, over the ratio of FF to SS insertion (0.63).
-# The root's delay stages, added below, move every branch alike, so the
-# offset stays about 12% of the common latency at every corner. Sign-off
-# lists both stages as clocked apart ([[timing.offset]]), and
-# report_clock.tcl holds each stage to its share.
-set xbar_offset 65.0
+# repair, while its setup had 175 ps to spare at SS (release 1.0.1). With
+# the hold repair's 8 ps margin, one delay cell of about 36 ps at FF fell
+# just short. Stage 1 is clocked 20 ps (at the slowest corner loaded) ahead
+# of the common latency, and stage 2, whose xbar_out_ paths had 247 ps of
+# setup and 66 ps of hold, as far behind it, so that the mean of the top's
+# registers stays in place and both stay inside the port-register window.
+# report_clock.tcl holds the two stages apart.
+set xbar_offset 20.0
 dict set offsets xbar_stage1 [expr {-$xbar_offset}]
 dict set offsets xbar_stage2 $xbar_offset
 set level [common_latency $main $offsets]
