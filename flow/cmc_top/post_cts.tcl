@@ -281,7 +281,12 @@ foreach inst [$block getInsts] {
 proc delay_pin {iterm target cell} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [box_centre [$iterm getBBox]] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]]
+  # 4 um below the pin, or above it next to the core's south edge
+  set below [expr {double($y) / $dbu - 4.0}]
+  if {$below < double([[[ord::get_db_block] getCoreArea] yMin]) / $dbu} {
+    set below [expr {double($y) / $dbu + 4.0}]
+  }
+  set location [list [expr {double($x) / $dbu}] $below]
   set pin [iterm_pin $iterm]
   set count 0
   while {$count < 12 && [set before [late_arrival $pin]] < $target - 12.5} {
