@@ -624,14 +624,23 @@ keeping its flops and ports. Shift paths then run between flops of one leaf,
 with almost no skew between them, and only one step in each leaf crosses to
 another. Before that, most chain steps crossed leaves, and their skew made
 scan shift the largest cause of hold buffers. Clock gates stay on their own tree, which
-leads the registers by the gate and its branch. Hold is repaired with a
-15 ps margin, because sign-off read the slice's fast-corner hold 10 ps below
-the flow's own figure (run 5) and flat timing reads a few ps worse inside a
-block than the block does alone.
+leads the registers by the gate and its branch.
+
+Hold is repaired with the kit's HB4xp67 delay cell, about 36 ps at FF,
+which the platform's dont-use list would bar, and with BUFx2 where setup
+can't take a delay cell (flow/common/hold_repair.tcl). Each level repairs
+to a margin that covers the least move of hold slack from the tree stage
+to sign-off measured on release 1.0.1: 12 ps in the slice (least move
+-11.8 ps) and 8 ps in the top (-7.9 ps). The directory keeps 15 ps against
+a least move of -17.2 ps, since a miss there would need the post-route ECO.
+Flat timing read the assembly's worst hold on the directory's own worst
+endpoint, so no further margin is kept for it (runs/hold_recovery.rst).
 
 The top's tree clocks each partition early by that partition's own insertion
-delay, read from its clock-tree or final Liberty view, so that the
-partitions' registers align with the top's. The top's own clk registers are
+delay, the mean late arrival at its registers, which its Liberty views give
+in a comment, so that the partitions' registers align with the top's within
+25 ps (review case C6). The branch to the partitions is legalised before it
+is timed, since its long wires cross the directory. The top's own clk registers are
 clocked through four branches. Each branch is a root buffer at the centre of
 its group, behind which the tree builder builds a subtree of its own, and the
 main tree carries only the branch roots and the clock gates. The branches
@@ -651,7 +660,12 @@ core         every other clk register (clock and       9
 Each branch root and each gate of the main tree is then hung on the main
 tree, behind delay buffers where no net comes late enough, so that its
 registers meet one common latency, that of the branch whose registers come
-last as built. The queues' branch and the queues' gates stand later than
+last as built, less its offset. Every pin is hung twice, the second time
+once the long wires have their repeaters. The crossbar stages are clocked
+apart: stage 1 20 ps (at SS) ahead of the common latency, for its hold on
+the xbar_in_ pins, and stage 2 20 ps behind it, so that the mean stays in
+place. Both stay inside the port-register window, and the top's clock
+report holds them at least 7% of the mean insertion apart. The queues' branch and the queues' gates stand later than
 that latency by half the mean insertion of those gates, at most 13.9 ps (a
 quarter of the port-register limit), so that the enables from fe_cmd_valid
 and the data from fe_cmd_data lose the same share of their budget. The top's
@@ -660,13 +674,12 @@ reg_clk is generated on its gate's output and hangs on the same tree, with
 its own gates raised in the reg_clk tree until their registers meet the
 mean.
 
-A command-queue entry gate clocks 57 registers spread over about 80 um of
-the queue strip, so it leads its registers by its ICG and a subtree of two
-buffer levels, about 130 ps at SS (an estimate on the partitions' clock-tree
-views and placement parasitics). The gate's clock pin therefore stands about
-110 ps before the ``fe_`` reference register. The tree cannot shorten that lead,
-which shrinks only if each entry's registers are placed closer together or
-the gate is split.
+Each command-queue entry, and the head register, is clocked by three gates
+of one enable, 19 registers each. The tree stage takes out the subtree that
+the tree builder puts below each of them and sizes the gate to ICGx5, which
+then drives its registers itself. One gate of 57 registers had led them by
+119 to 127 ps at SS through its two buffer levels, and a fence for each
+entry's registers shortened that by at most 5 ps (runs/hold_recovery.rst).
 
 7.4 Power
 ---------

@@ -111,11 +111,86 @@ it, and a second pass with the plain buffer repairs those.
 4 Crossbar stages clocked apart
 ===============================
 
+Stage 1 was already 18 ps ahead of the mean of the top's clk registers at
+SS on the release clone, but only 6.4 ps at FF, where hold binds. The
+tree stage now hangs stage 1 20 ps (at the slowest corner loaded) ahead of
+the common latency and stage 2 as far behind it
+(flow/cmc_top/post_cts.tcl), so the mean stays in place. Two larger
+designs were tried in the tree stage on release 1.0.1's partition views
+and dropped:
+
+* 65 ps each way, with both stages listed under ``[[timing.offset]]``,
+  which sign-off then leaves out of its port-register window (a probe run
+  of ``signoff run --only clocks`` on the release top reported "544 listed
+  registers are not held to the mean arrival"). Stage 1 stands at the
+  west edge, and no net of the tree within 150 um of its root comes more
+  than about 70 ps earlier than the one that it was built on. The offset
+  is therefore made by delaying every other branch, and the two stages
+  then stand 130 ps apart, beyond the project's own global skew limit of
+  10% of the period.
+* 4% of the common latency each way, computed before the root's delay
+  stages, which came to 39 ps.
+
+Pins hung far from their net got their long wires' repeaters only
+afterwards, from ``repair_clock_nets``, and one of those repeaters moved
+stage 1 37 ps later than its target. Every branch and gate is now hung a
+second time once the repeaters have legal sites.
+
+scripts/report_clock.tcl holds the two stages' means at least 7% of the
+clock's mean insertion apart at every corner. The release clone's top fails
+it (5.6% at SS and 3.8% at FF), and so does tests/cases/reports/
+bad_clock_top.tcl, which clocks stage 2 from the port's net.
+
 5 Command-queue gates
 =====================
 
+Each entry's 57 registers were interleaved with the other entries' by bit,
+over about 31 by 9 um, next to their bits' read multiplexers, and the gate
+led them by 119 to 127 ps at SS. Three attempts were made, each judged by
+the gate insertion that the tree stage logs (FLW-0989, at the slowest
+corner loaded) on release 1.0.1's partition views.
+
+========================================  ===========================
+Attempt                                   Gate insertion at SS
+========================================  ===========================
+release 1.0.1, one gate of 57             119.0 to 126.5 ps
+a fence of its own for each entry         116.8 to 121.5 ps
+three gates of 19 registers each          103.3 to 116.1 ps
+three gates, no subtree, ICGx5            see section 7
+========================================  ===========================
+
+Placement could not shorten the lead, because the lead is the gate and the
+two buffer levels that the tree builder puts below it, not the wire. The
+RTL therefore clocks each entry, and the head register, through three gates
+of one enable (rtl/top/cmc_cmd_queue.sv). The function is unchanged, and
+the top testbench passes its 12 runs on the RTL and the counter preload run
+passes. The tree stage then takes out the subtree below every
+command-queue gate with at most 24 registers, sizes the gate to ICGx5, and
+lets it drive its registers itself.
+
 6 Partition alignment at the top
 ================================
+
+Review case C6 has the top clock each partition's registers within 25 ps
+of its own. The top's clock report now holds that, with each partition's
+mean register insertion taken from a comment that its views carry
+(flow/common/write_abstract.tcl). The release clone's top misses it: at
+SS the slices' registers stand 28 to 50 ps after the top's mean and the
+directory's 21 ps, at FF 42 to 54 ps and 24 ps, with the views' clock-tree
+paths' midpoint as the insertion. Two causes were found:
+
+* The top's tree took each partition's insertion as the midpoint of its
+  view's ``min_clock_tree_path`` and ``max_clock_tree_path``. The minimum
+  is a clock gate's, so the midpoint read 253.0 ps for the slice at SS,
+  against a mean of 263.0 ps at its registers in the view's own session.
+  The views now give the mean, and the tree uses it.
+* ``repair_clock_nets`` cut the slices' branch wire with a buffer on the
+  straight line from the port, which crosses the directory. The tree stage
+  aligned the partitions with that buffer there, and the repair after the
+  tree stage legalised it 61 um away, which made the slices' clock pins
+  57 ps later in the tree stage's own estimate (292.5 to 304.9 ps against
+  235.6 to 247.9 ps). The branch buffers are now legalised before any
+  arrival is measured.
 
 7 Counts after
 ==============
