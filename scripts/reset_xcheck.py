@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from sim_common import (BLACK_BOXES, ICG_MODEL, LEVELS, MACRO_MODELS, ROOT, CheckError, design, module_ports,
+from sim_common import (BLACK_BOXES, ICG_MODELS, LEVELS, MACRO_MODELS, ROOT, CheckError, design, module_ports,
                         netlist_support, run)
 
 PERIOD_PS = 1111
@@ -56,7 +56,7 @@ def elaborate_rtl(level, out_dir, patch):
     """The level's RTL as plain Verilog, since Icarus cannot read its SystemVerilog."""
     files = [str(ROOT / name) for name in design(level)["files"]]
     boxes = " ".join(f"--blackboxed-module {name}" for name in BLACK_BOXES)
-    script = f"read_slang {' '.join(files)} {' '.join(str(ROOT / m) for m in [ICG_MODEL] + MACRO_MODELS)} " \
+    script = f"read_slang {' '.join(files)} {' '.join(str(ROOT / m) for m in ICG_MODELS + MACRO_MODELS)} " \
              f"--top {level} --keep-hierarchy {boxes}; hierarchy -top {level}; proc; bwmuxmap;"
     if patch:
         script += f" script {Path(patch).resolve()};"
@@ -168,7 +168,7 @@ def main():
         else:
             netlist = elaborate_rtl(args.level, out_dir, args.patch)
             text = netlist.read_text()
-            sources = [str(netlist), str(ROOT / ICG_MODEL)] + [str(ROOT / name) for name in MACRO_MODELS]
+            sources = [str(netlist)] + [str(ROOT / name) for name in ICG_MODELS + MACRO_MODELS]
         bench = harness(args.level, module_ports(text, args.level), out_dir)
 
         image = out_dir / "reset_xcheck.vvp"

@@ -15,8 +15,8 @@ LEVELS = ("cmc_slice", "cmc_dir", "cmc_top")
 # Macro and kit-cell models that every simulation of the block reads
 MACRO_MODELS = ["sim/fakeram_256x64.sv", "sim/fakeram7_128x64.sv", "sim/fakeram7_256x32.sv",
                 "sim/thermal_sensor.sv"]
-ICG_MODEL = "sim/ICGx1_ASAP7_75t_R.sv"
-BLACK_BOXES = ["ICGx1_ASAP7_75t_R", "fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32", "thermal_sensor"]
+ICG_MODELS = ["sim/ICGx1_ASAP7_75t_R.sv", "sim/ICGx5_ASAP7_75t_R.sv"]
+BLACK_BOXES = ["ICGx1_ASAP7_75t_R", "ICGx5_ASAP7_75t_R", "fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32", "thermal_sensor"]
 
 # Cells with no logic function, which the placed netlist still lists
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
@@ -112,7 +112,7 @@ def cell_library(out_dir):
 def netlist_support(netlist_text, out_dir, extra_models=()):
     """Model files for every cell and macro of a netlist, with stubs for the physical-only cells."""
     library = cell_library(out_dir)
-    models = [library] + [ROOT / ICG_MODEL] + [ROOT / name for name in MACRO_MODELS] + list(extra_models)
+    models = [library] + [ROOT / name for name in ICG_MODELS + MACRO_MODELS] + list(extra_models)
     known = set()
     for path in models:
         known |= defined_modules(Path(path).read_text())

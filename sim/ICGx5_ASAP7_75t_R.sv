@@ -1,0 +1,21 @@
+// ============================================================================
+// ICGx5_ASAP7_75t_R.sv: behavioural model of the larger kit clock gate
+// ============================================================================
+
+module ICGx5_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
