@@ -195,5 +195,54 @@ paths' midpoint as the insertion. Two causes were found:
 7 Counts after
 ==============
 
+The slice and the directory were built again from their release 1.0.1
+placements, whose inputs are unchanged, in this checkout's build folder
+(commit 995dd36 and later, whose partition inputs are those of this
+record's last commit). Hold buffers are counted by ``make report-hold-slice
+report-hold-dir`` on 6_final.odb.
+
+=============  ===========  ===========  ===========  ===========
+Cause          Slice 1.0.1  Slice now    Dir 1.0.1    Dir now
+=============  ===========  ===========  ===========  ===========
+scan shift     453          232          695          DIR_SCAN
+macro inputs   138          9            182          DIR_MACRO
+port inputs    1,413        499          963          DIR_PORT
+functional     649          265          1,013        DIR_FUNC
+total          2,653        1,005        2,853        DIR_TOTAL
+=============  ===========  ===========  ===========  ===========
+
+The slice's 1,005 are 938 HB4xp67_ASAP7_75t_R, one of them swapped to SLVT
+by the setup ECO, and 66 BUFx2_ASAP7_75t_R. Its sign-off run
+(``signoff run signoff/cmc_slice.toml -j 6``) passed every check but two:
+
+* ``rebuilt``, since the committed views are release 1.0.1's;
+* ``record``, on the cell area (3,602.8 against 3,696.9 um2) and on
+  ``bench_cycles`` (9,476 against 9,268).
+
+Its figures against release 1.0.1 are given below.
+
+===================  ============  ============
+Figure               Release       Now
+                     1.0.1
+===================  ============  ============
+Setup SS             +25.2 ps      +3.5 ps
+Hold FF              +7.1 ps       +1.6 ps
+Placed cells         25,885        24,234
+Cell area            3,696.9 um2   3,602.8 um2
+Utilization          51.9%         51.2%
+Power (SS)           31.72 mW      31.71 mW
+===================  ============  ============
+
+The routed slice missed setup by 9.0 ps at SS before the Vt-swap ECO,
+which swapped 8 cells on 2 endpoints and left +3.5 ps. The bench's cycle
+counts moved in four of its eleven runs (workload 9,268 to 9,476,
+backpressure 9,525 to 9,357, transitions 56,542 to 55,827, axi 15,614 to
+15,616). The sign-off bench gives registers without a reset random values
+(Verilator's ``--x-initial unique``), and the command queue's registers
+are now three variables an entry, which moves the draw for the others.
+``make test``, which starts every register at 0, gives the same cycles in
+every run before and after the change. This explanation was not checked
+further.
+
 8 Not checked
 =============

@@ -244,6 +244,41 @@ if {$level eq "cmc_top"} {
     item partition_${name}_${corner}_ps [format %+.1f $offset] -25.0..+25.0 [expr {abs($offset) <= 25.0}]
   }
   item partition_count_${corner} $partitions 5 [expr {$partitions == 5}]
+
+  # Lead of each command-queue gate over the registers that it clocks,
+  # recorded as least/most
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_cmd_queue.* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    set arrivals {}
+    set nets [list [[$inst getFirstOutput] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+          lappend nets [[$load getFirstOutput] getNet]
+        } else {
+          lappend arrivals [get_property [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        }
+      }
+    }
+    if {[llength $arrivals]} {
+      lappend leads [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $clock_arrival}]
+    }
+  }
+  if {![llength $leads]} {
+    item queue_gate_lead_${corner}_ps none "command-queue gates" 0
+  } else {
+    item queue_gate_lead_${corner}_ps [format %.1f/%.1f [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] \
+      "recorded, [llength $leads] gates" 1
+  }
 }
 
 # ----------------------------------------------------------------------------
