@@ -622,7 +622,9 @@ reason.
     reference clock. The crossbar's stage-1 registers stand beside their
     pins, so about four buffers a bit make up the hold time and the 8 ps
     uncertainty at FF. A minimum external delay from the integrator would
-    let a later layout leave most of them out.
+    let a later layout leave most of them out. The flow at this commit
+    repairs hold with delay cells and clocks the crossbar's stages apart,
+    for release 1.1 (runs/hold_recovery.rst), which has not been built.
 12. A clean build of release 1.0's commit does not reliably repeat its
     top (section 2): it gives release 1.0's top or run 14's. Release 1.0.1
     builds the top with its tree-stage repair in a process of its own, and

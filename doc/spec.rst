@@ -663,7 +663,7 @@ registers meet one common latency, that of the branch whose registers come
 last as built, less its offset. Every pin is hung twice, the second time
 once the long wires have their repeaters. The crossbar stages are clocked
 apart: stage 1 20 ps (at SS) ahead of the common latency, for its hold on
-the xbar_in_ pins, and stage 2 20 ps behind it, so that the mean stays in
+the ``xbar_in_`` pins, and stage 2 20 ps behind it, so that the mean stays in
 place. Both stay inside the port-register window, and the top's clock
 report holds them at least 7% of the mean insertion apart. The queues' branch and the queues' gates stand later than
 that latency by half the mean insertion of those gates, at most 13.9 ps (a

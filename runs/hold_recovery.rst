@@ -74,13 +74,13 @@ Its slice equals run 14's and release 1.0's, and its directory equals run
 directory figures stand for runs 13 and 14 too. The top of runs 13 and 14
 was not measured.
 
-=====  =========  ==========  =======  ======  =====  ======  =========
-Level  Endpoints  Least move  1%       10%     Median  90%     Margin now
-=====  =========  ==========  =======  ======  =====  ======  =========
-Slice  3,685      -11.8 ps    -5.2     -1.0    +0.0    +2.3    12 ps
-Dir    3,659      -17.2 ps    -5.6     -0.9    +0.1    +7.7    15 ps
-Top    2,286      -7.9 ps     -2.6     -0.8    +3.4    +44.4   8 ps
-=====  =========  ==========  =======  ======  =====  ======  =========
+=====  =========  ==========  =======  =======  =======  =======  ==========
+Level  Endpoints  Least move  1%       10%      Median   90%      Margin now
+=====  =========  ==========  =======  =======  =======  =======  ==========
+Slice  3,685      -11.8 ps    -5.2     -1.0     +0.0     +2.3     12 ps
+Dir    3,659      -17.2 ps    -5.6     -0.9     +0.1     +7.7     15 ps
+Top    2,286      -7.9 ps     -2.6     -0.8     +3.4     +44.4    8 ps
+=====  =========  ==========  =======  =======  =======  =======  ==========
 
 The least moves were::
 
@@ -244,5 +244,31 @@ are now three variables an entry, which moves the draw for the others.
 every run before and after the change. This explanation was not checked
 further.
 
+The top was built as a trial in a work folder of its own, on release
+1.0.1's partition views with the mean-insertion comment added
+(``make top-final TOP_WORK=... PARTITION_VIEWS=... TOP_THREADS=6``, 4 and
+6 threads, so its results do not stand for a build at the fixed 12). Its
+tree stage logged the command-queue gates' insertion at 49.3 to 79.9 ps at
+SS (29 gates), against 115.4 to 129.6 ps extracted on release 1.0.1 (11
+gates). After the tree stage and global route it held 892 hold buffers
+(883 HB4xp67 and 9 BUFx2), where release 1.0.1's top held 4,901 at that
+stage (its 5_1_grt.odb), as many as when routed. Its global route read the same setup misses
+on scan_en paths as release 1.0.1's (the flow leaves scan_en free at the
+functional period, and sign-off holds it by case analysis), and +29 ps
+between registers.
+
 8 Not checked
 =============
+
+* Release 1.1 was not built, and no top was built on the rebuilt
+  partitions' views. The top's and the flat run's figures of this flow are
+  therefore not known. The trial top was not signed off.
+* The directory's rebuild was still in its post-route ECO when this
+  record was written (section 7 gives what was known).
+* Partition minimum input delays were not changed (item 3 of the work):
+  the top's report now holds the C6 alignment that a change would rest on,
+  and it has not yet been seen on a routed top of this flow.
+* The sign-off bench's moved cycle counts were not traced to their cause.
+* The slice's setup and hold margins are thinner than release 1.0.1's
+  (+3.5 and +1.6 ps against +25.2 and +7.1 ps), and flat timing was not run
+  on them.

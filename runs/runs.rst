@@ -62,6 +62,8 @@ fx_1   cmc_top    sign-off    +28.3 ps   0           +11.8 ps  0         0    15
 1.0.1  cmc_dir    release     +2.0 ps    0           +3.5 ps   0         0    4,621 um2, 53.4%   release_1.0.1.rst
 1.0.1  cmc_top    release     +28.3 ps   0           +11.8 ps  0         0    15,825 cells       release_1.0.1.rst
 1.0.1  assembly   flat        +2.0 ps    0           +3.7 ps   -         -    150,974 cells      release_1.0.1.rst
+hb_1   cmc_slice  sign-off    +3.5 ps    0           +1.6 ps   0         0    3,603 um2, 51.2%   hold_recovery.rst
+hb_1   cmc_top    global rt.  +29 ps     -           -         0         -    892 hold buffers   hold_recovery.rst
 =====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -144,6 +146,12 @@ Run fx_1 is the top built with that split, from an empty work folder on
 release 1.0's partition views. Its row is its sign-off run with the release
 bars at commit a4d759f, which holds its Liberty views (runs/top_repeat.rst
 section 7).
+
+Runs hb_1 rebuild the slice from release 1.0.1's placement with delay-cell
+hold repair, and build the top as a trial on release 1.0.1's partition
+views, to global route in the row above (runs/hold_recovery.rst). The
+top's WNS is between registers, since the flow's own report at global
+route also times scan_en paths that sign-off holds by case analysis.
 
 Release 1.0.1 builds every level in a fresh clone with the split flow
 (runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,
