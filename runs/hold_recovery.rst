@@ -255,7 +255,17 @@ gates). After the tree stage and global route it held 892 hold buffers
 stage (its 5_1_grt.odb), as many as when routed. Its global route read the same setup misses
 on scan_en paths as release 1.0.1's (the flow leaves scan_en free at the
 functional period, and sign-off holds it by case analysis), and +29 ps
-between registers.
+between registers. Routed, it still held 892 hold buffers, and its ECO's
+first reading (5_4_eco.rpt) was::
+
+    before   slow  setup WNS    -63.7 ps, TNS    -179.2 ps, hold    -8.6 ps
+    before   fast  setup WNS    212.9 ps, TNS       0.0 ps, hold     0.3 ps
+    before   slew violations 6
+    round 1: 8 cells to SLVT, setup WNS 0.5 ps at SS
+
+The ECO was still running at the end of this record, so the trial top's
+routed paths were not read. The setup miss and the hold miss at SS are
+open until they are.
 
 8 Not checked
 =============
