@@ -63,8 +63,9 @@ R7    high      A core reset stopped reg_clk    The reg_clk toggle is reset     
                 transfer and shifting its
                 phase
 R8    high      Directory SRAM columns on the   SRAMs in two inner columns of   Directory placement run; CI
-                east and west edges left 18 um  back-to-back pairs; cmd and     floorplan check (pin sides,
-                for 220 east pins               done on the south edge          macro orientation)
+                east and west edges left 18 um  back-to-back pairs; cmd and     floorplan check (``make
+                for 220 east pins               done on the south edge          check-floorplan-dir``: pin
+                                                                                sides, macro orientation)
 R9    medium    done ran from the directory     Two-entry done queue in the     Top sign-off and flat timing,
                 straight to the ``fe_`` pins    top                             release 1.0.1
                                                                                 (runs/release_1.0.1.rst)

@@ -560,6 +560,18 @@ global route stopped there with 319 overflows (runs/dir_route.rst, run 6).
 Above the row the logic is crossed freely, and the side link pins start
 54 um above the die's south edge, clear of the row.
 
+scripts/check_floorplan.tcl holds each placed level and its flow settings to
+the targets in flow/NAME/floorplan_targets.tcl. For the partitions these are
+the outline, the placed utilization, the SRAMs' count, columns and facing, the
+pin sides, the keep-outs, the routing and supply layers and the scan chains.
+For the top they are the pin sides and halves that section 2 of the interface
+document gives, the blocks' orientation, the sensor's centre at 30% and 20% of
+the die within 0.2 um, found from the die's size, its 5 um cell-free keep-out,
+the routing layers, the top's own four chains, and the partitions' twenty
+chains, each of which must pass through one block. CI checks the slice and the
+directory, and make signoff every level, with planted faults in the slice and
+the top that the check must catch.
+
 7.2 Budgets
 -----------
 

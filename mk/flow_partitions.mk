@@ -244,42 +244,45 @@ $(eval $(call flow_level_rules,cmc_dir,dir))
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
-# $(1) level, $(2) short name, $(3) extra environment
+# $(1) level, $(2) work folder, $(3) results folder, $(4) extra environment
 define flow_check
 	CHECK_LEVEL=$(1) \
-	CHECK_DB=$(call flow_result,$(1))/3_place.odb \
-	CHECK_SETTINGS=$(call flow_work,$(1))/settings.txt \
-	CHECK_CHAINS=$(call flow_result,$(1))/scan_chains.txt \
+	CHECK_DB=$(3)/3_place.odb \
+	CHECK_SETTINGS=$(2)/settings.txt \
+	CHECK_CHAINS=$(3)/scan_chains.txt \
 	CHECK_TARGETS=$(abspath flow/$(1)/floorplan_targets.tcl) \
-	$(3) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(4) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+# A bad case breaks the placed level in memory and must be caught on every
+# item that its .expect file lists.
+# $(1) level, $(2) work folder, $(3) results folder, $(4) case name
+define flow_check_bad
+	@mkdir -p $(2)
+	@if $(call flow_check,$(1),$(2),$(3),CHECK_PATCH=tests/cases/floorplan/$(4).tcl) \
+	    > $(2)/check_floorplan_$(4).log 2>&1; then \
+	  echo "check-floorplan $(4): the check passed a broken floorplan"; exit 1; \
+	fi
+	@missing=0; while read -r item; do \
+	  case "$$item" in ''|'#'*) continue;; esac; \
+	  if ! grep -qF "FAIL $$item" $(2)/check_floorplan_$(4).log; then \
+	    echo "check-floorplan $(4): not caught: $$item"; missing=1; \
+	  fi; \
+	done < tests/cases/floorplan/$(4).expect; \
+	if [ $$missing -ne 0 ]; then exit 1; fi
+	@echo "check-floorplan $(4): every planted fault was caught"
 endef
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-dir check-floorplan-bad slice-ci
 
 check-floorplan-slice: slice-settings
-	$(call flow_check,cmc_slice,slice)
+	$(call flow_check,cmc_slice,$(call flow_work,cmc_slice),$(call flow_result,cmc_slice))
 
 check-floorplan-dir: dir-settings
-	$(call flow_check,cmc_dir,dir)
+	$(call flow_check,cmc_dir,$(call flow_work,cmc_dir),$(call flow_result,cmc_dir))
 
-check-floorplan: check-floorplan-slice check-floorplan-dir
-
-# The bad case breaks the placed slice in memory and must be caught on every
-# item that it lists.
 check-floorplan-bad: slice-settings
-	@mkdir -p $(call flow_work,cmc_slice)
-	@if $(call flow_check,cmc_slice,slice,CHECK_PATCH=tests/cases/floorplan/bad_slice.tcl) \
-	    > $(call flow_work,cmc_slice)/check_floorplan_bad.log 2>&1; then \
-	  echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
-	fi
-	@missing=0; while read -r item; do \
-	  case "$$item" in ''|'#'*) continue;; esac; \
-	  if ! grep -qF "FAIL $$item" $(call flow_work,cmc_slice)/check_floorplan_bad.log; then \
-	    echo "check-floorplan-bad: not caught: $$item"; missing=1; \
-	  fi; \
-	done < tests/cases/floorplan/bad_slice.expect; \
-	if [ $$missing -ne 0 ]; then exit 1; fi
-	@echo "check-floorplan-bad: every planted fault was caught"
+	$(call flow_check_bad,cmc_slice,$(call flow_work,cmc_slice),$(call flow_result,cmc_slice),bad_slice)
 
 # CI: the slice through placement, whose last step stops on unconstrained
 # endpoints, unmatched constraints, illegal macros and open supplies, then

@@ -142,6 +142,21 @@ top-clock-report: top-cts
 	done
 
 # Layout pictures of the placed and the routed top, drawn off screen
+# Flow settings that the floorplan check holds to their targets
+top-settings: top-place
+	$(top_orfs) $(foreach v,DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SENSOR_HALO SCAN_CHAINS SCAN_MAX_LENGTH,print-$(v)) \
+	  > $(TOP_WORK)/settings.txt
+
+.PHONY: top-settings check-floorplan-top check-floorplan-bad-top
+
+check-floorplan-top: top-settings
+	$(call flow_check,cmc_top,$(TOP_WORK),$(TOP_RESULTS))
+
+check-floorplan-bad-top: top-settings
+	$(call flow_check_bad,cmc_top,$(TOP_WORK),$(TOP_RESULTS),bad_top)
+
+check-floorplan: check-floorplan-slice check-floorplan-dir check-floorplan-top
+
 top-picture: top-place
 	RESULTS_DIR=$(TOP_RESULTS) PICTURE_FILE=$(TOP_WORK)/cmc_top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/cmc_top/picture.tcl

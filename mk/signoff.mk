@@ -55,4 +55,5 @@ signoff-cmc_top: slice-views dir-views top-final signoff-cmc_slice signoff-cmc_d
 
 signoff: signoff-cmc_slice signoff-cmc_dir signoff-cmc_top
 	$(MAKE) --no-print-directory reset-xcheck scan-shift
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-bad-top
 	$(MAKE) --no-print-directory reports

@@ -51,16 +51,27 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Chains as scan_stitch.tcl wrote them
+# Chains as scan_stitch.tcl wrote them. A flop line gives the chain's place
+# in the file, which differs from its port index where the first chain is
+# not 0 (the top's chains start at 20).
 set chains {}
+set order {}
 set file [open $::env(CHECK_CHAINS)]
 while {[gets $file line] >= 0} {
   if {[regexp {^chain (\d+) scan_in (\S+) scan_out (\S+) length (\d+)} $line -> index in out length]} {
     dict set chains $index [dict create in $in out $out length $length flops {}]
-  } elseif {[regexp {^(\d+) (\d+) (\S+)$} $line -> index position name]} {
-    dict with chains $index {
+    lappend order $index
+  } elseif {[regexp {^(\d+) (\d+) (\S+)$} $line -> place position name]} {
+    if {$place >= [llength $order]} {
+      puts "FAIL inputs: flop line of chain $place before its header: $line"
+      exit 1
+    }
+    dict with chains [lindex $order $place] {
       lappend flops $name
     }
+  } elseif {![regexp {^#} $line] && [string trim $line] ne ""} {
+    puts "FAIL inputs: line not understood in $::env(CHECK_CHAINS): $line"
+    exit 1
   }
 }
 close $file
@@ -75,11 +86,13 @@ if {[info exists ::env(CHECK_PATCH)] && $::env(CHECK_PATCH) ne ""} {
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set ratio [expr {$core_height / $core_width}]
-lassign [dict get $targets aspect_ratio] wanted tolerance
-if {abs($ratio - $wanted) <= $tolerance} {
-  pass aspect_ratio [format "core %.2f x %.2f um, height:width %.3f" $core_width $core_height $ratio]
-} else {
-  fail aspect_ratio [format "height:width %.3f, target %.2f within %.2f" $ratio $wanted $tolerance]
+if {[dict exists $targets aspect_ratio]} {
+  lassign [dict get $targets aspect_ratio] wanted tolerance
+  if {abs($ratio - $wanted) <= $tolerance} {
+    pass aspect_ratio [format "core %.2f x %.2f um, height:width %.3f" $core_width $core_height $ratio]
+  } else {
+    fail aspect_ratio [format "height:width %.3f, target %.2f within %.2f" $ratio $wanted $tolerance]
+  }
 }
 
 set cell_area  0.0
@@ -94,12 +107,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-lassign [dict get $targets utilization] lowest highest
 set figures [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
-if {$utilization >= $lowest && $utilization <= $highest} {
-  pass utilization $figures
-} else {
-  fail utilization "$figures, window [format "%.0f to %.0f%%" [expr {100 * $lowest}] [expr {100 * $highest}]]"
+if {[dict exists $targets utilization]} {
+  lassign [dict get $targets utilization] lowest highest
+  if {$utilization >= $lowest && $utilization <= $highest} {
+    pass utilization $figures
+  } else {
+    fail utilization "$figures, window [format "%.0f to %.0f%%" [expr {100 * $lowest}] [expr {100 * $highest}]]"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -146,6 +161,36 @@ if {!$wrong_sides} {
   pass pin_side "$signal_ports signal pins on their edges"
 }
 
+# Top: pin groups in the west or east half of their edge
+if {[dict exists $targets pin_halves]} {
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set half_faults 0
+  set half_pins 0
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    foreach {pattern half} [dict get $targets pin_halves] {
+      if {![string match $pattern $name]} {
+        continue
+      }
+      incr half_pins
+      foreach pin [$port getBPins] {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {($half eq "east") != ($x > $middle)} {
+          fail pin_half "$name at x [format %.3f [um $x]] um, target the $half half"
+          incr half_faults
+        }
+      }
+      break
+    }
+  }
+  if {!$half_pins} {
+    fail pin_half "no pin matches the targets' pin halves"
+  } elseif {!$half_faults} {
+    pass pin_half "$half_pins pins in their halves of the edge"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -157,9 +202,9 @@ foreach inst [$block getInsts] {
 }
 set expected [dict get $targets macro_count]
 if {[llength $macros] == $expected} {
-  pass macro_count "[llength $macros] SRAMs"
+  pass macro_count "[llength $macros] macros"
 } else {
-  fail macro_count "[llength $macros] SRAMs, target $expected"
+  fail macro_count "[llength $macros] macros, target $expected"
 }
 
 # The side of a macro that carries its signal pins, after orientation
@@ -199,37 +244,40 @@ proc box_of {inst} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+set dbu [$block getDbUnitsPerMicron]
+
 # Pins face logic: the strip in front of the pin edge, as deep as the
 # clearance, holds no other macro and stays inside the core.
-set dbu [$block getDbUnitsPerMicron]
-set clearance [expr {round([dict get $targets pin_clearance] * $dbu)}]
-set facing_faults 0
-foreach macro $macros {
-  lassign [box_of $macro] x0 y0 x1 y1
-  set edge [pin_edge $macro]
-  switch $edge {
-    west  { set strip [list [expr {$x0 - $clearance}] $y0 $x0 $y1] }
-    east  { set strip [list $x1 $y0 [expr {$x1 + $clearance}] $y1] }
-    south { set strip [list $x0 [expr {$y0 - $clearance}] $x1 $y0] }
-    north { set strip [list $x0 $y1 $x1 [expr {$y1 + $clearance}]] }
-  }
-  set blocked ""
-  if {[lindex $strip 0] < [$core xMin] || [lindex $strip 2] > [$core xMax] ||
-      [lindex $strip 1] < [$core yMin] || [lindex $strip 3] > [$core yMax]} {
-    set blocked "the core edge"
-  }
-  foreach other $macros {
-    if {$other ne $macro && [overlaps $strip [box_of $other]]} {
-      set blocked [$other getName]
+if {[dict exists $targets pin_clearance]} {
+  set clearance [expr {round([dict get $targets pin_clearance] * $dbu)}]
+  set facing_faults 0
+  foreach macro $macros {
+    lassign [box_of $macro] x0 y0 x1 y1
+    set edge [pin_edge $macro]
+    switch $edge {
+      west  { set strip [list [expr {$x0 - $clearance}] $y0 $x0 $y1] }
+      east  { set strip [list $x1 $y0 [expr {$x1 + $clearance}] $y1] }
+      south { set strip [list $x0 [expr {$y0 - $clearance}] $x1 $y0] }
+      north { set strip [list $x0 $y1 $x1 [expr {$y1 + $clearance}]] }
+    }
+    set blocked ""
+    if {[lindex $strip 0] < [$core xMin] || [lindex $strip 2] > [$core xMax] ||
+        [lindex $strip 1] < [$core yMin] || [lindex $strip 3] > [$core yMax]} {
+      set blocked "the core edge"
+    }
+    foreach other $macros {
+      if {$other ne $macro && [overlaps $strip [box_of $other]]} {
+        set blocked [$other getName]
+      }
+    }
+    if {$blocked ne ""} {
+      fail macro_pins_face_logic "[$macro getName] ([$macro getOrient]) has its pins on the $edge edge, facing $blocked"
+      incr facing_faults
     }
   }
-  if {$blocked ne ""} {
-    fail macro_pins_face_logic "[$macro getName] ([$macro getOrient]) has its pins on the $edge edge, facing $blocked"
-    incr facing_faults
+  if {!$facing_faults} {
+    pass macro_pins_face_logic "every SRAM's pins face at least [dict get $targets pin_clearance] um of logic"
   }
-}
-if {!$facing_faults} {
-  pass macro_pins_face_logic "every SRAM's pins face at least [dict get $targets pin_clearance] um of logic"
 }
 
 # Columns: macros grouped by overlapping or abutting x spans
@@ -243,11 +291,13 @@ foreach macro [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b ge
     lappend columns [list $x0 $x1 [list $macro]]
   }
 }
-set expected [dict get $targets macro_columns]
-if {[llength $columns] == $expected} {
-  pass macro_columns "[llength $columns] columns"
-} else {
-  fail macro_columns "[llength $columns] columns, target $expected"
+if {[dict exists $targets macro_columns]} {
+  set expected [dict get $targets macro_columns]
+  if {[llength $columns] == $expected} {
+    pass macro_columns "[llength $columns] columns"
+  } else {
+    fail macro_columns "[llength $columns] columns, target $expected"
+  }
 }
 
 # Slice: columns flush with the west and east core edges, tag SRAMs on top
@@ -301,6 +351,96 @@ if {[dict exists $targets edge_distance]} {
   }
 }
 
+# Top: orientation of each block, by master
+if {[dict exists $targets macro_orient]} {
+  set orient_faults 0
+  foreach macro $macros {
+    set master [[$macro getMaster] getName]
+    if {![dict exists $targets macro_orient $master]} {
+      fail macro_orient "$master has no orientation in the targets"
+      incr orient_faults
+    } elseif {[$macro getOrient] ne [dict get $targets macro_orient $master]} {
+      fail macro_orient "[$macro getName] is [$macro getOrient], target [dict get $targets macro_orient $master]"
+      incr orient_faults
+    }
+  }
+  if {!$orient_faults} {
+    pass macro_orient "every block in its target orientation"
+  }
+}
+
+# Top: block centres as fractions of the die, found from the die size
+if {[dict exists $targets macro_centre]} {
+  dict for {master place} [dict get $targets macro_centre] {
+    lassign $place x_fraction y_fraction tolerance
+    set wanted_x [expr {[um [$die xMin]] + $x_fraction * [um [$die dx]]}]
+    set wanted_y [expr {[um [$die yMin]] + $y_fraction * [um [$die dy]]}]
+    set found 0
+    foreach macro $macros {
+      if {[[$macro getMaster] getName] ne $master} {
+        continue
+      }
+      incr found
+      lassign [box_of $macro] x0 y0 x1 y1
+      set x [expr {[um [expr {$x0 + $x1}]] / 2.0}]
+      set y [expr {[um [expr {$y0 + $y1}]] / 2.0}]
+      set figures [format "%s centre at %.3f, %.3f um, target %.3f, %.3f within %.2f um" \
+        [$macro getName] $x $y $wanted_x $wanted_y $tolerance]
+      if {abs($x - $wanted_x) <= $tolerance && abs($y - $wanted_y) <= $tolerance} {
+        pass macro_centre $figures
+      } else {
+        fail macro_centre $figures
+      }
+    }
+    if {!$found} {
+      fail macro_centre "no instance of $master"
+    }
+  }
+}
+
+# Top: cell-free keep-outs around blocks, by master, both as the block's own
+# halo and as the placed cells
+if {[dict exists $targets keepouts]} {
+  dict for {master distance} [dict get $targets keepouts] {
+    set margin [expr {round($distance * $dbu)}]
+    set found 0
+    foreach macro $macros {
+      if {[[$macro getMaster] getName] ne $master} {
+        continue
+      }
+      incr found
+      set halo [$macro getHalo]
+      if {$halo eq "NULL"} {
+        fail keepout_halo "[$macro getName] has no halo, target $distance um"
+      } elseif {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) < $margin} {
+        fail keepout_halo [format "%s halo %.3f %.3f %.3f %.3f um, target %.1f um" [$macro getName] \
+          [um [$halo xMin]] [um [$halo yMin]] [um [$halo xMax]] [um [$halo yMax]] $distance]
+      } else {
+        pass keepout_halo "[$macro getName] halo of at least $distance um"
+      }
+      lassign [box_of $macro] x0 y0 x1 y1
+      set zone [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      set inside 0
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [overlaps $zone [box_of $inst]]} {
+          if {$inside < 5} {
+            fail keepout_cells "[$inst getName] lies within $distance um of [$macro getName]"
+          }
+          incr inside
+        }
+      }
+      if {$inside} {
+        fail keepout_cells "$inside cells within $distance um of [$macro getName]"
+      } else {
+        pass keepout_cells "no cell within $distance um of [$macro getName]"
+      }
+    }
+    if {!$found} {
+      fail keepout_halo "no instance of $master"
+    }
+  }
+}
+
 # Keep-outs: no standard cell within the row halo of a macro
 set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
 set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
@@ -323,7 +463,7 @@ foreach macro $macros {
 if {$halo_faults} {
   fail macro_halo "$halo_faults cells in SRAM halos"
 } else {
-  pass macro_halo "no cell within [dict get $settings MACRO_ROWS_HALO_X] x [dict get $settings MACRO_ROWS_HALO_Y] um of an SRAM"
+  pass macro_halo "no cell within [dict get $settings MACRO_ROWS_HALO_X] x [dict get $settings MACRO_ROWS_HALO_Y] um of a macro"
 }
 
 # ----------------------------------------------------------------------------
@@ -347,6 +487,9 @@ foreach port [$block getBTerms] {
     foreach box [$pin getBoxes] {
       set layer [$box getTechLayer]
       if {$kind in {POWER GROUND}} {
+        if {![dict exists $targets supply_layer]} {
+          continue
+        }
         if {[$layer getName] ne [dict get $targets supply_layer]} {
           fail supply_pins "[$port getName] has a pin on [$layer getName]"
           incr layer_faults
@@ -358,15 +501,20 @@ foreach port [$block getBTerms] {
     }
   }
 }
-foreach supply {VDD VSS} {
-  set port [$block findBTerm $supply]
-  if {$port eq "NULL" || ![llength [$port getBPins]]} {
-    fail supply_pins "$supply has no block pin"
-    incr layer_faults
+if {[dict exists $targets supply_layer]} {
+  foreach supply {VDD VSS} {
+    set port [$block findBTerm $supply]
+    if {$port eq "NULL" || ![llength [$port getBPins]]} {
+      fail supply_pins "$supply has no block pin"
+      incr layer_faults
+    }
   }
+  set supply_text ", supply pins on [dict get $targets supply_layer]"
+} else {
+  set supply_text ""
 }
 if {!$layer_faults} {
-  pass supply_pins "signal pins up to [dict get $targets max_layer], supply pins on [dict get $targets supply_layer]"
+  pass supply_pins "signal pins up to [dict get $targets max_layer]$supply_text"
 }
 
 # ----------------------------------------------------------------------------
@@ -486,6 +634,81 @@ if {$unshifted} {
 }
 if {!$chain_faults} {
   pass scan_chains "[dict size $listed] flops in [dict size $chains] chains, none over $limit, none ending on a synchroniser"
+}
+
+# Top: the blocks' chains pass through on the top's own scan pins, each
+# scan_in[N] reaching one block's scan-in pin and scan_out[N] driven by the
+# same block's scan-out pin of that index, through buffers only
+proc block_pin_from {port} {
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      } else {
+        lappend found "cell [$inst getName]"
+      }
+    }
+    if {[llength $found] || $next eq "NULL"} {
+      return $found
+    }
+    set net $next
+  }
+  return {}
+}
+
+if {[dict exists $targets block_chains]} {
+  set count [dict get $targets block_chains]
+  set block_faults 0
+  set seen {}
+  for {set index 0} {$index < $count} {incr index} {
+    set in_port  [$block findBTerm "scan_in\[$index\]"]
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      fail block_chains "no port scan_in\[$index\] or scan_out\[$index\]"
+      incr block_faults
+      continue
+    }
+    set loads [block_pin_from $in_port]
+    set driver {none ""}
+    foreach iterm [[$out_port getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set driver [list pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } else {
+          set driver [driver_of [$inst findITerm A]]
+        }
+      }
+    }
+    if {[llength $loads] != 1 || ![regexp {^(\S+)/scan_in\[(\d+)\]$} [lindex $loads 0] -> in_block in_bit]} {
+      fail block_chains "scan_in\[$index\] reaches [expr {[llength $loads] ? [join $loads {, }] : {nothing}}]"
+      incr block_faults
+      continue
+    }
+    if {[lindex $driver 0] ne "pin" || ![regexp {^(\S+)/scan_out\[(\d+)\]$} [lindex $driver 1] -> out_block out_bit]
+        || $out_block ne $in_block || $out_bit ne $in_bit} {
+      fail block_chains "scan_out\[$index\] is driven by $driver, expected $in_block/scan_out\[$in_bit\]"
+      incr block_faults
+      continue
+    }
+    if {"$in_block $in_bit" in $seen} {
+      fail block_chains "$in_block chain $in_bit is reached twice"
+      incr block_faults
+    }
+    lappend seen "$in_block $in_bit"
+  }
+  if {!$block_faults} {
+    pass block_chains "$count block chains from scan_in\[0\] to scan_in\[[expr {$count - 1}]\], each through one block"
+  }
 }
 
 # ----------------------------------------------------------------------------
