@@ -198,13 +198,16 @@ T        tag SRAM data; compare of 4 ways, state decode, way select; data
 D        data SRAM data; response register (136 bits)
 =======  =====================================================================
 
-A read hit answers in the third cycle after acceptance. A read hit writes no
-SRAM, so read hits continue at one per cycle while the pending table is full.
+A read hit's response is offered from the third rising edge of clk after the
+request's transfer, so an L2 that is ready takes it at the fourth. A read hit
+writes no SRAM, so read hits continue at one per cycle while the pending
+table is full.
 
 A write needs state M and is a read-modify-write of one data half pair. A
 one-line write-merge buffer holds the newest data of the last written line,
 so a run of writes to one line takes one data write slot each and every write
-reads the merged line.
+reads the merged line. Writes that hit in M are taken at one every two cycles,
+to one line or several.
 
 Arbitration at A takes, in order: a fill or writeback completion, a snoop or
 Range message, the range walker (at most every other cycle), a parked retry,
