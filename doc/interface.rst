@@ -462,8 +462,21 @@ cycle. STATUS[1] compares the last code with THRESHOLD continuously and reads
 0 until a code has been read. The two transition counters belong to the core
 domain and clear on a core reset, which sets no interrupt. With periodic
 sampling enabled, the first conversion starts 1,024 ``reg_clk`` cycles after
-CTRL[1] is set and one more every 1,024 cycles after that. A start, written
+CTRL[0] and CTRL[1] are both 1 and one more every 1,024 cycles after that.
+The count runs only while both bits are 1 and starts again when either is
+cleared, and writing them 1 again does not restart it. A start, written
 or periodic, is dropped while the sensor is disabled or busy.
+
+The sensor's ``start`` pin rises, and STATUS[0] with it, at the first
+``reg_clk`` edge after the transfer of a SENSOR_START write. For periodic
+sampling it rises 1,024 edges after the edge at which CTRL[0] and CTRL[1]
+are both 1, and every 1,024 edges after that. The code reaches SENSOR, and
+STATUS[0] falls, at the first edge after the sensor raises ``done``. For a
+code at or above THRESHOLD, IRQ_STATUS[0] is set two edges after that, which
+with the behavioural model (section 8) is 17 edges after the write's
+transfer. Clearing CTRL[0] during a conversion abandons it. STATUS[0] then
+falls one ``reg_clk`` edge after the write's transfer, and the conversion's
+code is not taken into SENSOR.
 
 An AXI4-Lite write is accepted one ``reg_clk`` edge after both AWVALID and
 WVALID are seen (AWREADY and WREADY rise together), and a read one edge after
