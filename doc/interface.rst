@@ -479,9 +479,12 @@ falls one ``reg_clk`` edge after the write's transfer, and the conversion's
 code is not taken into SENSOR.
 
 An AXI4-Lite write is accepted one ``reg_clk`` edge after both AWVALID and
-WVALID are seen (AWREADY and WREADY rise together), and a read one edge after
-ARVALID. The response is registered on the transfer edge, so a master that is
-always ready completes one access every three ``reg_clk`` cycles.
+WVALID are seen with BVALID low (AWREADY and WREADY rise together), and a
+read one edge after ARVALID is seen with RVALID low. An access therefore
+waits while the previous response of its own channel is still waiting, and
+the write and read channels do not wait for each other. The response is
+registered on the transfer edge, so a master that is always ready completes
+one access every three ``reg_clk`` cycles.
 
 8 Thermal sensor
 ================
