@@ -414,7 +414,8 @@ reg_rst_n     Register domain reset. Registers return to their       16 clk
 alone         reset values and the AXI4-Lite port drops its ready
               and valid signals. The core domain continues
 both          Both of the above. In addition reg_clk is re-phased    16 clk
-              to the first rising edge of clk after the release
+              and rises at clk edges 4, 6 and 8 after the release,
+              edge 1 being the first rising edge of clk after it
 ============  =====================================================  =========
 
 After a core reset ends, the slices clear their tag memories and the
