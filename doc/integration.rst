@@ -395,7 +395,7 @@ rst_n        16 clk     Core domain: slices, directory,  partitions out of reset
                         command and done queues,         after edge 3;
                         transition counters. reg_clk,    ``fe_cmd_ready`` high
                         ``reg_phase`` and the AXI4-Lite  after the memory clear,
-                        port keep running                about 268 edges
+                        port keep running                about 265 edges
 reg_rst_n    16 clk     Register domain: AXI4-Lite       register domain released
                         registers and sensor readout     two reg_clk edges after
                                                          the port; first transfer

@@ -418,9 +418,11 @@ both          Both of the above. In addition reg_clk is re-phased    16 clk
               edge 1 being the first rising edge of clk after it
 ============  =====================================================  =========
 
-After a core reset ends, the slices clear their tag memories and the
-directory clears its entries before any lookup or command is accepted. This
-takes about 260 ``clk`` cycles (section 7 of the specification).
+After a core reset ends, each slice clears its tag memories and raises
+``l2_N_req_ready`` after its own clear, about 133 ``clk`` edges after the
+release. Its misses wait for the directory's clear of its entries, after
+which ``fe_cmd_ready`` rises at about 265 edges (section 2.3 of the
+specification).
 
 7 Registers
 ===========

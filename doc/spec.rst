@@ -116,8 +116,10 @@ ready, command ready and fill ready are low, and the link receivers return no
 credits. After a core reset, each slice writes every tag word to zero
 (128 words in each tag SRAM, written in parallel) and the directory writes
 every entry to zero (256 words in each of the eight banks, in parallel), so
-no stale or power-up content can hit. Only then are credits returned and
-ready raised.
+no stale or power-up content can hit. Each partition returns credits and
+raises ready only after its own clear. A slice raises request ready about
+133 edges after the release. Its misses wait for the directory's clear, and
+``fe_cmd_ready`` rises when that clear ends (table below).
 
 Each domain drops its ports' ready and valid signals one edge before its
 logic enters reset, from an early copy of the synchronised reset, so that no
@@ -136,7 +138,7 @@ Reset         Assertion                         Release
 ============  ================================  ==============================
 rst_n alone   synchronised at edge 2; ports     partitions out of reset after
               quiet and partition rst_n low     edge 3; ``fe_cmd_ready`` high
-              after edge 3                      after the clear, about 268
+              after edge 3                      after the clear, about 265
                                                 edges
 reg_rst_n     AXI4-Lite ready, valid and        register domain released two
 alone         ``irq`` low at the next reg_clk   reg_clk edges after the port;
