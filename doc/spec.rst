@@ -350,11 +350,13 @@ Entry updates wait in a 4-entry write buffer, which merges updates to the
 same entry and which lookups bypass. Each cycle the buffer drains one write
 into every bank of the group that is not being read. When the buffer is full
 the issue stage stalls for one cycle, in which every bank is free for a
-drain. Requests spread over both groups are served at one per cycle while
-each slice finishes a fill every 4 cycles and returns GrantAck within about
-22 cycles of its grant, which is what the 32-entry transaction table allows.
-Traffic confined to one group is served at four requests in five cycles at
-worst. That rate is a hard limit, since each request needs five accesses of
+drain. Requests whose groups alternate are served at one per cycle (1,000
+per 1,000 cycles) while each slice finishes a fill every 4 cycles and
+returns GrantAck within about 22 cycles of its grant, which is what the
+32-entry transaction table allows. Lines at random over both groups are
+served at 955 to 970 requests per 1,000 cycles. Traffic confined to one
+group is served at four requests in five cycles at worst (800 per 1,000
+cycles). That rate is a hard limit, since each request needs five accesses of
 four single-port banks. The group travels with the request as a bit from
 arbitration onward, so no parity gate lies on the path to the SRAMs.
 
@@ -498,8 +500,8 @@ lookups_mixed_per_kcycle        lookups accepted per 1,000 cycles on one
                                 slice with one miss in eight and fills
                                 returning
 dir_requests_per_kcycle         directory requests served per 1,000 cycles
-                                with all slices missing on lines spread over
-                                both bank groups
+                                with all slices missing and the requests'
+                                bank groups alternating
 ==============================  ==============================================
 
 7 Physical design
