@@ -318,8 +318,9 @@ On a Range message the slice:
 
 1. stops accepting lookups to lines in the range (section 5.3 of the
    interface document);
-2. waits until no pending entry, eviction or write-merge buffer content for a
-   line in the range remains;
+2. waits until every pending entry allocated before the Range message, or
+   for a lookup accepted before it, has been released, whether its line lies
+   in the range or not;
 3. walks all 128 sets, at most one set every other cycle, and for each way in
    the range writes the line back if it is in M and the command is a flush,
    and invalidates it;
