@@ -40,10 +40,14 @@ runs/.
 
 The RTL is frozen at commit c8cd57c, after the first full pass of every
 level (run 7). A later RTL change must give its reason, a report, a review
-finding or a failing test, in its commit message. One has been made since:
-the done queue holds its event through a core reset (commit 32f91ea, from
-the failing resets run of tb/README.rst section 3.1). It lies in the top
-alone, so the partitions' layouts are unaffected.
+finding or a failing test, in its commit message. Two have been made since,
+both in the top alone, so the partitions' layouts are unaffected. The done
+queue holds its event through a core reset (commit 32f91ea, from the failing
+resets run of tb/README.rst section 3.1). After release 1.0.1, each
+command-queue entry and the head register were given three clock gates of
+one enable (commit 5f9d1a4), to lower the gates' insertion delay lead over
+their registers, a clock-tree finding of the top (section 7.3). No
+signed-off top contains this change.
 
 2 Clocks, modes and resets
 ==========================
