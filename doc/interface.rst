@@ -414,12 +414,15 @@ reg_rst_n     Register domain reset. Registers return to their       16 clk
 alone         reset values and the AXI4-Lite port drops its ready
               and valid signals. The core domain continues
 both          Both of the above. In addition reg_clk is re-phased    16 clk
-              to the first rising edge of clk after the release
+              and rises at clk edges 4, 6 and 8 after the release,
+              edge 1 being the first rising edge of clk after it
 ============  =====================================================  =========
 
-After a core reset ends, the slices clear their tag memories and the
-directory clears its entries before any lookup or command is accepted. This
-takes about 260 ``clk`` cycles (section 7 of the specification).
+After a core reset ends, each slice clears its tag memories and raises
+``l2_N_req_ready`` after its own clear, about 133 ``clk`` edges after the
+release. Its misses wait for the directory's clear of its entries, after
+which ``fe_cmd_ready`` rises at about 265 edges (section 2.3 of the
+specification).
 
 7 Registers
 ===========
@@ -462,13 +465,29 @@ cycle. STATUS[1] compares the last code with THRESHOLD continuously and reads
 0 until a code has been read. The two transition counters belong to the core
 domain and clear on a core reset, which sets no interrupt. With periodic
 sampling enabled, the first conversion starts 1,024 ``reg_clk`` cycles after
-CTRL[1] is set and one more every 1,024 cycles after that. A start, written
+CTRL[0] and CTRL[1] are both 1 and one more every 1,024 cycles after that.
+The count runs only while both bits are 1 and starts again when either is
+cleared, and writing them 1 again does not restart it. A start, written
 or periodic, is dropped while the sensor is disabled or busy.
 
+The sensor's ``start`` pin rises, and STATUS[0] with it, at the first
+``reg_clk`` edge after the transfer of a SENSOR_START write. For periodic
+sampling it rises 1,024 edges after the edge at which CTRL[0] and CTRL[1]
+are both 1, and every 1,024 edges after that. The code reaches SENSOR, and
+STATUS[0] falls, at the first edge after the sensor raises ``done``. For a
+code at or above THRESHOLD, IRQ_STATUS[0] is set two edges after that, which
+with the behavioural model (section 8) is 17 edges after the write's
+transfer. Clearing CTRL[0] during a conversion abandons it. STATUS[0] then
+falls one ``reg_clk`` edge after the write's transfer, and the conversion's
+code is not taken into SENSOR.
+
 An AXI4-Lite write is accepted one ``reg_clk`` edge after both AWVALID and
-WVALID are seen (AWREADY and WREADY rise together), and a read one edge after
-ARVALID. The response is registered on the transfer edge, so a master that is
-always ready completes one access every three ``reg_clk`` cycles.
+WVALID are seen with BVALID low (AWREADY and WREADY rise together), and a
+read one edge after ARVALID is seen with RVALID low. An access therefore
+waits while the previous response of its own channel is still waiting, and
+the write and read channels do not wait for each other. The response is
+registered on the transfer edge, so a master that is always ready completes
+one access every three ``reg_clk`` cycles.
 
 8 Thermal sensor
 ================

@@ -40,10 +40,14 @@ runs/.
 
 The RTL is frozen at commit c8cd57c, after the first full pass of every
 level (run 7). A later RTL change must give its reason, a report, a review
-finding or a failing test, in its commit message. One has been made since:
-the done queue holds its event through a core reset (commit 32f91ea, from
-the failing resets run of tb/README.rst section 3.1). It lies in the top
-alone, so the partitions' layouts are unaffected.
+finding or a failing test, in its commit message. Two have been made since,
+both in the top alone, so the partitions' layouts are unaffected. The done
+queue holds its event through a core reset (commit 32f91ea, from the failing
+resets run of tb/README.rst section 3.1). After release 1.0.1, each
+command-queue entry and the head register were given three clock gates of
+one enable (commit 5f9d1a4), to lower the gates' insertion delay lead over
+their registers, a clock-tree finding of the top (section 7.3). No
+signed-off top contains this change.
 
 2 Clocks, modes and resets
 ==========================
@@ -116,8 +120,10 @@ ready, command ready and fill ready are low, and the link receivers return no
 credits. After a core reset, each slice writes every tag word to zero
 (128 words in each tag SRAM, written in parallel) and the directory writes
 every entry to zero (256 words in each of the eight banks, in parallel), so
-no stale or power-up content can hit. Only then are credits returned and
-ready raised.
+no stale or power-up content can hit. Each partition returns credits and
+raises ready only after its own clear. A slice raises request ready about
+133 edges after the release. Its misses wait for the directory's clear, and
+``fe_cmd_ready`` rises when that clear ends (table below).
 
 Each domain drops its ports' ready and valid signals one edge before its
 logic enters reset, from an early copy of the synchronised reset, so that no
@@ -136,7 +142,7 @@ Reset         Assertion                         Release
 ============  ================================  ==============================
 rst_n alone   synchronised at edge 2; ports     partitions out of reset after
               quiet and partition rst_n low     edge 3; ``fe_cmd_ready`` high
-              after edge 3                      after the clear, about 268
+              after edge 3                      after the clear, about 265
                                                 edges
 reg_rst_n     AXI4-Lite ready, valid and        register domain released two
 alone         ``irq`` low at the next reg_clk   reg_clk edges after the port;
@@ -198,13 +204,16 @@ T        tag SRAM data; compare of 4 ways, state decode, way select; data
 D        data SRAM data; response register (136 bits)
 =======  =====================================================================
 
-A read hit answers in the third cycle after acceptance. A read hit writes no
-SRAM, so read hits continue at one per cycle while the pending table is full.
+A read hit's response is offered from the third rising edge of clk after the
+request's transfer, so an L2 that is ready takes it at the fourth. A read hit
+writes no SRAM, so read hits continue at one per cycle while the pending
+table is full.
 
 A write needs state M and is a read-modify-write of one data half pair. A
 one-line write-merge buffer holds the newest data of the last written line,
 so a run of writes to one line takes one data write slot each and every write
-reads the merged line.
+reads the merged line. Writes that hit in M are taken at one every two cycles,
+to one line or several.
 
 Arbitration at A takes, in order: a fill or writeback completion, a snoop or
 Range message, the range walker (at most every other cycle), a parked retry,
@@ -313,8 +322,9 @@ On a Range message the slice:
 
 1. stops accepting lookups to lines in the range (section 5.3 of the
    interface document);
-2. waits until no pending entry, eviction or write-merge buffer content for a
-   line in the range remains;
+2. waits until every pending entry allocated before the Range message, or
+   for a lookup accepted before it, has been released, whether its line lies
+   in the range or not;
 3. walks all 128 sets, at most one set every other cycle, and for each way in
    the range writes the line back if it is in M and the command is a flush,
    and invalidates it;
@@ -345,11 +355,13 @@ Entry updates wait in a 4-entry write buffer, which merges updates to the
 same entry and which lookups bypass. Each cycle the buffer drains one write
 into every bank of the group that is not being read. When the buffer is full
 the issue stage stalls for one cycle, in which every bank is free for a
-drain. Requests spread over both groups are served at one per cycle while
-each slice finishes a fill every 4 cycles and returns GrantAck within about
-22 cycles of its grant, which is what the 32-entry transaction table allows.
-Traffic confined to one group is served at four requests in five cycles at
-worst. That rate is a hard limit, since each request needs five accesses of
+drain. Requests whose groups alternate are served at one per cycle (1,000
+per 1,000 cycles) while each slice finishes a fill every 4 cycles and
+returns GrantAck within about 22 cycles of its grant, which is what the
+32-entry transaction table allows. Lines at random over both groups are
+served at 955 to 970 requests per 1,000 cycles. Traffic confined to one
+group is served at four requests in five cycles at worst (800 per 1,000
+cycles). That rate is a hard limit, since each request needs five accesses of
 four single-port banks. The group travels with the request as a bit from
 arbitration onward, so no parity gate lies on the path to the SRAMs.
 
@@ -493,8 +505,8 @@ lookups_mixed_per_kcycle        lookups accepted per 1,000 cycles on one
                                 slice with one miss in eight and fills
                                 returning
 dir_requests_per_kcycle         directory requests served per 1,000 cycles
-                                with all slices missing on lines spread over
-                                both bank groups
+                                with all slices missing and the requests'
+                                bank groups alternating
 ==============================  ==============================================
 
 7 Physical design
