@@ -572,7 +572,11 @@ module cmc_slice_pipeline
   assign need_entry       = chain_match || !hit_ok;
   assign park             = t_lookup && (t_evict_hit || write_after_gets || (need_entry && !pend_any_free));
   assign alloc            = t_lookup && need_entry && !park;
-  assign respond_hit      = t_lookup && !chain_match && hit_ok;
+
+  // A hit parks only on an eviction of its line, which can coexist with a later fill of that
+  // line in M. The parked lookup is answered when it is reissued, so it neither answers, merges
+  // nor touches the replacement bits now.
+  assign respond_hit      = t_lookup && !t_evict_hit && !chain_match && hit_ok;
 
   assign pend_alloc_valid     = alloc;
   assign pend_alloc_entry     = t_req;
