@@ -486,12 +486,23 @@ module cmc_slice_pipeline
 
   assign snoop_ready = snoop_go || range_take;
 
+  // New lookups and retries stay out from the cycle after a snoop is refused, so the response
+  // path drains and a lookup on every cycle cannot keep the snoop out
+  logic snoop_wait;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      snoop_wait <= 1'b0;
+    else
+      snoop_wait <= snoop_valid && !snoop_is_range && !snoop_go;
+  end
+
   // The walker leaves the cycle after its tag write free, so lookups keep one slot in three
   assign walk_go = walk_valid && !fill_go && !replay_go && !snoop_go && tag_free && data_free
                    && (!range_flush || tracker_room) && !walk_last;
 
   assign lookup_go = candidate_valid && !hold && !fill_go && !replay_go && !snoop_go && !walk_go
-                     && tag_free && data_free && reserve_ok && !d_park;
+                     && tag_free && data_free && reserve_ok && !d_park && !snoop_wait;
 
   assign walk_issue = walk_go;
   assign queue_pop  = lookup_go && !from_retry;
