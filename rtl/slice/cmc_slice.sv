@@ -472,6 +472,7 @@ module cmc_slice
   logic [26:0]         range_first;
   logic [26:0]         range_last;
   logic                range_flush;
+  logic                range_drained;
   logic                range_alloc_exempt;
   logic                range_exempt_pending;
   logic                walk_valid;
@@ -520,6 +521,7 @@ module cmc_slice
     .walk_next_way         (walk_next_way),
     .wb_valid              (wb_valid),
     .wb_released           (wb_released),
+    .responses_drained     (range_drained),
     .ack_valid             (range_ack_valid),
     .ack_line              (range_ack_line),
     .ack_count             (range_ack_count),
@@ -532,6 +534,7 @@ module cmc_slice
   // ==========================================================================
 
   logic                  deferred_ack_valid;
+  logic                  put_drained;
   logic                  owed_ack_valid;
   logic                  owed_ack_flush;
   logic [25:0]           owed_ack_line;
@@ -642,6 +645,7 @@ module cmc_slice
     .rsp_push_valid       (rsp_push_valid),
     .rsp_push_data        (rsp_push_data),
     .rsp_occupancy        (rsp_occupancy),
+    .rsp_sent             (l2_rsp_valid && l2_rsp_ready),
     .plru_read_set        (plru_read_set),
     .plru_read_bits       (plru_read_bits),
     .plru_update_set      (plru_update_set),
@@ -661,6 +665,7 @@ module cmc_slice
     .range_first          (range_first),
     .range_last           (range_last),
     .range_flush          (range_flush),
+    .range_drained        (range_drained),
     .range_alloc_exempt   (range_alloc_exempt),
     .range_exempt_pending (range_exempt_pending),
     .walk_valid           (walk_valid),
@@ -672,6 +677,7 @@ module cmc_slice
     .walk_next_way        (walk_next_way),
     .up_response_ready    (up_response_ready),
     .deferred_ack_valid   (deferred_ack_valid),
+    .put_drained          (put_drained),
     .snoop_in_t           (snoop_in_t),
     .snoop_ack_valid      (snoop_ack_valid),
     .snoop_ack_flush      (snoop_ack_flush),
@@ -722,6 +728,7 @@ module cmc_slice
     .deferred_ack_valid (deferred_ack_valid),
     .put_valid          (put_valid),
     .put_modified       (put_modified),
+    .put_drained        (put_drained),
     .put_sent           (put_sent),
     .get_valid          (get_valid),
     .get_getm           (get_getm),

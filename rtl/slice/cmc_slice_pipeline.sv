@@ -115,6 +115,7 @@ module cmc_slice_pipeline
   output logic                  rsp_push_valid,
   output logic [135:0]          rsp_push_data,
   input  logic [2:0]            rsp_occupancy,
+  input  logic                  rsp_sent,
 
   // Replacement
   output logic [SET_BITS-1:0]   plru_read_set,
@@ -138,6 +139,7 @@ module cmc_slice_pipeline
   input  logic [26:0]           range_first,
   input  logic [26:0]           range_last,
   input  logic                  range_flush,
+  output logic                  range_drained,
   output logic                  range_alloc_exempt,
   output logic                  range_exempt_pending,
   input  logic                  walk_valid,
@@ -151,6 +153,7 @@ module cmc_slice_pipeline
   // Up link
   input  logic                  up_response_ready,
   input  logic                  deferred_ack_valid,
+  output logic                  put_drained,
   output logic                  snoop_in_t,
   output logic                  snoop_ack_valid,
   output logic                  snoop_ack_flush,
@@ -464,7 +467,8 @@ module cmc_slice_pipeline
   assign snoop_is_inv   = (snoop_type == DOWN_INV);
   assign wb_snoop_line  = snoop_payload[FLIT_LINE_HI:FLIT_LINE_LO];
 
-  assign fill_go   = fill_ready && !replay_active && ack_room && tag_free && data_free && buffer_room;
+  assign fill_go   = fill_ready && !replay_active && ack_room && tag_free && data_free && buffer_room
+                     && put_drained;
   assign replay_go = replay_active && reserve_ok;
 
   assign range_take       = snoop_valid && snoop_is_range && range_idle;
@@ -1006,6 +1010,43 @@ module cmc_slice_pipeline
     else
       d_way <= hit;
   end
+
+  // ==========================================================================
+  // Response drain of evictions and walks
+  // ==========================================================================
+
+  // A Put or RangeAck leaves only after the responses produced before its copy was given up,
+  // as a snoop's acknowledgment does. They are counted while the eviction or walk step holds
+  // stage T, so none is in T, and counted off a cycle after each transfer. Fills wait for the
+  // count to clear, so that evictions in a row cannot keep a Put waiting.
+  logic [2:0] responses_ahead;
+  logic       rsp_sent_last;
+  logic [2:0] evict_drain;
+  logic [2:0] walk_drain;
+
+  assign responses_ahead = rsp_occupancy + {2'd0, d_respond};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_sent_last <= 1'b0;
+      evict_drain   <= '0;
+      walk_drain    <= '0;
+    end
+    else begin
+      rsp_sent_last <= rsp_sent;
+      if (victim_valid)
+        evict_drain <= responses_ahead;
+      else if (rsp_sent_last && evict_drain != '0)
+        evict_drain <= evict_drain - 3'd1;
+      if (t_walk)
+        walk_drain <= responses_ahead;
+      else if (rsp_sent_last && walk_drain != '0)
+        walk_drain <= walk_drain - 3'd1;
+    end
+  end
+
+  assign put_drained   = (evict_drain == '0);
+  assign range_drained = (walk_drain == '0);
 
   // ==========================================================================
   // Stage D: data, merge and response

@@ -42,9 +42,10 @@ module cmc_slice_range
   input  logic                  walk_advance,
   input  logic [1:0]            walk_next_way,
 
-  // Writebacks and evictions started before the end of the walk
+  // Writebacks, evictions and responses started before the end of the walk
   input  logic [TRACKERS-1:0]   wb_valid,
   input  logic [TRACKERS-1:0]   wb_released,
+  input  logic                  responses_drained,
 
   // RangeAck
   output logic                  ack_valid,
@@ -109,7 +110,7 @@ module cmc_slice_range
           state <= RANGE_FINISH;
         end
         RANGE_FINISH: begin
-          if (wb_wait == '0 && pending_wait == '0)
+          if (wb_wait == '0 && pending_wait == '0 && responses_drained)
             state <= RANGE_ACK;
         end
         RANGE_ACK: begin

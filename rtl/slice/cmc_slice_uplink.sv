@@ -39,6 +39,7 @@ module cmc_slice_uplink
   // Requests, with the line from the pending table's shared port
   input  logic                  put_valid,
   input  logic                  put_modified,
+  input  logic                  put_drained,
   output logic                  put_sent,
   input  logic                  get_valid,
   input  logic                  get_getm,
@@ -97,9 +98,11 @@ module cmc_slice_uplink
 
   // Request class: puts go first. Requests wait while a GrantAck is queued, because lookups to
   // the filled line resume before it leaves and a Get or Put for that line must not pass it.
+  // A Put also waits for the responses produced before its eviction, and Gets wait behind it
+  // because the Put's line holds the shared line port.
   logic request_open;
 
-  assign request_open  = !grant_ack_valid;
+  assign request_open  = !grant_ack_valid && (!put_valid || put_drained);
   assign request_valid = request_open && (put_valid || get_valid);
   assign put_sent      = request_open && request_ready && put_valid;
   assign get_sent      = request_open && request_ready && !put_valid && get_valid;
