@@ -114,8 +114,37 @@ module cmc_slice_pending
   // Free entry and pickers
   // ==========================================================================
 
-  logic [INDEX_BITS-1:0] put_pick;
-  logic [INDEX_BITS-1:0] message_index;
+  // The entries above the lowest set bit of a vector, by a log-depth prefix OR
+  function automatic logic [ENTRIES-1:0] above_of(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] above;
+    above = vector << 1;
+    for (int step = 1; step < ENTRIES; step = step * 2)
+      above = above | (above << step);
+    above_of = above;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] first_of(input logic [ENTRIES-1:0] vector);
+    first_of = vector & ~above_of(vector);
+  endfunction
+
+  // The first owed entry at or after the pointer, which is kept as the mask of entries above
+  // the last one sent
+  function automatic logic [ENTRIES-1:0] turn_of(input logic [ENTRIES-1:0] owed,
+                                                 input logic [ENTRIES-1:0] pointer);
+    logic [ENTRIES-1:0] upper;
+    upper   = owed & pointer;
+    turn_of = (upper != '0) ? first_of(upper) : first_of(owed);
+  endfunction
+
+  // Index of the one set bit of a one-hot vector
+  function automatic logic [INDEX_BITS-1:0] index_of(input logic [ENTRIES-1:0] onehot);
+    logic [ENTRIES-1:0] select;
+    for (int b = 0; b < INDEX_BITS; b++) begin
+      for (int k = 0; k < ENTRIES; k++)
+        select[k] = onehot[k] && k[b];
+      index_of[b] = |select;
+    end
+  endfunction
 
   always_comb begin
     any_free   = 1'b0;
@@ -128,35 +157,56 @@ module cmc_slice_pending
     end
   end
 
-  always_comb begin
-    get_valid  = 1'b0;
-    get_index  = '0;
-    read_valid = 1'b0;
-    read_index = '0;
-    put_valid  = 1'b0;
-    put_pick   = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (get_owed[i]) begin
-        get_valid = 1'b1;
-        get_index = INDEX_BITS'(i);
-      end
-      if (read_owed[i]) begin
-        read_valid = 1'b1;
-        read_index = INDEX_BITS'(i);
-      end
-      if (put_owed[i]) begin
-        put_valid = 1'b1;
-        put_pick  = INDEX_BITS'(i);
-      end
+  // Round-robin pickers, so that an owed entry leaves before any other entry of its class
+  // leaves twice. A fixed priority would hold the high entries back for as long as new
+  // misses keep the low ones owed.
+  logic [ENTRIES-1:0] get_pointer;
+  logic [ENTRIES-1:0] read_pointer;
+  logic [ENTRIES-1:0] put_pointer;
+  logic [ENTRIES-1:0] get_pick;
+  logic [ENTRIES-1:0] read_pick;
+  logic [ENTRIES-1:0] put_pick;
+  logic [ENTRIES-1:0] message_pick;
+
+  assign get_valid  = (get_owed != '0);
+  assign read_valid = (read_owed != '0);
+  assign put_valid  = (put_owed != '0);
+  assign get_pick   = turn_of(get_owed, get_pointer);
+  assign read_pick  = turn_of(read_owed, read_pointer);
+  assign put_pick   = turn_of(put_owed, put_pointer);
+  assign get_index  = index_of(get_pick);
+  assign read_index = index_of(read_pick);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      get_pointer  <= '1;
+      read_pointer <= '1;
+      put_pointer  <= '1;
+    end
+    else begin
+      if (get_sent)
+        get_pointer <= above_of(get_pick);
+      if (read_sent)
+        read_pointer <= above_of(read_pick);
+      if (put_sent)
+        put_pointer <= above_of(put_pick);
     end
   end
 
   // The request class sends one message a cycle, puts first, so one port serves both
-  assign message_index = put_valid ? put_pick : get_index;
-  assign message_line  = entry_line[message_index[SELECT_BITS-1:0]];
-  assign put_modified  = evict_modified[put_pick[SELECT_BITS-1:0]];
-  assign get_getm      = chain_getm[get_index[SELECT_BITS-1:0]];
-  assign read_line     = entry_line[read_index[SELECT_BITS-1:0]];
+  assign message_pick = put_valid ? put_pick : get_pick;
+
+  always_comb begin
+    message_line = '0;
+    read_line    = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      message_line = message_line | (message_pick[i] ? entry_line[i] : '0);
+      read_line    = read_line | (read_pick[i] ? entry_line[i] : '0);
+    end
+  end
+
+  assign put_modified = ((put_pick & evict_modified) != '0);
+  assign get_getm     = ((get_pick & chain_getm) != '0);
 
   // ==========================================================================
   // Line compare
@@ -226,14 +276,14 @@ module cmc_slice_pending
         end
         if (release_valid && release_index == INDEX_BITS'(i))
           valid[i] <= 1'b0;
-        if (get_sent && get_index == INDEX_BITS'(i))
+        if (get_sent && get_pick[i])
           get_owed[i] <= 1'b0;
         if (grant_valid && grant_index == INDEX_BITS'(i)) begin
           read_owed[i] <= 1'b1;
           granted_m[i] <= grant_m;
           txn[i]       <= grant_txn;
         end
-        if (read_sent && read_index == INDEX_BITS'(i))
+        if (read_sent && read_pick[i])
           read_owed[i] <= 1'b0;
       end
     end
@@ -262,7 +312,7 @@ module cmc_slice_pending
         wait_next[i] = 1'b0;
         put_next[i]  = 1'b1;
       end
-      if (put_sent && put_pick == INDEX_BITS'(i))
+      if (put_sent && put_pick[i])
         put_next[i] = 1'b0;
       evict_end[i] = evicting[i] && !wait_next[i] && !put_next[i]
                      && (!valid[i] || (release_valid && release_index == INDEX_BITS'(i)));
