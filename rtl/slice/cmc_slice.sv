@@ -44,10 +44,17 @@ module cmc_slice
   logic                clearing;
   logic [SET_BITS-1:0] clear_set;
   logic                ready;
+  logic                port_reset;
+  logic                port_enable;
 
   always_ff @(posedge clk) begin
     reset <= !rst_n;
   end
+
+  // The L2 port registers see rst_n at the pin, one edge ahead of the registered copy, so the
+  // L2 ports are quiet on every edge at which the rest of the slice takes its reset
+  assign port_reset  = reset || !rst_n;
+  assign port_enable = ready && rst_n;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -200,7 +207,7 @@ module cmc_slice
   cmc_slice_request u_request (
     .clk             (clk),
     .reset           (reset),
-    .accept_enable   (ready),
+    .accept_enable   (port_enable),
     .retry_busy_next (retry_busy_next),
     .l2_req_valid    (l2_req_valid),
     .l2_req_ready    (l2_req_ready),
@@ -367,7 +374,7 @@ module cmc_slice
     .ENTRIES (PENDING_ENTRIES)
   ) u_writeback (
     .clk                  (clk),
-    .reset                (reset),
+    .reset                (port_reset),
     .scan_en              (scan_en),
     .hold_line            (wb_hold_line),
     .hold_match           (wb_hold_match),
@@ -422,7 +429,7 @@ module cmc_slice
 
   cmc_slice_response u_response (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (port_reset),
     .scan_en      (scan_en),
     .push_valid   (rsp_push_valid),
     .push_data    (rsp_push_data),
@@ -554,7 +561,7 @@ module cmc_slice
     .scan_en              (scan_en),
     .clearing             (clearing),
     .clear_set            (clear_set),
-    .accept_enable        (ready),
+    .accept_enable        (port_enable),
     .tag_enable           (tag_enable),
     .tag_write            (tag_write),
     .tag_address          (tag_address),

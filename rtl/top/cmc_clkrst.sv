@@ -43,15 +43,17 @@ module cmc_clkrst (
   // ==========================================================================
 
   logic core_reset_q;
-  logic partition_rst_n_q;
 
   always_ff @(posedge clk) begin
-    core_reset_q      <= ~core_release;
-    partition_rst_n_q <= core_release;
+    core_reset_q <= ~core_release;
   end
 
-  assign core_reset      = core_reset_q;
-  assign partition_rst_n = partition_rst_n_q;
+  assign core_reset = core_reset_q;
+
+  // The partitions take the synchronised reset unregistered, as the top's early copy, because
+  // they register it again. Their L2 ports then go quiet with the top's own ports, and their
+  // logic enters reset with the top's.
+  assign partition_rst_n = core_release;
 
   // ==========================================================================
   // Register clock
