@@ -391,11 +391,12 @@ the first rising edge of clk after the port changes.
 ===========  =========  ===============================  =========================
 Reset        Minimum    Effect                           After release
 ===========  =========  ===============================  =========================
-rst_n        16 clk     Core domain: slices, directory,  partitions out of reset
-                        command and done queues,         after edge 3;
-                        transition counters. reg_clk,    ``fe_cmd_ready`` high
-                        ``reg_phase`` and the AXI4-Lite  after the memory clear,
-                        port keep running                about 265 edges
+rst_n        16 clk     Core domain: slices, directory,  core logic, partitions
+                        command and done queues,         included, out of reset
+                        transition counters. reg_clk,    after edge 3;
+                        ``reg_phase`` and the AXI4-Lite  ``fe_cmd_ready`` high
+                        port keep running                after the memory clear,
+                                                         about 264 edges
 reg_rst_n    16 clk     Register domain: AXI4-Lite       register domain released
                         registers and sensor readout     two reg_clk edges after
                                                          the port; first transfer
@@ -406,10 +407,12 @@ both         16 clk     Both domains; reg_clk stops      reg_clk rises at edges 
 ===========  =========  ===============================  =========================
 
 The 16 cycles cover the synchroniser (3 cycles), the early quieting of the
-ports and the partitions' boundary register (2), the link registers and
-receive buffers (2), and the reg_clk edge that quiets the AXI4-Lite port
-before the toggle stops (up to 2), with margin. No port accepts a transfer
-while the logic behind it is in reset. Until every partition has returned
+ports, on the edge of the partitions' boundary register (1), the link
+registers and receive buffers (2), and the reg_clk edge that quiets the
+AXI4-Lite port before the toggle stops (up to 2), with margin. No port
+accepts a transfer while the logic behind it is in reset. After ``rst_n``
+falls, every ready and valid of the ``l2_`` ports and ``fe_cmd_ready`` are
+low after edge 3, one edge before the core logic takes its reset at edge 4. Until every partition has returned
 a link credit, which marks the end of its memory clear, ``fe_cmd_ready`` is
 low and STATUS[2] reads 1.
 

@@ -345,7 +345,8 @@ Every partition output is driven by a register and every data and valid
 input drives a register directly, with no logic between the register and the
 pin. The exceptions are the ready inputs (``l2_rsp_ready``, ``l2_wb_ready``,
 ``done_ready``), which gate the register that holds the transfer, ``rst_n``,
-which is re-registered at the boundary, and the scan ports.
+which is registered again at the boundary and in a slice also clears the L2
+port registers, and the scan ports.
 
 Because both ends of the command and done ports are registered, the directory
 raises ``cmd_ready`` for one cycle at a time, never in the cycle after a
@@ -421,7 +422,7 @@ both          Both of the above. In addition reg_clk is re-phased    16 clk
 After a core reset ends, each slice clears its tag memories and raises
 ``l2_N_req_ready`` after its own clear, about 133 ``clk`` edges after the
 release. Its misses wait for the directory's clear of its entries, after
-which ``fe_cmd_ready`` rises at about 265 edges (section 2.3 of the
+which ``fe_cmd_ready`` rises at about 264 edges (section 2.3 of the
 specification).
 
 7 Registers

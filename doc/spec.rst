@@ -38,16 +38,36 @@ measured size: the directory has no sizing parameter, and its first layouts
 held about 28,000 cells where 20,000 were planned. Measured counts are in
 runs/.
 
-The RTL is frozen at commit c8cd57c, after the first full pass of every
-level (run 7). A later RTL change must give its reason, a report, a review
-finding or a failing test, in its commit message. Two have been made since,
-both in the top alone, so the partitions' layouts are unaffected. The done
-queue holds its event through a core reset (commit 32f91ea, from the failing
-resets run of tb/README.rst section 3.1). After release 1.0.1, each
-command-queue entry and the head register were given three clock gates of
-one enable (commit 5f9d1a4), to lower the gates' insertion delay lead over
-their registers, a clock-tree finding of the top (section 7.3). No
-signed-off top contains this change.
+The RTL is frozen at commit c8cd57c, after the first full pass of every level
+(run 7). A later RTL change must give its reason, a report, a review finding
+or a failing test, in its commit message. The changes made since are given in
+the following table. No signed-off top contains the last six.
+
+=======  ======  =============================================  ================================
+Commit   Level   Change                                         Reason
+=======  ======  =============================================  ================================
+32f91ea  top     The done queue holds its event through a       Failing resets run
+                 core reset                                     (tb/README.rst section 3.1)
+5f9d1a4  top     Each command-queue entry and the head          Clock-gate insertion delay
+                 register are clocked through three clock       lead over their registers
+                 gates of one enable                            (section 7.3)
+4b27f66  slice   A lookup that parks on its line's eviction is  A lookup answered twice
+                 not answered, merges no data and leaves the    (interface document 3.2)
+                 pseudo-LRU bits unchanged
+f3e8fc2  slice   Puts and RangeAck wait for the responses       A read returned its line
+                 produced while the copy was held               without another slice's
+                                                                earlier write (interface
+                                                                document 5.2)
+5cf85da  slice   A refused snoop holds new lookups and retries  A lookup on every cycle kept
+                 out of stage A until it enters                 snoops out (interface
+                                                                document 3.2)
+c67b881  slice   Gets, memory reads and Puts are picked         Misses and commands starved
+                 round-robin over the pending entries           under sustained misses
+                                                                (interface document 3.2, 3.5)
+c572f41  slice,  The slices clear their L2 port registers from  L2 ports open until edge 5 of
+         top     ``rst_n`` at the pin, and the partitions take  a core reset (section 2.3)
+                 the synchroniser's output
+=======  ======  =============================================  ================================
 
 2 Clocks, modes and resets
 ==========================
@@ -105,10 +125,11 @@ clk by a two-flop synchroniser in the top. Every register uses a synchronous
 reset, since the ASAP7 scan flops have no reset pin.
 
 - ``rst_n`` resets the core domain: slices, directory, command and done
-  queues and transition counters. The partitions receive it as a synchronous
-  input and register it again at their boundary. reg_clk and reg_phase keep
-  running through a core reset alone, and the register block keeps answering
-  AXI4-Lite transfers.
+  queues and transition counters. The partitions receive the synchroniser's
+  output as a synchronous input and register it again at their boundary, so
+  their logic enters and leaves reset on the same edges as the top's. reg_clk
+  and reg_phase keep running through a core reset alone, and the register
+  block keeps answering AXI4-Lite transfers.
 - ``reg_rst_n`` resets the register domain.
 - The reg_clk enable toggle is reset only while both synchronised resets are
   asserted, so the phase of reg_clk changes only at a full reset. The
@@ -127,7 +148,9 @@ raises ready only after its own clear. A slice raises request ready about
 
 Each domain drops its ports' ready and valid signals one edge before its
 logic enters reset, from an early copy of the synchronised reset, so that no
-transfer completes on a reset edge. On a full reset the toggle stops only
+transfer completes on a reset edge. In a slice the early copy is ``rst_n`` at
+the partition pin, which clears the request, fill, response and writeback
+port registers. On a full reset the toggle stops only
 after the register domain holds its reset with the AXI4-Lite outputs and
 ``irq`` low, so the last reg_clk edge before the stop is the one that drops
 them. The top holds ``fe_cmd_ready`` low, and STATUS[2] high, until every
@@ -140,10 +163,11 @@ clk after the port changes.
 ============  ================================  ==============================
 Reset         Assertion                         Release
 ============  ================================  ==============================
-rst_n alone   synchronised at edge 2; ports     partitions out of reset after
-              quiet and partition rst_n low     edge 3; ``fe_cmd_ready`` high
-              after edge 3                      after the clear, about 265
-                                                edges
+rst_n alone   synchronised at edge 2, which     core and partition logic out
+              takes partition rst_n low; ports  of reset after edge 3;
+              quiet after edge 3; core and      ``fe_cmd_ready`` high after
+              partition logic in reset at       the clear, about 264 edges
+              edge 4
 reg_rst_n     AXI4-Lite ready, valid and        register domain released two
 alone         ``irq`` low at the next reg_clk   reg_clk edges after the port;
               edge (4 or 5)                     first transfer by edge 12
@@ -154,8 +178,8 @@ both          as above; reg_clk stops after     toggle restarts after edge 3,
 ============  ================================  ==============================
 
 The minimum reset length is 16 clk cycles for each reset, alone or together.
-It covers the synchroniser (3 cycles), the early port quieting and the
-partition boundary register (2 cycles), the link registers and receive
+It covers the synchroniser (3 cycles), the early port quieting, which takes
+the edge of the partition boundary register (1 cycle), the link registers and receive
 buffers (2 cycles), and the reg_clk edge that quiets the AXI4-Lite port
 before the toggle stops (up to 2 cycles), with margin. The bench applies
 every reset at exactly this length.
@@ -220,6 +244,13 @@ Range message, the range walker (at most every other cycle), a parked retry,
 a new lookup. Fills and snoops keep priority, so a full pending table can
 never block its own release.
 
+A snoop that is refused at A holds new lookups and parked retries out of A
+from the next cycle until it enters, so that the responses ahead of it drain.
+With ``l2_rsp_ready`` high it therefore enters at most 5 cycles after it
+reaches A. Fills and their waiting lookups keep priority and add their own
+cycles, and so do a missing response credit, a queued GrantAck and, for a
+Flush, a busy line buffer or tracker.
+
 3.3 Hazards
 -----------
 
@@ -250,7 +281,18 @@ frees, and then looks up again (it then finds the line in S and sends GetM).
 
 A miss that finds no free entry is parked in a two-entry retry buffer (the
 requests in A and T), request ready falls while the buffer is occupied, and
-the parked miss is reissued when an entry frees.
+the parked miss is reissued when an entry frees. A parked lookup has no effect
+until it is reissued. It is not answered, merges no data and leaves the
+pseudo-LRU bits unchanged.
+
+The pending entries send their Gets, memory reads and Puts in round-robin
+order, each kind from the entry after the last one of its kind that was sent,
+so an entry that owes a message waits for at most 15 others of its kind. A
+Get leaves within the first 16 cycles in which the request class can send a
+Get (a request credit, no GrantAck queued and no Put owed), a memory read
+within the first 16 cycles in which the writeback channel register is free
+and no writeback flit is owed, and a Put within the first 16 cycles in which
+the request class can send.
 
 The directory keeps a line's transaction open from the grant until GrantAck
 arrives, and sends no snoop for that line to any slice in that time.
@@ -308,10 +350,20 @@ transferred, so no response with old data leaves after the acknowledgment.
 An evicted line is tracked by the pending entry of the fill that evicted it,
 so tracking never runs out and every granted miss sends its memory read at
 once. A line in M is copied to one of two line buffers, which free once both
-writeback flits are accepted. PutS is sent at once and PutM after the
-writeback completion. A lookup to the line is held until the Put is sent and
-the fill's own lookups are answered, so a later GetS or GetM for the line
-always follows the Put on the request class. Flush and walk writebacks use
+writeback flits are accepted. A slice gives up a copy only after every
+response that it produced while it held the copy has been transferred, as a
+snoop's acknowledgment does (section 3.5), so that no response of the old
+copy leaves after the directory has let another slice write the line. A Put
+is therefore sent only after every lookup response that was queued or in
+stage D when the fill evicted the line has been transferred. PutS is then
+sent at once and PutM after the writeback completion. A fill does not start
+until the responses counted at the last eviction have been transferred, and
+no Get is sent while a Put waits for them, so a Put waits for
+``l2_rsp_ready`` alone. A lookup to the line is held until the Put is sent
+and the fill's own lookups are answered, so a later GetS or GetM for the line
+always follows the Put on the request class. A lookup that finds the line's
+eviction in stage T is parked (section 3.4), even when a later fill has
+installed the line again. Flush and walk writebacks use
 four trackers of their own. The writeback index is the lowest with no
 completion outstanding.
 
@@ -328,11 +380,14 @@ On a Range message the slice:
 3. walks all 128 sets, at most one set every other cycle, and for each way in
    the range writes the line back if it is in M and the command is a flush,
    and invalidates it;
-4. waits for the walk's writeback completions, sends RangeAck, and accepts
-   lookups in the range again.
+4. waits until every writeback and eviction still open when the walk ends
+   has completed and every lookup response produced before its last step has
+   been transferred, sends RangeAck, and accepts lookups in the range again.
 
 Lines that the walk invalidates send no PutS or PutM, since the directory
-drops the range's entries itself.
+drops the range's entries itself. The wait of step 2 is bounded, because the
+entries allocated before the Range message send their Gets and memory reads
+within the bounds of section 3.4 whatever the later misses.
 
 4 Directory partition
 =====================
