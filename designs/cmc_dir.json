@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=inval",
       "+test=coherence",
+      "+test=coherence +seed=8",
       "+test=transitions",
       "+test=backpressure",
       "+test=axi",
@@ -76,7 +77,8 @@
       "+test=hazards",
       "+test=races",
       "+test=reset_l2",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=slice_rules"
     ]
   },
   "spec": "doc/spec.rst",

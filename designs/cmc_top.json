@@ -84,7 +84,8 @@
       "+test=hazards",
       "+test=races",
       "+test=reset_l2",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=slice_rules"
     ]
   },
   "spec": "doc/spec.rst",

@@ -76,7 +76,7 @@ def main():
     design_files = design["files"]
     if args.patch:
         design_files = patched_sources(design_files, args.patch, out)
-    files = design_files + models + bench["files"] + args.bench_file
+    files = design_files + models + bench["files"] + [name for name in args.bench_file if name not in bench["files"]]
     command = ["verilator", "--binary", "--timing", "-j", THREADS, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "-Mdir", str(out / "obj"), "-o", "bench"]
     command += [f"+incdir+{ROOT / folder}" for folder in bench.get("inc", []) + design.get("inc", [])]

@@ -11,9 +11,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-PLUSARGS = ["+test=workload", "+test=inval", "+test=coherence", "+test=transitions", "+test=backpressure",
-            "+test=axi", "+test=resets", "+test=hazards", "+test=races", "+test=reset_l2",
-            "+test=protocol"]
+PLUSARGS = ["+test=workload", "+test=inval", "+test=coherence", "+test=coherence +seed=8", "+test=transitions",
+            "+test=backpressure", "+test=axi", "+test=resets", "+test=hazards", "+test=races", "+test=reset_l2",
+            "+test=protocol", "+test=slice_rules"]
 
 
 def sources(pattern, first=()):
@@ -27,7 +27,9 @@ def main():
     slice_files = sources("rtl/slice/*.sv", ["rtl/slice/cmc_slice_pkg.sv"])
     dir_files = sources("rtl/dir/*.sv", ["rtl/dir/cmc_dir_pkg.sv"])
     top_files = sources("rtl/top/*.sv")
-    bench = ["model/cmc_ref_pkg.sv"] + sources("tb/*.sv", ["tb/cmc_tb_pkg.sv"])
+    # The counter preload bench reaches into the design, so it is built on its own
+    bench = ["model/cmc_ref_pkg.sv"] + [name for name in sources("tb/*.sv", ["tb/cmc_tb_pkg.sv"])
+                                        if name != "tb/cmc_counter_tb.sv"]
     clock = [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}]
     sram = ["fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32"]
 
