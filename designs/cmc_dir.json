@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=inval",
       "+test=coherence",
-      "+test=coherence +seed=8",
+      "+test=coherence +seed=8 +then=slice_rules",
       "+test=transitions",
       "+test=backpressure",
       "+test=axi",
@@ -77,8 +77,7 @@
       "+test=hazards",
       "+test=races",
       "+test=reset_l2",
-      "+test=protocol",
-      "+test=slice_rules"
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

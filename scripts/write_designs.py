@@ -11,9 +11,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-PLUSARGS = ["+test=workload", "+test=inval", "+test=coherence", "+test=coherence +seed=8", "+test=transitions",
-            "+test=backpressure", "+test=axi", "+test=resets", "+test=hazards", "+test=races", "+test=reset_l2",
-            "+test=protocol", "+test=slice_rules"]
+# The sign-off bench takes twelve runs at most, so the slice rules follow the
+# coherence regression at seed 8 in one run
+PLUSARGS = ["+test=workload", "+test=inval", "+test=coherence", "+test=coherence +seed=8 +then=slice_rules",
+            "+test=transitions", "+test=backpressure", "+test=axi", "+test=resets", "+test=hazards", "+test=races",
+            "+test=reset_l2", "+test=protocol"]
 
 
 def sources(pattern, first=()):
