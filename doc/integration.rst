@@ -636,3 +636,15 @@ reason.
     in every build so far (runs/top_repeat.rst). The result still rests on
     the OpenROAD binary and its environment, so a new OpenROAD build can
     give another top.
+13. A slice takes one lookup per cycle for read hits alone. Writes that
+    hit in M are taken at one every two cycles, since each is a
+    read-modify-write of a data half pair, and a stream with one miss in
+    eight at 727 lookups per 1,000 cycles, since each fill takes slots at
+    stage A. The requirements ask for one lookup per cycle.
+14. The directory serves one request per cycle only while the requests
+    alternate between its two bank groups. Lines at random over both
+    groups are served at 948 to 985 requests per 1,000 cycles and lines of
+    one group at 800, since each request needs five accesses of the four
+    single-port banks of its group (specification section 4.1). The
+    requirements ask for one request per cycle. The figures come from the
+    bench's rates run (tb/README.rst section 3).

@@ -414,7 +414,8 @@ drain. Requests whose groups alternate are served at one per cycle (1,000
 per 1,000 cycles) while each slice finishes a fill every 4 cycles and
 returns GrantAck within about 22 cycles of its grant, which is what the
 32-entry transaction table allows. Lines at random over both groups are
-served at 955 to 970 requests per 1,000 cycles. Traffic confined to one
+served at 948 to 985 requests per 1,000 cycles (the bench's rates run, seeds
+0 to 5). Traffic confined to one
 group is served at four requests in five cycles at worst (800 per 1,000
 cycles). That rate is a hard limit, since each request needs five accesses of
 four single-port banks. The group travels with the request as a bit from
