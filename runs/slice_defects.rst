@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. slice_defects.rst: five slice defects, their tests and their mends
+.. ===========================================================================
+
+==========================================
+Slice defects after release 1.0.1
+==========================================
+
+1 Defects and tests
+===================
+
+Simulation of ``cmc_top`` through its ports against the interface document
+showed five defects in the slice of release 1.0.1. Each has a run of its own
+in the top testbench (tb/README.rst section 3), written from the documents,
+and the five run together as ``slice_rules``. On the RTL of release 1.0.1
+(commit 832eb93) every one fails. The lines below are shortened.
+
+=================  ==============================================================
+Run                BENCH FAIL on the RTL before the mends
+=================  ==============================================================
+one_response       cycle 572: slice 1: second response with id 32 (write bit 1),
+                   accepted in cycle 477 and answered in cycle 497 (interface
+                   3.2)
+read_after_write   cycle 534: slice 1 read of line 100003d: tile 34 is 0
+                   without slice 3's write, whose response was transferred in
+                   cycle 472 (interface 5.2); parts 1 and 2 (flush,
+                   invalidate): cycle 2368, tile 5
+snoop_admission    cycle 1376: slice 3's write of x accepted in cycle 375 has
+                   no response after 1000 cycles while slice 1 reads a hit on
+                   every cycle; parts 1 to 3 likewise
+miss_service       cycle 1297: slice 0's read accepted in cycle 296 has no
+                   response after 1000 cycles (the longest wait was 5,984);
+                   part 1: cycle 10583, the flush has no done after 10,000
+                   cycles
+reset_ports        cycle 531: slice 0 req_ready 1, fill_ready 1, wb_valid 1 in
+                   the cycle after edge 3 of a core reset (specification 2.3)
+=================  ==============================================================
+
+Two of the new checks hold for every run: a read's response transferred
+after another slice's write response to its line holds that write, and a
+second response to an id names the lookup that it already answered. The
+eleven runs of release 1.0.1 pass with them on its RTL, with their cycle
+counts unchanged. The random part of one_response (crowded sets, pending
+tables full) did not show the double answer on the old RTL in eight
+configurations of up to 20,000 cycles, so only its directed part catches
+that defect.
+
+2 Causes and mends
+==================
+
+========  =====================================================================
+Commit    Mend
+========  =====================================================================
+4b27f66   ``respond_hit`` also needs no eviction match in T, since a hit parks
+          only on that compare. A lookup that parks is neither answered nor
+          merged and leaves the pseudo-LRU bits alone. The other paths that
+          answer or merge (allocation, replay, chain forward) could not
+          coincide with a park.
+f3e8fc2   Two 3-bit counters take the responses queued or in D when a fill's
+          eviction or a walk step holds T, and count each transfer off. A Put
+          waits for the eviction count and RangeAck for the walk count. Fills
+          wait for the eviction count too, so a run of evictions cannot keep
+          a Put waiting, and the Put then waits for ``l2_rsp_ready`` alone.
+5cf85da   A snoop refused at A sets a register that holds new lookups and
+          retries out of A until it enters. With ``l2_rsp_ready`` high it
+          entered within 5 cycles under a hit on every cycle.
+c67b881   The Get, the memory read and the Put each pick round-robin from the
+          entry after the last one sent, with log-depth prefix ORs, so an
+          entry waits for at most 15 others of its kind.
+c572f41   The slice's request-ready, fill-ready, response and writeback
+          registers are cleared from ``rst_n`` at the pin, and the top passes
+          the synchroniser's output to the partitions (one register fewer),
+          so the ports are quiet after edge 3 and the logic enters reset at
+          edge 4.
+========  =====================================================================
+
+The new logic adds one flop-driven term each to ``lookup_go``, ``fill_go``
+and ``respond_hit``, 48 flops for the three round-robin masks and about ten
+for the counters. In the slice, ``rst_n`` now reaches about 45 flops through
+one or two gates within the 30% of the period that its budget leaves inside.
+The layouts of section 3 show what this costs.
+
+3 Bench on the mended RTL
+=========================
+
+At commit 340aaf3, ``make test`` passed all 12 runs of the run list, the
+eleven of release 1.0.1 with their cycle counts unchanged and ``+test=coherence
++seed=8 +then=slice_rules`` (9.2 s). slice_rules alone passed in 75,617
+cycles, with the longest wait of a miss under sustained misses 205 cycles.
+The sign-off bench takes twelve runs at most, so slice_rules follows the
+coherence regression at seed 8 in one run, with a watchdog of its own.
+
+The rates run, which is not in the run lists, gave the figures below on the
+mended RTL (seed 0; the random directory figure over seeds 0 to 5).
+
+=================================  ==========  ===========
+Figure                             Before      After
+=================================  ==========  ===========
+dir_requests_per_kcycle            1000        1000
+Directory, lines at random         966         948 to 985
+Directory, one bank group          800         800
+lookups_per_kcycle (read hits)     1000        1000
+Writes that hit in M, 48 lines     500         500
+Writes that hit in M, one line     500         500
+lookups_mixed_per_kcycle           731         727
+=================================  ==========  ===========
+
+``make lint`` is clean. ``make reset-xcheck-rtl`` passed on the merged RTL
+for all three levels, and ``make reset-xcheck-bad`` was caught on the RTL of
+commit c572f41.
