@@ -565,53 +565,63 @@ set limit [dict get $targets scan_max_length]
 set sync_pattern [dict get $targets sync_first_stage]
 set listed [dict create]
 set chain_faults 0
-dict for {index chain} $chains {
-  set flops [dict get $chain flops]
-  set length [llength $flops]
-  if {$length != [dict get $chain length] || $length > $limit || $length == 0} {
-    fail scan_chain_length "chain $index has $length flops, limit $limit"
-    incr chain_faults
-  }
-  if {[string match $sync_pattern [lindex $flops end]]} {
-    fail scan_chain_end "chain $index ends on the synchroniser stage [lindex $flops end]"
-    incr chain_faults
-  }
 
-  # Follow the chain in the netlist, from scan_in to scan_out
-  set expected_driver [list port [dict get $chain in]]
-  foreach name $flops {
-    dict set listed $name $index
-    if {![dict exists $scan_flops $name]} {
-      fail scan_chain_netlist "chain $index lists $name, which is no scan flop"
-      incr chain_faults
-      break
-    }
-    set flop [dict get $scan_flops $name]
-    set actual [driver_of [$flop findITerm SI]]
-    if {$actual ne $expected_driver} {
-      fail scan_chain_netlist "chain $index: $name/SI is driven by $actual, expected $expected_driver"
-      incr chain_faults
-      break
-    }
-    set expected_driver [list pin "$name/QN"]
-  }
-  set out_port [$block findBTerm [dict get $chain out]]
-  if {$out_port ne "NULL"} {
-    set net [$out_port getNet]
-    set actual [list none ""]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        set actual [driver_of [$inst findITerm A]]
+# The driver of a scan output port, through its output buffer if it has one
+proc port_driver {port} {
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return [driver_of [$inst findITerm A]]
       }
+      return [list pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
     }
-    if {$actual ne $expected_driver} {
-      fail scan_chain_netlist "chain $index: [dict get $chain out] is driven by $actual, expected $expected_driver"
-      incr chain_faults
-    }
-  } else {
+  }
+  return [list none ""]
+}
+
+# Each chain is traced in the netlist from scan_out back to scan_in. The
+# tree stage reorders the flops within each chain (scan_reorder.tcl) and
+# rewrites the file, so the trace is held to the file's flops as a set.
+dict for {index chain} $chains {
+  set out_port [$block findBTerm [dict get $chain out]]
+  if {$out_port eq "NULL"} {
     fail scan_chain_netlist "chain $index: no port [dict get $chain out]"
     incr chain_faults
+    continue
+  }
+  set traced {}
+  set seen [dict create]
+  set actual [port_driver $out_port]
+  while {[lindex $actual 0] eq "pin" && [llength $traced] <= 2 * $limit} {
+    set name [string range [lindex $actual 1] 0 [expr {[string last / [lindex $actual 1]] - 1}]]
+    if {![dict exists $scan_flops $name] || [dict exists $seen $name]} {
+      break
+    }
+    dict set seen $name 1
+    set traced [linsert $traced 0 $name]
+    set actual [driver_of [[dict get $scan_flops $name] findITerm SI]]
+  }
+  if {$actual ne [list port [dict get $chain in]]} {
+    fail scan_chain_netlist "chain $index: traced back from [dict get $chain out] through [llength $traced] flops to $actual, expected port [dict get $chain in]"
+    incr chain_faults
+    continue
+  }
+  set length [llength $traced]
+  if {$length != [dict get $chain length] || $length > $limit || $length == 0} {
+    fail scan_chain_length "chain $index has $length flops, the file gives [dict get $chain length], limit $limit"
+    incr chain_faults
+  }
+  if {[lsort $traced] ne [lsort [dict get $chain flops]]} {
+    fail scan_chain_netlist "chain $index: the flops traced differ from those that the chain file lists"
+    incr chain_faults
+  }
+  if {[string match $sync_pattern [lindex $traced end]]} {
+    fail scan_chain_end "chain $index ends on the synchroniser stage [lindex $traced end]"
+    incr chain_faults
+  }
+  foreach name $traced {
+    dict set listed $name $index
   }
 }
 set unlisted 0

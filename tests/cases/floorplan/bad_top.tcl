@@ -57,3 +57,19 @@ $port connect [[$block findBTerm {scan_out[4]}] getNet]
 
 # Signal routing allowed up to M8
 dict set settings MAX_ROUTING_LAYER M8
+
+# One flop of chain 21 left out: the next flop's scan input moved to its net
+set flops [dict get $chains 21 flops]
+set skipped [lindex $flops 99]
+set next    [lindex $flops 100]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {$name eq $skipped} {
+    set skipped_inst $inst
+  } elseif {$name eq $next} {
+    set next_inst $inst
+  }
+}
+set scan_input [$next_inst findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$skipped_inst findITerm SI] getNet]
