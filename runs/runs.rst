@@ -64,6 +64,9 @@ fx_1   cmc_top    sign-off    +28.3 ps   0           +11.8 ps  0         0    15
 1.0.1  assembly   flat        +2.0 ps    0           +3.7 ps   -         -    150,974 cells      release_1.0.1.rst
 hb_1   cmc_slice  sign-off    +3.5 ps    0           +1.6 ps   0         0    3,603 um2, 51.2%   hold_recovery.rst
 hb_1   cmc_top    global rt.  +29 ps     -           -         0         -    892 hold buffers   hold_recovery.rst
+sd_1   cmc_slice  global rt.  -9.7 ps    -           -         0         -    -                  slice_defects.rst
+sd_1   cmc_slice  routed      -1.7 ps    -0.002 ns   +5.2 ps   0         0    -                  slice_defects.rst
+sd_1   cmc_dir    routed      -2.7 ps    -0.007 ns   +6.8 ps   0         0    15 slew pins       slice_defects.rst
 =====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -152,6 +155,10 @@ hold repair, and build the top as a trial on release 1.0.1's partition
 views, to global route in the row above (runs/hold_recovery.rst). The
 top's WNS is between registers, since the flow's own report at global
 route also times scan_en paths that sign-off holds by case analysis.
+
+Runs sd_1 build the slice with its five mends and the directory from empty
+work folders with the flow of the hold-buffer recovery, before their
+post-route ECO (runs/slice_defects.rst section 4).
 
 Release 1.0.1 builds every level in a fresh clone with the split flow
 (runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,

@@ -108,3 +108,50 @@ lookups_mixed_per_kcycle           731         727
 ``make lint`` is clean. ``make reset-xcheck-rtl`` passed on the merged RTL
 for all three levels, and ``make reset-xcheck-bad`` was caught on the RTL of
 commit c572f41.
+
+``signoff run signoff/LEVEL.toml -j 3 --only lock,design,bench,coverage,mutants``
+at commit 614d8d2 passed all five groups on every level. The mutants caught
+are given below, with release 1.0.1's in parentheses.
+
+=========  ================  ================  ==================================
+Level      All modules       Control logic     Survivors
+=========  ================  ================  ==================================
+cmc_slice  27 of 30 (28)     19 of 20 (19)     21 (a bit of the Get pick's prefix
+                                               OR), 22, 24, 94
+cmc_dir    29 of 30 (29)     16 of 20 (17)     7, 90, 93, 98, 107
+cmc_top    26 of 30 (26)     18 of 20 (18)     21, 23 (a bit of the Put opcode
+                                               constant), 25, 27, 93, 97
+=========  ================  ================  ==================================
+
+Slice survivor 21 sits in the new round-robin pick. A stuck bit of the
+prefix OR changes the order in which the Gets leave but not their bound, and
+the Get order is not seen at the ports, so no test was added for it.
+
+4 Partition layouts
+===================
+
+The slice (at commit 423f6b8, the mends merged) and the directory (at commit
+832eb93, whose directory RTL and flow inputs are this commit's) were built
+from empty work folders with ``make slice-views`` (4 threads) and ``make
+dir-views`` (8 threads) side by side, while bench builds and the sign-off
+groups above shared the machine. Detailed routing took 160 minutes on the
+slice and 217 on the directory, against 70 and 96 in earlier builds, with
+violations stuck at 8 and 9 for several late iterations before they
+cleared.
+
+The slice's global route read -9.73 ps at SS on a new path, from ``rst_n``
+through two buffers, an OR3 and a buffer split to the writeback unit's
+registers, which now take their reset from the pin (commit c572f41). Every
+cell on it was SLVT already, so the final stage's Vt swap left the routed
+-1.7 ps::
+
+    eco_route: before   slow  setup WNS     -1.7 ps, TNS      -1.8 ps, hold    32.7 ps
+    eco_vt_swap: round 1, 2 failing endpoints, 0 cells to SLVT
+
+The post-route ECO (flow/common/eco_route.tcl) therefore takes a setup miss
+as a reason for a round too, in which it resizes cells without new buffers.
+On the slice its first round upsized one cell and estimated -0.01 ps.
+
+The directory's post-route ECO read what the build of the same flow on
+release 1.0.1's placement had read: setup -2.7 ps SS, hold +6.8 ps FF and
+15 slew pins, and added 9 cells.

@@ -205,7 +205,14 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       set hold_missed 1
     }
   }
-  set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || $hold_missed}]
+  set setup_missed 0
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -scene $corner -max] < 0} {
+      set setup_missed 1
+    }
+  }
+  set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || $hold_missed
+                     || $setup_missed}]
   if {!$failing} {
     break
   }
@@ -233,6 +240,17 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # is repaired to the flow's margin only in a round that a hold miss began.
   if {$hold_missed} {
     repair_hold_passes $hold_margin $::env(SETUP_SLACK_MARGIN)
+  }
+
+  # --------------------------------------------------------------------------
+  # Setup
+  # --------------------------------------------------------------------------
+  # A path whose cells are all SLVT already is left to sizing, since the
+  # final stage's Vt swap cannot mend it. Cells are only resized, so that no
+  # new cell crowds the routed block.
+  if {$setup_missed} {
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+      -skip_pin_swap -repair_tns 100 -verbose
   }
 
   # --------------------------------------------------------------------------
