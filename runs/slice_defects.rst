@@ -150,7 +150,11 @@ cell on it was SLVT already, so the final stage's Vt swap left the routed
 
 The post-route ECO (flow/common/eco_route.tcl) therefore takes a setup miss
 as a reason for a round too, in which it resizes cells without new buffers.
-On the slice its first round upsized one cell and estimated -0.01 ps.
+On the slice its first round upsized one cell and estimated -0.01 ps. The
+round's detailed route had not ended when the build was stopped, with 163
+violations after its first pass and 429 in its second, and the directory's
+ECO route was also unfinished, so neither partition has a final database,
+views or a sign-off run from this build, and the top was not started.
 
 The directory's post-route ECO read what the build of the same flow on
 release 1.0.1's placement had read: setup -2.7 ps SS, hold +6.8 ps FF and
