@@ -9,7 +9,7 @@
 # registers. Times in ps.
 set l2_budget           475
 set link_budget_pct     70
-set reset_budget_pct    70
+set reset_budget_pct    60
 set scan_budget_pct     40
 set shift_budget_pct    40
 

@@ -19,9 +19,9 @@ cmc_slice_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/
 cmc_dir_RTL   = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/dir/*.sv))
 
 # Threads of each level's runs, fixed, since results repeat only at a fixed
-# count. The directory takes 8, so that its detailed route ends beside the
-# slice's.
-cmc_slice_THREADS ?= $(FLOW_THREADS)
+# count. The slice takes 6 and the directory 8, so that both detailed routes
+# run side by side on 15 cores and end near each other.
+cmc_slice_THREADS ?= 6
 cmc_dir_THREADS   ?= 8
 
 # The directory's own synthesis and tree-stage hooks
