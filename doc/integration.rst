@@ -376,8 +376,10 @@ crossing would make it 7.
 
 The command and done ports of the directory are registered in the top at
 both ends, so each side gets half the period (555.5 ps). The partitions'
-``rst_n`` comes from the top's synchroniser and has 70% outside, which
-leaves 30% to spread it inside the partition. The scan ports get 40%, as
+``rst_n`` comes from the top's synchroniser. The directory registers it
+at its boundary and gives 70% of the period to the outside; the slice
+clears its L2 port registers from it through two gates and gives 60%
+(666.7 ps) to the outside, keeping 444.4 ps inside. The scan ports get 40%, as
 the top's.
 
 8 Resets

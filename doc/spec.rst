@@ -682,8 +682,11 @@ slice ``l2_``  475 ps       the top's 445 ps and 30 ps of top wire, plus
 link           70%          30% of the period inside each partition and 40%
                             (444 ps) for the top's wire
 dir cmd, done  50%          registered in the top at both ends
-rst_n          70%          driven by the top's synchroniser, with 30% left
-                            to spread it inside the partition
+dir rst_n      70%          driven by the top's synchroniser; the directory
+                            registers it at its boundary
+slice rst_n    60%          driven by the top's synchroniser; the slice clears
+                            its L2 port registers from it through two gates,
+                            so it keeps 40% (444 ps) inside
 scan, shift    40%          as the top's ports in shift and capture
 =============  ===========  ================================================
 

@@ -8,12 +8,19 @@ modes     = ["func"]
 input_ns  = [0.0, 0.475]
 output_ns = [0.0, 0.475]
 
-# Links to the directory and the reset: 70% of the period outside
+# Links to the directory: 70% of the period outside
 [[timing.port]]
-name       = ["up_*", "down_*", "rst_n"]
+name       = ["up_*", "down_*"]
 modes      = ["func"]
 input_pct  = [0, 70]
 output_pct = [0, 70]
+
+# Reset: 60% outside, since the slice clears its L2 port registers from
+# rst_n at the pin, through two gates
+[[timing.port]]
+name       = ["rst_n"]
+modes      = ["func"]
+input_pct  = [0, 60]
 
 # Scan ports, and every port in shift mode
 [[timing.port]]
