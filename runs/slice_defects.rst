@@ -127,6 +127,12 @@ Slice survivor 21 sits in the new round-robin pick. A stuck bit of the
 prefix OR changes the order in which the Gets leave but not their bound, and
 the Get order is not seen at the ports, so no test was added for it.
 
+That reading was wrong. The stuck bit is in the wrap to the lowest owed
+entry, where it puts entry 15 and one of entries 7 to 10 into one Get and
+loses the other entry's Get, so that miss is never answered. No run reached
+that state. Races entry 21 of the top testbench reaches it and kills the
+mutant (tb/README.rst section 7.1).
+
 4 Partition layouts
 ===================
 
