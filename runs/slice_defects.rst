@@ -123,15 +123,12 @@ cmc_top    26 of 30 (26)     18 of 20 (18)     21, 23 (a bit of the Put opcode
                                                constant), 25, 27, 93, 97
 =========  ================  ================  ==================================
 
-Slice survivor 21 sits in the new round-robin pick. A stuck bit of the
-prefix OR changes the order in which the Gets leave but not their bound, and
-the Get order is not seen at the ports, so no test was added for it.
-
-That reading was wrong. The stuck bit is in the wrap to the lowest owed
-entry, where it puts entry 15 and one of entries 7 to 10 into one Get and
-loses the other entry's Get, so that miss is never answered. No run reached
-that state. Races entry 21 of the top testbench reaches it and kills the
-mutant (tb/README.rst section 7.1).
+Slice survivor 21 sits in the new Get pick's wrap to the lowest owed entry.
+It puts entry 15 and one of entries 7 to 10 into one Get and loses the other
+entry's Get, so that miss is never answered. No run of this draw reached
+that state. Races entry 21 of the top testbench, added after it, reaches it
+and kills the mutant (tb/README.rst section 7.1), and the slice's draw then
+caught 28 of 30.
 
 4 Partition layouts
 ===================
