@@ -16,23 +16,23 @@ cmc_dir,setup_slack_ns,0.002027
 cmc_dir,synth_cells,28059
 cmc_dir,timed_endpoints,19652
 cmc_dir,wire_length_um,282177
-cmc_slice,bench_cycles,9268
+cmc_slice,bench_cycles,9227
 cmc_slice,bench_dir_requests_per_kcycle,1000
 cmc_slice,bench_inval_round_trip_cycles,6
-cmc_slice,bench_lookups_mixed_per_kcycle,728
+cmc_slice,bench_lookups_mixed_per_kcycle,730
 cmc_slice,bench_lookups_per_kcycle,1000
-cmc_slice,cell_area_um2,3696.9
+cmc_slice,cell_area_um2,3596.2
 cmc_slice,core_area_um2,13924.4
 cmc_slice,die_area_um2,14453
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,2
-cmc_slice,hold_slack_ns,0.007127
+cmc_slice,hold_slack_ns,0.006124
 cmc_slice,period_ns,1.111
-cmc_slice,power_mw,31.7239
-cmc_slice,setup_slack_ns,0.025194
-cmc_slice,synth_cells,23014
-cmc_slice,timed_endpoints,18238
-cmc_slice,wire_length_um,198751
+cmc_slice,power_mw,31.8863
+cmc_slice,setup_slack_ns,0.006142
+cmc_slice,synth_cells,22530
+cmc_slice,timed_endpoints,18462
+cmc_slice,wire_length_um,199141
 cmc_top,bench_cycles,9268
 cmc_top,bench_dir_requests_per_kcycle,1000
 cmc_top,bench_inval_round_trip_cycles,6
