@@ -20,7 +20,8 @@ bench-counters:
 # Each case is a patch applied to a scratch copy of the RTL, the run that must
 # fail on it and the text of the failure. rtl/ itself is never changed.
 BENCH_BAD_CASES := owed_load_inverted tracker_1_released_early entry_19_snoops_kept get_wrap_bit_15 \
-                   toggle_stops_high register_release_late done_event_cleared issue_count_bit_11_stuck
+                   drain_group_entry_2 toggle_stops_high register_release_late done_event_cleared \
+                   issue_count_bit_11_stuck
 
 owed_load_inverted_PATCH       := tests/cases/mutants/owed_load_inverted.patch
 owed_load_inverted_RUN         := +test=races +race_case=16
@@ -37,6 +38,10 @@ entry_19_snoops_kept_TEXT      := unexpected acknowledgment from slice
 get_wrap_bit_15_PATCH          := tests/cases/mutants/get_wrap_bit_15.patch
 get_wrap_bit_15_RUN            := +test=races +race_case=21
 get_wrap_bit_15_TEXT           := miss beside pending entry 15
+
+drain_group_entry_2_PATCH      := tests/cases/mutants/drain_group_entry_2.patch
+drain_group_entry_2_RUN        := +test=hazards
+drain_group_entry_2_TEXT       := before this read's (interface 5.2)
 
 toggle_stops_high_PATCH        := tests/cases/reset/toggle_stops_high.patch
 toggle_stops_high_RUN          := +test=resets
