@@ -119,8 +119,8 @@ Level      All modules       Control logic     Survivors
 cmc_slice  27 of 30 (28)     19 of 20 (19)     21 (a bit of the Get pick's prefix
                                                OR), 22, 24, 94
 cmc_dir    29 of 30 (29)     16 of 20 (17)     7, 90, 93, 98, 107
-cmc_top    26 of 30 (26)     18 of 20 (18)     21, 23 (a bit of the Put opcode
-                                               constant), 25, 27, 93, 97
+cmc_top    26 of 30 (26)     18 of 20 (18)     21, 23 (a bit of the Put's
+                                               pending field), 25, 27, 93, 97
 =========  ================  ================  ==================================
 
 Slice survivor 21 sits in the new Get pick's wrap to the lowest owed entry.
@@ -129,6 +129,16 @@ entry's Get, so that miss is never answered. No run of this draw reached
 that state. Races entry 21 of the top testbench, added after it, reaches it
 and kills the mutant (tb/README.rst section 7.1), and the slice's draw then
 caught 28 of 30.
+
+Directory survivor 98 drains write-buffer entry 2 into bank group 0
+whatever its set's group, so a set of group 1 that passes through that
+entry loses its update and the neighbouring set of group 0 takes it. Entry 2
+is used only under a stream to one bank group, which the hazards run had on
+group 0 alone. The hazards run now repeats its stream and checks on sets of
+group 1, and the directory's draw then caught 17 of 20 in control logic.
+Top survivors 25 and 27 are the faults that tb/README.rst section 7.1
+answers as top 24 and 26 of the earlier draw, and the top's draw gave the
+same figures before and after the new stream.
 
 4 Partition layouts
 ===================
