@@ -172,3 +172,50 @@ views or a sign-off run from this build, and the top was not started.
 The directory's post-route ECO read what the build of the same flow on
 release 1.0.1's placement had read: setup -2.7 ps SS, hold +6.8 ps FF and
 15 slew pins, and added 9 cells.
+
+5 Partition layouts with the slice's reset budget
+=================================================
+
+The slice's ``rst_n`` now has 60% of the period outside and 40% (444.4 ps)
+inside (commit bb8ba6c), since it reaches about 45 port registers through
+two gates (section 4). The directory registers ``rst_n`` at its boundary and
+keeps 70% outside. Both partitions were built again from empty work folders
+on a new machine, side by side, the slice with ``make slice-views`` at 6
+threads and the directory with ``make dir-views`` at 8 (runs sd_2). The
+figures below are the flow's own, with its extraction, unless sign-off is
+named.
+
+===========================  ====================  ====================
+Figure                       cmc_slice             cmc_dir
+===========================  ====================  ====================
+Synthesised cells            22,530 (23,014)       DIR_SYNTH
+Global route, setup SS       +0.70 ps              +1.28 ps
+Detailed route               106 min, 8 passes     207 min, 9 passes
+Routed, setup SS / hold FF   +6.6 / +6.1 ps        -2.7 / +6.8 ps
+Post-route ECO               no round              DIR_ECO
+===========================  ====================  ====================
+
+The slice's synthesis count is given with release 1.0.1's in parentheses.
+The reset path to the writeback registers no longer limits the slice. Its
+global route repaired 13 endpoints from -14.6 ps, on the tag SRAM's read
+through compare and state decode to a pending entry's clock-gate enable
+and to the writeback line registers, and the routed slice needed no ECO
+round::
+
+    before   slow  setup WNS      6.6 ps, TNS       0.0 ps, hold    29.2 ps
+    before   fast  setup WNS    145.6 ps, TNS       0.0 ps, hold     6.1 ps
+    before   slew violations 0, capacitance violations 0
+
+The directory's detailed route went from 15,999 violations through 4,080,
+3,275, 411, 156 and 68 to 9, stayed at 9 for two passes and then cleared.
+The violations of the late passes were shorts in two places, among the
+transaction table's gated clock nets near x = 21 to 25 um and y = 59 to 79
+um, and at bank 5's SRAM pins. The slice went from 9,119 through 1,295,
+1,103, 46, 5 and 2 to 0. The directory's post-route ECO read what sd_1's
+had read, and added the same 9 cells::
+
+    before   slow  setup WNS     -2.7 ps, TNS      -6.5 ps, hold    24.3 ps
+    before   fast  setup WNS    165.5 ps, TNS       0.0 ps, hold     6.8 ps
+    before   slew violations 15, capacitance violations 0
+    round 1: 9 cells added, 2 resized
+
