@@ -188,14 +188,14 @@ named.
 ===========================  ====================  ====================
 Figure                       cmc_slice             cmc_dir
 ===========================  ====================  ====================
-Synthesised cells            22,530 (23,014)       DIR_SYNTH
+Synthesised cells            22,530 (23,014)       28,067 in Yosys
 Global route, setup SS       +0.70 ps              +1.28 ps
 Detailed route               106 min, 8 passes     207 min, 9 passes
 Routed, setup SS / hold FF   +6.6 / +6.1 ps        -2.7 / +6.8 ps
-Post-route ECO               no round              DIR_ECO
+Post-route ECO               no round              1 round, 9 cells added
 ===========================  ====================  ====================
 
-The slice's synthesis count is given with release 1.0.1's in parentheses.
+The slice's synthesis count is sign-off's, with release 1.0.1's in parentheses.
 The reset path to the writeback registers no longer limits the slice. Its
 global route repaired 13 endpoints from -14.6 ps, on the tag SRAM's read
 through compare and state decode to a pending entry's clock-gate enable
