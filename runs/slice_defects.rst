@@ -219,3 +219,22 @@ had read, and added the same 9 cells::
     before   slew violations 15, capacitance violations 0
     round 1: 9 cells added, 2 resized
 
+The directory's ECO route went from 953 violations after its first pass to
+553 and 529 in the next two, as the ECO of run 13 had (971, 532, 535 and
+then 22, 3, 1, 1, 0). It was still running when this record was written, so
+the directory has no final database, views or sign-off run from sd_2.
+
+A trial top was placed on the slice's sd_2 views and on directory views
+written from the directory's routed database before its ECO, with its own
+extraction, in a work folder of its own. Its placement report, with ideal
+clocks at SS, gives the top's side of the slice's reset budget. The path
+from the core reset synchroniser to slice 3's ``rst_n`` arrived at
+542.5 ps, 320.3 ps of it on the estimated wire to the slice's pin, against
+773.1 ps required with the view's 211.7 ps of clock insertion and 91.2 ps
+of setup at the pin, so the top keeps 230.6 ps. The trial top's tree
+stage had not ended when this record was written.
+
+Not run on sd_2: the directory's sign-off, the top and its clock report
+(review case C6), flat timing, the reports and the hand-off. The slice's
+netlist and mutant runs were not repeated after the bench changes of
+commits 7f02470 and 9c0f51e.
