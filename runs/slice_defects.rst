@@ -219,9 +219,9 @@ had read, and added the same 9 cells::
     before   slew violations 15, capacitance violations 0
     round 1: 9 cells added, 2 resized
 
-The directory's ECO route went from 953 violations after its first pass to
-553 and 529 in the next two, as the ECO of run 13 had (971, 532, 535 and
-then 22, 3, 1, 1, 0). It was still running when this record was written, so
+The directory's ECO route went from 953 violations after its first pass
+through 553 and 529 to 37 after its fourth, as the ECO of run 13 had gone
+(971, 532, 535, 22, 3, 1, 1, 0). It was still running when this record was written, so
 the directory has no final database, views or sign-off run from sd_2.
 
 A trial top was placed on the slice's sd_2 views and on directory views
