@@ -94,6 +94,12 @@ flow_number_route     = 5
 flow_number_eco       = 5
 flow_number_final     = 6
 
+# Results without a stage number that ORFS makes ahead of a stage, touched
+# before the numbered ones. Synthesis first writes clock_period.txt from the
+# SDC; in a fresh checkout the SDC is newer than that file, and ORFS then ran
+# synthesis again although no input's content had changed.
+flow_first_synth      = clock_period.txt
+
 # A stage that is rebuilt takes every later stage's results with it, since
 # the touch below would otherwise keep them. Synthesis is the exception: the
 # floorplan follows the netlist's content (flow_results_floorplan), so a new
@@ -121,7 +127,8 @@ define flow_stage_checksum
 	  mv $(call flow_work,$(1))/checksums/$(2).new $(call flow_work,$(1))/checksums/$(2); \
 	else \
 	  rm $(call flow_work,$(1))/checksums/$(2).new; \
-	  { for number in $$$$(seq $(flow_number_$(2)) 6); do \
+	  { $(foreach first,$(flow_first_$(2)),ls -d $(call flow_result,$(1))/$(first) 2>/dev/null;) \
+	    for number in $$$$(seq $(flow_number_$(2)) 6); do \
 	      ls -d $(call flow_result,$(1))/$$$${number}_* 2>/dev/null | grep -v '\.gds$$$$'; \
 	    done; \
 	    ls -d $(call flow_result,$(1))/6_*.gds 2>/dev/null; \
