@@ -7,7 +7,7 @@
 REPORT_FLOW    ?= build/flow
 REPORT_OUT     ?= build/reports
 REPORT_THREADS ?= 4
-REPORT_CORNERS ?= slow fast
+REPORT_CORNERS ?= slow typical fast
 REPORT_MODES   ?= func shift capture
 LAYOUT_STAGE   ?= 6_final
 CLOCK_STAGE    ?= 6_final

@@ -2,7 +2,7 @@
 # report_clock.tcl: clock insertion, global skew and SRAM clock arrival
 # ============================================================================
 # Run through the flow's "run" target, one corner a session, with CLOCK_DB
-# and CLOCK_CORNER (slow or fast) in the environment. CLOCK_SPEF names the
+# and CLOCK_CORNER (slow, typical or fast) in the environment. CLOCK_SPEF names the
 # extracted parasitics of a routed database, and CLOCK_PATCH optionally a
 # script that alters the design before it is timed.
 #
@@ -40,8 +40,8 @@ foreach name {CLOCK_DB CLOCK_CORNER} {
 }
 set database $::env(CLOCK_DB)
 set corner   $::env(CLOCK_CORNER)
-if {$corner ni {slow fast}} {
-  stop corner $corner slow|fast
+if {$corner ni {slow typical fast}} {
+  stop corner $corner slow|typical|fast
 }
 if {![file readable $database]} {
   stop database missing $database
