@@ -275,10 +275,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffers in front of a clock pin until it is within half a stage of the
-# target. A buffer that overshoots by more than the pin lacked before it is
-# taken out again.
-proc delay_pin {iterm target cell} {
+# Buffers in front of a clock pin until it is within the tolerance (ps) of
+# the target, half a stage of the cell. A buffer that overshoots by more than
+# the pin lacked before it is taken out again.
+proc delay_pin {iterm target cell {tolerance 12.5}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [box_centre [$iterm getBBox]] x y
   # 4 um below the pin, or above it next to the core's south edge
@@ -289,7 +289,7 @@ proc delay_pin {iterm target cell} {
   set location [list [expr {double($x) / $dbu}] $below]
   set pin [iterm_pin $iterm]
   set count 0
-  while {$count < 12 && [set before [late_arrival $pin]] < $target - 12.5} {
+  while {$count < 16 && [set before [late_arrival $pin]] < $target - $tolerance} {
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
       -buffer_name clkdelay_pin -net_name clk_delay_pin
     estimate_parasitics -placement
@@ -583,49 +583,49 @@ repair_clock_nets -max_wire_length 80
 detailed_placement
 estimate_parasitics -placement
 
-proc partition_arrival {partitions} {
-  set times {}
-  foreach partition $partitions {
-    lassign $partition name root insertion
-    lappend times [expr {[late_arrival [sta::find_pin $name/clk]] + $insertion}]
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+# Each partition's registers are aimed at the top's mean plus an offset of
+# its own at SS, the slowest corner loaded here. From SS to FF the slices'
+# branch, mostly wire, and their own trees shrink less than the top's tree of
+# cells, so a slice's registers moved 15.6 to 23.6 ps later against the
+# top's mean, and the directory, behind a chain of delay buffers, 7.9 ps
+# earlier (trial top on the sd_2 slice views after its tree stage,
+# scripts/report_clock.tcl at SS and FF). Each is aimed at about half its
+# move the other way, so that review case C6's 25 ps holds at SS, TT and FF.
+set ::partition_offsets {cmc_slice -10.0 cmc_dir 4.0}
+
+proc partition_offset {name} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  return [dict get $::partition_offsets $master]
 }
 
-# Slices trimmed to the latest of them
-set latest 0.0
-foreach partition $slices {
-  set latest [expr {max($latest, [late_arrival [sta::find_pin [lindex $partition 0]/clk]])}]
-}
-foreach partition $slices {
-  delay_pin [[$block findInst [lindex $partition 0]] findITerm clk] $latest $cell
-}
-
-# The directory from the branch's root, delayed to meet the slices
-foreach partition $others {
+# A partition's mean register arrival less its offset, in ps
+proc partition_registers {partition} {
   lassign $partition name root insertion
-  set clock_pin [[$block findInst $name] findITerm clk]
-  $clock_pin connect $branch
-  estimate_parasitics -placement
-  delay_pin $clock_pin [expr {[partition_arrival $slices] - $insertion}] $cell
+  return [expr {[late_arrival [sta::find_pin $name/clk]] + $insertion - [partition_offset $name]}]
 }
 
-# Delay stages between the port and the top's root buffer
+# The directory hangs on the branch's root, next to its clock pin
+foreach partition $others {
+  set clock_pin [[$block findInst [lindex $partition 0]] findITerm clk]
+  $clock_pin connect $branch
+}
+estimate_parasitics -placement
+
+# Delay stages between the port and the top's root buffer, until the top's
+# mean is no earlier than the latest partition's aim, so that every
+# partition is then delayed onto its aim
 set stage_input [iterm_pin [$top_root findITerm A]]
 set stages 0
 while {$stages < 16} {
-  set top_mean   [mean_arrival [tree_registers $root 1]]
-  set block_mean [partition_arrival $partitions]
-  set gap [expr {$block_mean - $top_mean}]
-  utl::info FLW 984 [format "post_cts: top registers %.1f ps, partition registers %.1f ps" $top_mean $block_mean]
-  if {$gap <= 0.0 || ($stages > 0 && $gap < $stage_delay / 2.0)} {
+  set top_mean [mean_arrival [tree_registers $root 1]]
+  set latest   [tcl::mathfunc::max {*}[lmap partition $partitions {partition_registers $partition}]]
+  utl::info FLW 984 [format "post_cts: top registers %.1f ps, latest partition aim %.1f ps" $top_mean $latest]
+  if {$latest <= $top_mean} {
     break
   }
-  set before [late_arrival $stage_input]
   insert_buffer -buffer_cell $cell -load_pins [list $stage_input] -location $location \
     -buffer_name clkdelay_$stages -net_name clk_delay_$stages
   estimate_parasitics -placement
-  set stage_delay [expr {[late_arrival $stage_input] - $before}]
   set top_root [[[[$top_root findITerm A] getNet] getFirstOutput] getInst]
   set stage_input [iterm_pin [$top_root findITerm A]]
   incr stages
@@ -697,10 +697,33 @@ foreach entry $delayed {
     {*}$entry]
 }
 
-# Each hung pin's arrival against its target, once every pin has its place
-# and every new buffer a legal site
+# Partitions onto their aims, once the top's tree has every buffer: tree
+# buffers to within half their stage, then a small buffer to within half of
+# its own. Legalising the buffers moves them a few um, so the pins are
+# measured again after it, and a pin that legalisation left more than the
+# fine tolerance early is trimmed once more (a late one stays: delay is only
+# ever added).
+set fine_cell BUFx4_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
+for {set round 0} {$round < 2} {incr round} {
+  set top_mean [mean_arrival [tree_registers $root 1]]
+  foreach partition $partitions {
+    lassign $partition name root_net insertion
+    set clock_pin [[$block findInst $name] findITerm clk]
+    set target [expr {$top_mean + [partition_offset $name] - $insertion}]
+    set coarse [delay_pin $clock_pin $target $cell]
+    set fine   [delay_pin $clock_pin $target $fine_cell 4.0]
+    utl::info FLW 978 [format "post_cts: round %d, %s, aim %+.1f ps, %d + %d delay buffers, registers %+.1f ps from the top's mean" \
+      $round $name [partition_offset $name] $coarse $fine \
+      [expr {[late_arrival [sta::find_pin $name/clk]] + $insertion - $top_mean}]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Each hung pin's arrival against its target, once every pin has its place
+# and every new buffer a legal site
 set top_mean [mean_arrival [tree_registers $root 1]]
 set report [open $::env(REPORTS_DIR)/hung_clock_pins.rpt w]
 puts $report "late rising arrival at the slowest corner loaded, ps"
@@ -724,8 +747,8 @@ foreach entry $hung {
     $name [[$iterm getNet] getName] $insertion $target $arrival [expr {$target - $arrival}]]
 }
 foreach partition $partitions {
-  lassign $partition name root insertion
-  set target  [expr {$top_mean - $insertion}]
+  lassign $partition name root_net insertion
+  set target  [expr {$top_mean + [partition_offset $name] - $insertion}]
   set arrival [late_arrival [sta::find_pin $name/clk]]
   puts $report [format "%-50s %-30s %9.1f %9.1f %9.1f %9.1f" \
     $name/clk [[[$block findITerm $name/clk] getNet] getName] $insertion $target $arrival \
