@@ -50,6 +50,22 @@ top_inputs_route     = flow/cmc_top/pre_grt.tcl flow/common/hold_repair.tcl
 top_inputs_eco       = flow/cmc_top/eco_route.tcl flow/cmc_top/eco_checks.tcl flow/common/hold_repair.tcl
 top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/final_corners.tcl
 
+# ORFS also follows some of the project's files by date (the SDC, the pin
+# and grid scripts), so in a fresh checkout they are newer than every
+# result. Where a stage's inputs kept their content, its results and those
+# of every later stage are touched in the order that ORFS makes them, as
+# for the partitions (flow_partitions.mk), so that a checkout alone does not
+# run the top again. clock_period.txt, which synthesis writes from the SDC
+# first, comes first.
+top_number_synth     = 1
+top_number_floorplan = 2
+top_number_place     = 3
+top_number_cts       = 4
+top_number_route     = 5
+top_number_eco       = 5
+top_number_final     = 6
+top_first_synth      = clock_period.txt
+
 # $(1) stage, $(2) ORFS clean target
 define top_stage_checksum
 	@mkdir -p $(TOP_WORK)/checksums
@@ -58,6 +74,15 @@ define top_stage_checksum
 	@if ! cmp -s $(TOP_WORK)/checksums/$(1).new $(TOP_WORK)/checksums/$(1); then \
 	  echo "cmc_top: inputs of $(1) changed, rebuilding it"; \
 	  $(top_orfs) $(2) >/dev/null; \
+	else \
+	  { $(foreach first,$(top_first_$(1)),ls -d $(TOP_RESULTS)/$(first) 2>/dev/null;) \
+	    for number in $$(seq $(top_number_$(1)) 6); do \
+	      ls -d $(TOP_RESULTS)/$${number}_* 2>/dev/null | grep -v '\.gds$$'; \
+	    done; \
+	    ls -d $(TOP_RESULTS)/6_*.gds 2>/dev/null; \
+	    for number in $$(seq $(top_number_$(1)) 6); do \
+	      ls -d $(TOP_WORK)/logs/asap7/cmc_top/base/$${number}_* 2>/dev/null; \
+	    done; } | while read -r file; do touch -c "$$file"; done; \
 	fi
 	@mv $(TOP_WORK)/checksums/$(1).new $(TOP_WORK)/checksums/$(1)
 endef
