@@ -306,29 +306,36 @@ cmc_dir    late 288.8 / 218.9 / 181.2 ps,              header of
 --------------
 
 The top's tree clocks each partition's pin early by the partition's own
-insertion, read from its final Liberty view, so that the partition's
-registers and the top's registers meet within 25 ps at every corner. In
-run 7 the top's registers stood at 485.6 ps against the partitions'
-486.2 ps at SS. The top's clock-tree step reports each partition's
-insertion and the pin arrival that it gives the partition in
-hung_clock_pins.rpt. The tree of release 1.0.1, which equals release 1.0's
-and run 14's there, gave the figures below at SS
-(late rising arrival).
+insertion, the mean late arrival at its registers that its Liberty view
+gives in a comment, so that the partition's registers and the top's
+registers meet within 25 ps at every corner (review case C6). The
+partitions take a branch of their own from the clock port. Delay stages
+ahead of the top's tree bring the top's mean past the latest partition, and
+each partition's pin is then delayed onto an aim of its own at SS: 10 ps
+before the top's mean for a slice and 4 ps after it for the directory. From
+SS to FF a slice's registers move later against the top's, since its
+branch is mostly wire and its tree shrinks less than the top's cells, while
+the directory, behind a chain of delay buffers, moves slightly earlier. The
+aims put each partition near the middle of its span across the corners.
 
-=========  ==========  ==========  ==========  ============
-Pin        Insertion   Target      Arrival     Before target
-=========  ==========  ==========  ==========  ============
-u_slice0   253.0 ps    247.8 ps    235.6 ps    12.2 ps
-u_slice1   253.0 ps    247.8 ps    247.9 ps    -0.1 ps
-u_slice2   253.0 ps    247.8 ps    246.9 ps    1.0 ps
-u_slice3   253.0 ps    247.8 ps    234.4 ps    13.4 ps
-u_dir      266.8 ps    234.1 ps    234.1 ps    0.0 ps
-u_sensor   0           480.9 ps    480.9 ps    -0.1 ps
-=========  ==========  ==========  ==========  ============
+The routed top on the current partitions has not been built. The figures
+below are the tree stage of a trial top on the slice's sd_2 views and the
+directory's views from before its post-route ECO, with estimated
+parasitics (``scripts/report_clock.tcl`` on 4_cts): each partition's
+registers against the top's mean, late rising arrival.
 
-The target is the mean arrival at the top's own registers of the pin's
-clock less the partition's insertion, the midpoint of its view's shortest
-and longest clock-tree path. Because the two trees align, a
+=========  ==========  ==========  ==========
+Partition  SS          TT          FF
+=========  ==========  ==========  ==========
+u_slice0   -3.0 ps     +12.2 ps    +20.5 ps
+u_slice1   -15.6 ps    +0.9 ps     +9.7 ps
+u_slice2   -16.7 ps    -0.1 ps     +8.7 ps
+u_slice3   -4.2 ps     +11.1 ps    +19.4 ps
+u_dir      -0.1 ps     +0.9 ps     +1.7 ps
+=========  ==========  ==========  ==========
+
+The top's clock report (``make report-clock-top``) holds every partition
+within 25 ps at SS, TT and FF on the routed top. Because the two trees align, a
 budget of the top carries over to the partition with only the top's wire
 and its residual skew added.
 

@@ -722,8 +722,13 @@ endpoint, so no further margin is kept for it (runs/hold_recovery.rst).
 The top's tree clocks each partition early by that partition's own insertion
 delay, the mean late arrival at its registers, which its Liberty views give
 in a comment, so that the partitions' registers align with the top's within
-25 ps (review case C6). The branch to the partitions is legalised before it
-is timed, since its long wires cross the directory. The top's own clk registers are
+25 ps at every corner (review case C6). The branch to the partitions is
+legalised before it is timed, since its long wires cross the directory.
+Delay stages ahead of the top's tree bring its mean past the latest
+partition, and each partition's pin is then delayed onto an aim at SS: 10 ps
+before the top's mean for a slice, whose wire-borne branch moves it later
+against the top at FF, and 4 ps after it for the directory (integration
+datasheet section 7.2). The top's own clk registers are
 clocked through four branches. Each branch is a root buffer at the centre of
 its group, behind which the tree builder builds a subtree of its own, and the
 main tree carries only the branch roots and the clock gates. The branches
