@@ -1,21 +1,21 @@
 name,figure,value
-cmc_dir,bench_cycles,9268
+cmc_dir,bench_cycles,9227
 cmc_dir,bench_dir_requests_per_kcycle,1000
 cmc_dir,bench_inval_round_trip_cycles,6
-cmc_dir,bench_lookups_mixed_per_kcycle,728
+cmc_dir,bench_lookups_mixed_per_kcycle,730
 cmc_dir,bench_lookups_per_kcycle,1000
-cmc_dir,cell_area_um2,4621.25
+cmc_dir,cell_area_um2,4544.97
 cmc_dir,core_area_um2,13921.6
 cmc_dir,die_area_um2,14436
 cmc_dir,excepted_endpoints,0
 cmc_dir,exceptions,2
-cmc_dir,hold_slack_ns,0.003469
+cmc_dir,hold_slack_ns,0.009398
 cmc_dir,period_ns,1.111
-cmc_dir,power_mw,37.2282
-cmc_dir,setup_slack_ns,0.002027
+cmc_dir,power_mw,37.2
+cmc_dir,setup_slack_ns,0.001379
 cmc_dir,synth_cells,28059
 cmc_dir,timed_endpoints,19652
-cmc_dir,wire_length_um,282177
+cmc_dir,wire_length_um,280681
 cmc_slice,bench_cycles,9227
 cmc_slice,bench_dir_requests_per_kcycle,1000
 cmc_slice,bench_inval_round_trip_cycles,6
