@@ -71,6 +71,7 @@ sd_2   cmc_slice  global rt.  +0.7 ps    0           -         0         -    - 
 sd_2   cmc_slice  sign-off    +6.1 ps    0           +6.1 ps   0         0    3,596 um2, 51.6%   slice_defects.rst
 sd_2   cmc_dir    global rt.  +1.3 ps    0           -         0         -    -                  slice_defects.rst
 sd_2   cmc_dir    routed      -2.7 ps    -0.007 ns   +6.8 ps   0         0    15 slew pins       slice_defects.rst
+sd_2   cmc_dir    sign-off    +1.4 ps    0           +9.4 ps   0         0    4,545 um2, 53.4%   slice_defects.rst
 =====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -167,8 +168,9 @@ post-route ECO (runs/slice_defects.rst section 4).
 Runs sd_2 build them again from empty work folders with the slice's reset
 budget at 60% outside (runs/slice_defects.rst section 5). The slice's
 sign-off row is ``signoff run signoff/cmc_slice.toml --release`` at commit
-c417906, and the directory's routed row is its post-route ECO's first
-reading.
+c417906, the directory's routed row is its post-route ECO's first
+reading, and its sign-off row is ``signoff run signoff/cmc_dir.toml
+--record`` at commit 431ca65, after the ECO.
 
 Release 1.0.1 builds every level in a fresh clone with the split flow
 (runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,
@@ -178,6 +180,5 @@ picture (flow/cmc_top/picture.tcl on the release's 6_final).
 
 The pictures in runs/pictures are drawn from the placed databases of run 5
 by ``make slice-picture``, ``make dir-picture`` and ``make top-picture``.
-cmc_slice_routed.png is the picture that the flow's final report writes
-for the routed slice of sd_2, and cmc_dir_routed.png the one it wrote for
-the routed directory of run 13.
+cmc_slice_routed.png and cmc_dir_routed.png are the pictures that the
+flow's final report wrote for the routed slice and directory of sd_2.

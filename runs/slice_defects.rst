@@ -193,6 +193,8 @@ Global route, setup SS       +0.70 ps              +1.28 ps
 Detailed route               106 min, 8 passes     207 min, 9 passes
 Routed, setup SS / hold FF   +6.6 / +6.1 ps        -2.7 / +6.8 ps
 Post-route ECO               no round              1 round, 9 cells added
+ECO route                    -                     193 min, 7 passes
+After the ECO, setup / hold  -                     +1.4 / +7.6 ps
 ===========================  ====================  ====================
 
 The slice's synthesis count is sign-off's, with release 1.0.1's in parentheses.
@@ -220,9 +222,20 @@ had read, and added the same 9 cells::
     round 1: 9 cells added, 2 resized
 
 The directory's ECO route went from 953 violations after its first pass
-through 553 and 529 to 37 after its fourth, as the ECO of run 13 had gone
-(971, 532, 535, 22, 3, 1, 1, 0). It was still running when this record was written, so
-the directory has no final database, views or sign-off run from sd_2.
+through 553, 529, 37, 13 and 13 to 0 after its seventh, in 193 minutes
+(run 13's ECO had gone 971, 532, 535, 22, 3, 1, 1, 0 in 46 minutes). The
+late passes were the router's stubborn-tile passes, of 20 to 55 minutes
+each. A first attempt was stopped at 37 violations when the session that
+ran it ended, and the ECO stage ran again from the routed database. After
+its round::
+
+    round1   slow  setup WNS      1.4 ps, TNS       0.0 ps, hold    24.4 ps
+    round1   fast  setup WNS    165.3 ps, TNS       0.0 ps, hold     7.6 ps
+    round1   slew violations 0, capacitance violations 0
+
+The final stage swapped no cell to SLVT, and its report reads +1.4 ps
+setup at SS. runs/pictures/cmc_dir_routed.png is the picture that the
+final report wrote for it.
 
 A trial top was placed on the slice's sd_2 views and on directory views
 written from the directory's routed database before its ECO, with its own
@@ -231,10 +244,46 @@ clocks at SS, gives the top's side of the slice's reset budget. The path
 from the core reset synchroniser to slice 3's ``rst_n`` arrived at
 542.5 ps, 320.3 ps of it on the estimated wire to the slice's pin, against
 773.1 ps required with the view's 211.7 ps of clock insertion and 91.2 ps
-of setup at the pin, so the top keeps 230.6 ps. The trial top's tree
-stage had not ended when this record was written.
+of setup at the pin, so the top keeps 230.6 ps.
 
-Not run on sd_2: the directory's sign-off, the top and its clock report
-(review case C6), flat timing, the reports and the hand-off. The slice's
-netlist and mutant runs were not repeated after the bench changes of
-commits 7f02470 and 9c0f51e.
+The same trial top's tree stage, run on to 4_cts, shows why the partitions
+missed review case C6 (``make report-clock-top`` with CLOCK_STAGE=4_cts,
+estimated parasitics). The tree aligned the partitions at SS to the
+slices' mean, and its delay stages ahead of the top's tree stopped with
+the partitions 13.5 ps after the top's mean. The directory's pin took one
+delay buffer too many and stood 23 ps after the slices. From SS to FF the
+slices' registers moved 15.6 to 23.6 ps later against the top's, since
+their branch is mostly wire, and the directory's 7.9 ps earlier. The
+tree stage read u_dir +26.3 ps at SS and u_slice1 +25.4 ps at FF. The top's
+tree now brings the top's mean past the latest partition and delays each
+partition's pin onto an aim of its own, 10 ps before the top's mean for a
+slice and 4 ps after it for the directory, and trims it again after
+legalisation (commit 158a33b). The same trial, run again from placement:
+
+=========  ==========  ==========  ==========
+Partition  SS          TT          FF
+=========  ==========  ==========  ==========
+u_slice0   -3.0 ps     +12.2 ps    +20.5 ps
+u_slice1   -15.6 ps    +0.9 ps     +9.7 ps
+u_slice2   -16.7 ps    -0.1 ps     +8.7 ps
+u_slice3   -4.2 ps     +11.1 ps    +19.4 ps
+u_dir      -0.1 ps     +0.9 ps     +1.7 ps
+=========  ==========  ==========  ==========
+
+The delay buffers come in steps of about 25 ps, and the small buffer meant
+to trim within 4 ps added more than the pins lacked each time, so slices 0
+and 3 stand 7 ps after their aim. Their margin at FF is 4.5 ps on this
+estimate. The same report failed its crossbar stage separation item
+(4.78, 4.05 and 3.51% against 7%) on both trials, before and after this
+change.
+
+The slice's sign-off was run again with ``--release`` at commit 5cf6784,
+with the bench of commits 7f02470 and 9c0f51e: ``SIGNOFF PASS``, the bench,
+its 24 netlist runs and the mutant draw (28 of 30, 19 of 20) included, with
+the figures of c417906. The directory's ``signoff run --record`` at commit
+431ca65 passed 29 checks: setup +1.4 ps at SS, hold +9.4 ps at FF, 30,065
+placed cells, 53.4%, IR 0.62%, DRC 0, and mutants 29 of 30 and 17 of 20.
+
+Not run on sd_2: the top on the final partition views and its clock report
+on the routed top (review case C6), flat timing, the reports and the
+hand-off.
