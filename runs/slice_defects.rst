@@ -277,6 +277,22 @@ estimate. The same report failed its crossbar stage separation item
 (4.78, 4.05 and 3.51% against 7%) on both trials, before and after this
 change.
 
+The top on the final views of both partitions (``make top-views`` at 12
+threads, started at commit 3e8abf3) gave at its tree stage, by the same
+report (build/reports_cts):
+
+=========  ==========  ==========  ==========
+Partition  SS          TT          FF
+=========  ==========  ==========  ==========
+u_slice0   -1.0 ps     +13.4 ps    +21.1 ps
+u_slice1   -13.6 ps    +2.0 ps     +10.3 ps
+u_slice2   -14.7 ps    +1.0 ps     +9.3 ps
+u_slice3   -2.2 ps     +12.3 ps    +20.0 ps
+u_dir      +2.6 ps     +2.8 ps     +3.0 ps
+=========  ==========  ==========  ==========
+
+Its crossbar stage separation read 4.36, 4.17 and 4.10%, against 7%.
+
 The slice's sign-off was run again with ``--release`` at commit 5cf6784,
 with the bench of commits 7f02470 and 9c0f51e: ``SIGNOFF PASS``, the bench,
 its 24 netlist runs and the mutant draw (28 of 30, 19 of 20) included, with
@@ -284,6 +300,5 @@ the figures of c417906. The directory's ``signoff run --record`` at commit
 431ca65 passed 29 checks: setup +1.4 ps at SS, hold +9.4 ps at FF, 30,065
 placed cells, 53.4%, IR 0.62%, DRC 0, and mutants 29 of 30 and 17 of 20.
 
-Not run on sd_2: the top on the final partition views and its clock report
-on the routed top (review case C6), flat timing, the reports and the
-hand-off.
+Not run on sd_2: the top's routing, its clock report on the routed top
+(review case C6), its sign-off, flat timing, the reports and the hand-off.
