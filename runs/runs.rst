@@ -170,7 +170,8 @@ budget at 60% outside (runs/slice_defects.rst section 5). The slice's
 sign-off row is ``signoff run signoff/cmc_slice.toml --release`` at commit
 c417906, the directory's routed row is its post-route ECO's first
 reading, and its sign-off row is ``signoff run signoff/cmc_dir.toml
---record`` at commit 431ca65, after the ECO.
+--record`` at commit 431ca65, after the ECO, which ``--release`` at
+commit bf9cae7 repeated.
 
 Release 1.0.1 builds every level in a fresh clone with the split flow
 (runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,

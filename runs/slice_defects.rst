@@ -299,6 +299,9 @@ its 24 netlist runs and the mutant draw (28 of 30, 19 of 20) included, with
 the figures of c417906. The directory's ``signoff run --record`` at commit
 431ca65 passed 29 checks: setup +1.4 ps at SS, hold +9.4 ps at FF, 30,065
 placed cells, 53.4%, IR 0.62%, DRC 0, and mutants 29 of 30 and 17 of 20.
+Its figures were committed to runs/signoff.csv (commit bf9cae7), and
+``signoff run signoff/cmc_dir.toml --release`` at that commit ended
+``SIGNOFF PASS`` with 30 checks, the record check among them.
 
 Not run on sd_2: the top's routing, its clock report on the routed top
 (review case C6), its sign-off, flat timing, the reports and the hand-off.
