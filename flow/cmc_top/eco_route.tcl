@@ -5,6 +5,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+# Registers and latches keep their masters, so that the clock tree's loads
+# stay as they were (clock gates are in DONT_USE_CELLS already). They are
+# not made dont_touch instead, because then no buffer can be inserted ahead
+# of their data or scan-enable pins (RSZ-3006), as for the partitions.
+set_dont_use {DFF* SDF* DHL* DLL*}
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] eco_checks.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common hold_repair.tcl]
@@ -18,6 +23,9 @@ set ::clock_tree_built 1
 set eco_rounds   3
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set hold_target  5
+set plain_buffer BUFx2_ASAP7_75t_R
+set fanout_group 32
+set fanout_buffer BUFx12f_ASAP7_75t_R
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set spef         $::env(OBJECTS_DIR)/5_4_eco.spef
 set summary      [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
@@ -320,9 +328,37 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       remove_buffer $cell
       incr removed_round
       note "removed $cell_name,$text"
-    } else {
-      note "kept $cell_name,$text"
+      continue
     }
+
+    # A delay cell that hold needs in part becomes a plain buffer where the
+    # hold slack through it, with the buffer in its place, keeps the margin
+    # at every corner. On the top of the sd_2 partitions, one HB4xp67 on
+    # fe_cmd_valid drove 11.5 fF of routed wire to the command queue's
+    # entry gates and took 210 ps at SS, for -192 ps of setup, while the
+    # hold slack through it less its delay was 11 ps at FF.
+    set master [get_property $cell ref_name]
+    if {[string match HB* $master]} {
+      replace_cell $cell [lindex [get_lib_cells */$plain_buffer] 0]
+      set resized_text ""
+      set resized [llength [set budgets [hold_budgets $cell]]]
+      dict for {corner budget} $budgets {
+        lassign $budget slack delay
+        append resized_text [format " %s hold %.1f delay %.1f" $corner $slack $delay]
+        if {$slack < $hold_margin} {
+          set resized 0
+        }
+      }
+      if {$resized} {
+        # Its footprint changes, so it is legalised and its nets are routed
+        # again, even where a Vt swap of this round took it first
+        dict unset vt_swapped [[sta::sta_to_db_inst $cell] getName]
+        note "resized $cell_name from $master to $plain_buffer,$resized_text"
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    note "kept $cell_name,$text"
   }
 
   # --------------------------------------------------------------------------
@@ -347,6 +383,41 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   foreach net_name $nets {
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
+
+    # A failing net with many loads is split by location into groups of at
+    # most fanout_group loads, each behind a buffer at its group's centre.
+    # On the top of the sd_2 partitions one BUFx12f drove 149 scan-enable
+    # pins of the command queue (181 fF, 388 ps at SS against 320), and
+    # repair_design, given the net, found it within its limits.
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $net_name] -filter "direction == input"]
+    if {$driver ne "NULL" && [llength $loads] > $fanout_group && ![llength [$net getBTerms]]
+        && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} {
+      set placed {}
+      foreach pin $loads {
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        lappend placed [list {*}$location $pin]
+      }
+      set placed [lsort -real -index 0 [lsort -real -index 1 $placed]]
+      set groups [expr {([llength $placed] + $fanout_group - 1) / $fanout_group}]
+      set size   [expr {([llength $placed] + $groups - 1) / $groups}]
+      set dbu    [$block getDbUnitsPerMicron]
+      for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set group [lrange $placed $first [expr {$first + $size - 1}]]
+        set x 0.0
+        set y 0.0
+        foreach member $group {
+          set x [expr {$x + [lindex $member 0]}]
+          set y [expr {$y + [lindex $member 1]}]
+        }
+        set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+        insert_buffer -load_pins [lmap member $group {lindex $member 2}] -buffer_cell $fanout_buffer \
+          -location $location -buffer_name eco_fanout -net_name eco_fanout_net
+        incr split
+      }
+      note "split $net_name, [llength $placed] loads, into $groups groups behind $fanout_buffer"
+      continue
+    }
+
     if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]
         || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
       note "left $net_name to repair_design"
@@ -369,44 +440,27 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # --------------------------------------------------------------------------
   # Slew
   # --------------------------------------------------------------------------
-  # The clock tree's cells are dont_touch during repair_design, so that it
-  # buffers a register's output net rather than resizing the register. They
-  # are released at once, because a dont_touch register's D pin cannot be
-  # connected to a new driver either.
-  # repair_design passes over every net whose driver case analysis holds
-  # constant, as it holds scan_en and test_mode in func mode, so their trees
-  # kept their slew misses (run 11, 58 SE pins). They are released for it.
+  # The clock tree's buffers and inverters are dont_touch during
+  # repair_design; registers and clock gates stay free of it, since no buffer
+  # could otherwise be inserted ahead of their data or scan-enable pins
+  # (RSZ-3006, a scan-enable tree of the top of the sd_2 partitions), and
+  # set_dont_use keeps their masters. repair_design passes over every net
+  # whose driver case analysis holds constant, as it holds scan_en and
+  # test_mode in func mode, so their trees kept their slew misses (run 11,
+  # 58 SE pins). They are released for it.
+  set held {}
   foreach name [dict keys $clock_cells] {
-    [$block findInst $name] setDoNotTouch 1
-  }
-
-  # The registers on a failing net are released again, because repair_design
-  # buffers such a net ahead of its loads and stops on a dont_touch load
-  # (RSZ-3006). One whose own output fails stays dont_touch.
-  set driving {}
-  foreach name $violators {
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
-      lappend driving [[$iterm getInst] getName]
-    }
-  }
-  foreach name $violators {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst_name [[$load getInst] getName]
-      if {[$load getIoType] eq "INPUT" && [dict exists $clock_cells $inst_name] && $inst_name ni $driving} {
-        [$load getInst] setDoNotTouch 0
-      }
+    set inst [$block findInst $name]
+    if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
     }
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  foreach name [dict keys $clock_cells] {
-    [$block findInst $name] setDoNotTouch 0
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
 
   # Hold
