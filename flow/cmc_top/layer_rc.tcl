@@ -6,3 +6,6 @@
 
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Cells that the tree stage left with no signal connection
+source [file join [file dirname [file normalize [info script]]] floating_loads.tcl]
