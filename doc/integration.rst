@@ -318,21 +318,24 @@ branch is mostly wire and its tree shrinks less than the top's cells, while
 the directory, behind a chain of delay buffers, moves slightly earlier. The
 aims put each partition near the middle of its span across the corners.
 
-The routed top on the current partitions has not been built. The figures
-below are the tree stage of a trial top on the slice's sd_2 views and the
-directory's views from before its post-route ECO, with estimated
-parasitics (``scripts/report_clock.tcl`` on 4_cts): each partition's
-registers against the top's mean, late rising arrival.
+The figures below are those of the routed top on the partitions' sd_2
+views (``make report-clock-top`` on 6_final, with its extracted parasitics,
+run sd_2): each partition's registers against the top's mean, late rising
+arrival.
 
 =========  ==========  ==========  ==========
 Partition  SS          TT          FF
 =========  ==========  ==========  ==========
-u_slice0   -3.0 ps     +12.2 ps    +20.5 ps
-u_slice1   -15.6 ps    +0.9 ps     +9.7 ps
-u_slice2   -16.7 ps    -0.1 ps     +8.7 ps
-u_slice3   -4.2 ps     +11.1 ps    +19.4 ps
-u_dir      -0.1 ps     +0.9 ps     +1.7 ps
+u_slice0   -4.8 ps     +9.4 ps     +16.8 ps
+u_slice1   -10.9 ps    +3.1 ps     +10.3 ps
+u_slice2   -12.5 ps    +1.3 ps     +8.4 ps
+u_slice3   -5.1 ps     +8.8 ps     +16.1 ps
+u_dir      +16.6 ps    +12.2 ps    +9.9 ps
 =========  ==========  ==========  ==========
+
+With the tree stage's estimated parasitics the same top read the directory
+at +2.6 ps at SS; the routed wire moved it 14 ps later, so its margin is
+8.4 ps at SS. The slices moved by at most 4.3 ps.
 
 The top's clock report (``make report-clock-top``) holds every partition
 within 25 ps at SS, TT and FF on the routed top. Because the two trees align, a

@@ -719,6 +719,16 @@ a least move of -17.2 ps, since a miss there would need the post-route ECO.
 Flat timing read the assembly's worst hold on the directory's own worst
 endpoint, so no further margin is kept for it (runs/hold_recovery.rst).
 
+The top's post-route ECO (flow/cmc_top/eco_route.tcl) times the routed top
+in functional mode with its extracted parasitics. On a path that misses
+setup it swaps logic cells to their SLVT twins, removes a hold buffer where
+the hold slack through it, less its delay, keeps the margin, and turns a
+delay cell into BUFx2 where the hold slack with the BUFx2 in its place
+keeps it. A net over its slew limit with more than 32 loads is split by
+location into groups of at most 32, each behind a BUFx12f; other failing
+nets are split halfway or left to repair_design. Registers keep their
+masters.
+
 The top's tree clocks each partition early by that partition's own insertion
 delay, the mean late arrival at its registers, which its Liberty views give
 in a comment, so that the partitions' registers align with the top's within
@@ -752,8 +762,11 @@ last as built, less its offset. Every pin is hung twice, the second time
 once the long wires have their repeaters. The crossbar stages are clocked
 apart: stage 1 20 ps (at SS) ahead of the common latency, for its hold on
 the ``xbar_in_`` pins, and stage 2 20 ps behind it, so that the mean stays in
-place. Both stay inside the port-register window, and the top's clock
-report holds them at least 7% of the mean insertion apart. The queues' branch and the queues' gates stand later than
+place. Both stay inside the port-register window. The top's clock report
+checks that they stand at least 7% of the mean insertion apart, and the
+routed top of run sd_2 misses it: 29.4 ps apart at SS, 5.07% of a mean
+insertion of 579.5 ps, which the delay stages that align the partitions
+raised (runs/slice_defects.rst section 6). The queues' branch and the queues' gates stand later than
 that latency by half the mean insertion of those gates, at most 13.9 ps (a
 quarter of the port-register limit), so that the enables from fe_cmd_valid
 and the data from fe_cmd_data lose the same share of their budget. The top's
@@ -768,6 +781,9 @@ the tree builder puts below each of them and sizes the gate to ICGx5, which
 then drives its registers itself. One gate of 57 registers had led them by
 119 to 127 ps at SS through its two buffer levels, and a fence for each
 entry's registers shortened that by at most 5 ps (runs/hold_recovery.rst).
+The tree builder's dummy loads on the removed subtrees are left with no
+connection, and the final stage removes every cell with no signal
+connection before the final database is written.
 
 7.4 Power
 ---------

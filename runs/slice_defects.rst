@@ -305,3 +305,90 @@ Its figures were committed to runs/signoff.csv (commit bf9cae7), and
 
 Not run on sd_2: the top's routing, its clock report on the routed top
 (review case C6), its sign-off, flat timing, the reports and the hand-off.
+
+6 The top on the sd_2 partitions
+================================
+
+The top was built on the final views of both partitions by ``make
+top-views`` at 12 threads (run sd_2). Its synthesis, placement and tree
+stage ran from commit 3e8abf3 (section 5); its global route had ended when
+that session stopped, and detailed routing was started again from the
+saved global route at commit 652906e. The flow's own figures:
+
+===============================  ==========================================
+Stage                            Result
+===============================  ==========================================
+Global route                     0 overflow; the flow's report -264 ps, on
+                                 scan_en paths that sign-off holds by case
+                                 analysis; functional mode not timed
+Detailed route                   76 min, 7 passes (4,771, 680, 531, 30, 4,
+                                 4, 0 violations)
+Post-route ECO, before           setup -192.1 ps at SS (TNS -1,216 ps),
+                                 hold +6.6 ps at FF, 166 slew pins
+Post-route ECO, one round        17 cells to SLVT, 1 delay cell to BUFx2,
+                                 10 cells added; ECO route 8 passes (2,206
+                                 to 0), about 75 min
+After the ECO                    setup +5.4 ps at SS, hold +5.1 ps at FF,
+                                 0 slew pins (the ECO's own extraction)
+===============================  ==========================================
+
+The routed top missed setup on fe_cmd_valid into the command queue's entry
+gates and write index. A hold buffer (HB4xp67) that global routing had put
+on that input drove 11.5 fF of routed wire to the entry gates and took
+210 ps at SS, while the hold slack through it less its own delay was 11 ps
+at FF. The 166 slew pins were 149 scan-enable pins of the command queue on
+one BUFx12f (181 fF, 388 ps at SS against 320), 58 of crossbar stage 2, and
+a few long wires. The ECO of commit 3e8abf3 stopped in repair_design on a
+dont_touch scan-enable pin (RSZ-3006). Commit 89aa060 turns such a delay
+cell into BUFx2 where the hold slack with the BUFx2 in place keeps the
+margin, splits a failing net of more than 32 loads by location behind
+BUFx12f cells, and keeps registers on their masters by set_dont_use, as the
+partitions' ECO does. The first ECO run of that change resized the cell
+after a Vt swap of the same round and so would not have rerouted its nets;
+it was stopped as its route began and run again with the fix in place.
+
+The top's first ``signoff run --record`` failed its structure check: 29
+cells with no net on any pin (clkload36 to clkload64), the tree builder's
+dummy loads on the subtrees that the tree stage takes out below the
+command-queue gates. The final stage now removes cells with no signal
+connection and fills their sites (commit 18e4403); the tree stage still
+leaves them, and changing it would build another top.
+
+The clock report on the routed top (``make report-clock-top`` on 6_final,
+extracted parasitics) holds every partition within 25 ps at SS, TT and FF
+(datasheet section 7.2):
+
+=========  ==========  ==========  ==========
+Partition  SS          TT          FF
+=========  ==========  ==========  ==========
+u_slice0   -4.8 ps     +9.4 ps     +16.8 ps
+u_slice1   -10.9 ps    +3.1 ps     +10.3 ps
+u_slice2   -12.5 ps    +1.3 ps     +8.4 ps
+u_slice3   -5.1 ps     +8.8 ps     +16.1 ps
+u_dir      +16.6 ps    +12.2 ps    +9.9 ps
+=========  ==========  ==========  ==========
+
+The directory moved 14 ps later at SS from the tree stage's estimate
+(+2.6 ps); the slices moved by at most 4.3 ps. The crossbar stage
+separation item fails at every corner (5.07, 4.93 and 4.83% against 7%):
+the stages stand 29.4 ps apart at SS, of the 40 ps designed, and the delay
+stages that align the partitions raised the top's mean insertion to
+579.5 ps, against which the 7% is counted.
+
+Flat timing (``make flat-sta`` on the 6_final views of every level) passes
+every mode at TT and FF, and shift and capture at SS, and fails functional
+setup at SS: -28.6 ps, TNS -1,149.8 ps, on 99 endpoints, all from
+``l2_N_req_valid`` into the slice's ``u_request.older_entry`` registers
+(23 to 27 a slice). Hold at FF is +4.4 ps in every mode. The slice's own
+sign-off times the same paths at +6.1 ps. In the flat session the slice
+registers' mean stands 9.7 ps before the top's, where the slice's input
+budget (475 ps) allows nothing, and the capture clock is timed early
+(derate 0.95) over the whole top and slice tree, about 489 ps, against the
+reference register's late arrival (582.5 ps); the launch of a port delay
+from a reference pin gets no reconvergence credit for the tree that the two
+share, so the derates' spread over the top's part of the tree, about 29 ps,
+is added to the path. Release 1.0.1 passed flat setup at SS with the
+slices' registers 28 to 50 ps after the top's mean (defect 6), which the
+alignment took away. Each of these paths runs from the pin through a hold
+buffer (HB4xp67, 104 ps at SS) that the slice's -25 ps minimum input delay
+asks for.
