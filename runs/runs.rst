@@ -72,6 +72,9 @@ sd_2   cmc_slice  sign-off    +6.1 ps    0           +6.1 ps   0         0    3,
 sd_2   cmc_dir    global rt.  +1.3 ps    0           -         0         -    -                  slice_defects.rst
 sd_2   cmc_dir    routed      -2.7 ps    -0.007 ns   +6.8 ps   0         0    15 slew pins       slice_defects.rst
 sd_2   cmc_dir    sign-off    +1.4 ps    0           +9.4 ps   0         0    4,545 um2, 53.4%   slice_defects.rst
+sd_2   cmc_top    ECO         +5.4 ps    0           +5.1 ps   0         0    0 slew pins        slice_defects.rst
+sd_2   cmc_top    sign-off    +6.3 ps    0           +6.2 ps   0         0    11,930 cells       slice_defects.rst
+sd_2   assembly   flat        -28.6 ps   -1.150 ns   +4.4 ps   -         -    111,785 cells      slice_defects.rst
 =====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -172,6 +175,11 @@ c417906, the directory's routed row is its post-route ECO's first
 reading, and its sign-off row is ``signoff run signoff/cmc_dir.toml
 --record`` at commit 431ca65, after the ECO, which ``--release`` at
 commit bf9cae7 repeated.
+The top's rows are its post-route ECO's own extracted reading, its
+``signoff run signoff/cmc_top.toml --record`` at commit d0be6d7, and
+``make flat-sta`` on the 6_final views of every level (runs/slice_defects.rst
+section 6). runs/pictures/cmc_top_sd_2.png is the routed top
+(flow/cmc_top/picture.tcl on its 6_final).
 
 Release 1.0.1 builds every level in a fresh clone with the split flow
 (runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,

@@ -392,3 +392,19 @@ slices' registers 28 to 50 ps after the top's mean (defect 6), which the
 alignment took away. Each of these paths runs from the pin through a hold
 buffer (HB4xp67, 104 ps at SS) that the slice's -25 ps minimum input delay
 asks for.
+
+The top's ``signoff run signoff/cmc_top.toml --record`` at commit d0be6d7
+ended ``SIGNOFF PASS`` with 30 checks: setup +6.3 ps at SS, hold +6.2 ps
+at FF, 11,930 placed cells of the top's own and 111,785 across every level
+(release 1.0.1: 15,825 and 150,974), static drop 1.34%, 172.4 mW with the
+partitions, DRC clean on the windows drawn, the bench and its 24 netlist
+runs on the top's netlist. Its mutant draw left survivors 21, 23, 25, 27,
+93 and 97, which need better tests. ``make report-interfaces`` on the
+routed top passed at every corner and mode: 544 bits with two stages,
+``xbar_in_`` setup +64.3 ps at SS and hold +8.0 ps at FF, ``xbar_out_``
++200.3 and +66.1 ps, and the sensor port +1,735.5 ps of setup at SS and
++11.6 ps of hold at FF.
+
+Not run on sd_2: the top's ``--release``, the remaining reports (layout,
+IR at the sensor), the reset and scan simulations of the top's netlist, the
+hand-off and a build in a fresh clone.
