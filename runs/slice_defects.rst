@@ -405,6 +405,10 @@ routed top passed at every corner and mode: 544 bits with two stages,
 +200.3 and +66.1 ps, and the sensor port +1,735.5 ps of setup at SS and
 +11.6 ps of hold at FF.
 
-Not run on sd_2: the top's ``--release``, the remaining reports (layout,
-IR at the sensor), the reset and scan simulations of the top's netlist, the
+``make reset-xcheck`` on the routed netlists of every level passed (25
+control outputs known for 600 cycles after a 16-cycle reset), and ``make
+scan-shift`` passed every chain: 4 of 1,046 to 1,048 flops in the slice, 4
+of 1,148 to 1,150 in the directory and 4 of 446 to 448 in the top.
+
+Not run on sd_2: the remaining reports (layout, IR at the sensor), the
 hand-off and a build in a fresh clone.
