@@ -176,7 +176,8 @@ reading, and its sign-off row is ``signoff run signoff/cmc_dir.toml
 --record`` at commit 431ca65, after the ECO, which ``--release`` at
 commit bf9cae7 repeated.
 The top's rows are its post-route ECO's own extracted reading, its
-``signoff run signoff/cmc_top.toml --record`` at commit d0be6d7, and
+``signoff run signoff/cmc_top.toml --record`` at commit d0be6d7, which
+``--release`` at commit dcad444 repeated, and
 ``make flat-sta`` on the 6_final views of every level (runs/slice_defects.rst
 section 6). runs/pictures/cmc_top_sd_2.png is the routed top
 (flow/cmc_top/picture.tcl on its 6_final).

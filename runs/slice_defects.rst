@@ -405,6 +405,10 @@ routed top passed at every corner and mode: 544 bits with two stages,
 +200.3 and +66.1 ps, and the sensor port +1,735.5 ps of setup at SS and
 +11.6 ps of hold at FF.
 
+Its figures were committed to runs/signoff.csv (commit dcad444), and
+``signoff run signoff/cmc_top.toml --release`` at that commit ended
+``SIGNOFF PASS`` with 31 checks, the record check among them.
+
 ``make reset-xcheck`` on the routed netlists of every level passed (25
 control outputs known for 600 cycles after a 16-cycle reset), and ``make
 scan-shift`` passed every chain: 4 of 1,046 to 1,048 flops in the slice, 4
