@@ -14,9 +14,25 @@ set scan_budget_pct     40
 set shift_budget_pct    40
 
 # The top's tree aligns this partition's registers with its own, within
-# 25 ps at every corner. What remains is added to the l2_ output delay and
-# taken as the negative minimum l2_ input delay.
+# 25 ps at every corner, early or late. What remains is added to the l2_
+# output delay and to the maximum l2_ input delay, and taken as the negative
+# minimum l2_ input delay.
 set top_skew 25
+
+# An l2_ input is launched outside the top from the top's reference register,
+# and captured here through the top's tree and this partition's. In the flat
+# assembly the launch is timed late and the capture early over the whole tree
+# with no reconvergence credit for the part that the two share, since the
+# launch is a port delay. This partition's own run sees that spread only over
+# its own tree. The top's part (the top's mean insertion less this
+# partition's) was 339 ps at SS on the routed top of run sd_2 (579.5 ps less
+# 240.8 ps), so 5% early and 5% late on it give 34 ps, taken as 35. At FF it
+# is taken as 212 ps, the SS figure scaled by the FF to SS ratio of the top's
+# insertion in release 1.0.1 (0.63), which gives 21 ps; the flat run checks
+# both. The l2_ inputs carry the spread on top of the skew: the SS figure on
+# the maximum delay, for setup, and the FF figure on the minimum, for hold.
+set top_ocv_late  35
+set top_ocv_early 21
 
 # ----------------------------------------------------------------------------
 # Mode and corner
@@ -108,8 +124,8 @@ if {$mode eq "shift"} {
   set scan_delay  [expr {$period * $scan_budget_pct / 100.0}]
 
   # L2 channels
-  set_input_delay  {*}$outside -max $l2_budget $l2_inputs
-  set_input_delay  {*}$outside -min [expr {-$top_skew}] $l2_inputs
+  set_input_delay  {*}$outside -max [expr {$l2_budget + $top_skew + $top_ocv_late}] $l2_inputs
+  set_input_delay  {*}$outside -min [expr {-($top_skew + $top_ocv_early)}] $l2_inputs
   set_output_delay {*}$outside -max [expr {$l2_budget + $top_skew}] $l2_outputs
   set_output_delay {*}$outside -min 0 $l2_outputs
 
