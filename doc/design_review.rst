@@ -114,14 +114,17 @@ C5    high      A core reset left tags and      The slices and the directory    
                                                 cancels outstanding reads and
                                                 writebacks on the same reset
 C6    high      The slice's ``l2_`` budgets     The top's tree clocks each      Slice and top timing; flat
-                omitted the top's clock delay   slice early by the slice's own  timing; top clock report.
-                to the slice, failing setup by  insertion, so that its          Routed top sd_2: every
-                50 ps and hold on about 204     registers align with the        partition within 25 ps at SS,
-                inputs                          top's within 25 ps. That 25 ps  TT and FF (u_dir +16.6 ps SS,
-                                                is added to the slice's         u_slice0 +16.8 ps FF); flat
-                                                ``l2_`` output delay, and is    setup at SS fails, l2_ inputs
-                                                its negative minimum input
-                                                delay
+                omitted the top's clock delay   slice early by the slice's own  timing; top clock report
+                to the slice, failing setup by  insertion, so that its          (every partition within
+                50 ps and hold on about 204     registers align with the        25 ps at SS, TT and FF)
+                inputs                          top's within 25 ps. That 25 ps
+                                                is added to the slice's
+                                                ``l2_`` output delay and both
+                                                ways to its ``l2_`` inputs,
+                                                which also carry the spread
+                                                of the derates over the top's
+                                                part of the tree (35 ps at
+                                                SS, 21 ps at FF)
 ====  ========  ==============================  ==============================  ==============================
 
 1.3 Found by the testbench

@@ -276,7 +276,7 @@ the shortest.
 =========  ======================  ====  ===========================  ======
 Level      Ports                   Dir   Max at SS / TT / FF          Min
 =========  ======================  ====  ===========================  ======
-cmc_slice  ``l2_*``                in    475 / 475 / 475 ps           -25 ps
+cmc_slice  ``l2_*``                in    535 / 535 / 535 ps           -46 ps
 cmc_slice  ``l2_*``                out   500 / 500 / 500 ps           0
 cmc_slice  ``up_*``, ``down_*``    both  777.7 / 777.7 / 777.7 ps     0
 cmc_slice  ``rst_n``               in    777.7 / 777.7 / 777.7 ps     0
@@ -346,7 +346,11 @@ The L2 channels get the top's 445 ps and 30 ps for the top's wire, which
 runs straight down the same M5 track through the 4.32 um north margin to
 the slice's port buffer: 475 ps outside the slice. Outputs add the 25 ps
 that the top's tree may leave between a slice's registers and its own
-(500 ps), and inputs take it as a minimum of -25 ps.
+(500 ps). Inputs add it and 35 ps for the spread of the 5% derates over the
+top's part of the tree, which a port delay's launch from the top's reference
+register does not share with the slice's registers in a flat run (535 ps),
+and take 25 ps and 21 ps of that spread at FF as a minimum of -46 ps
+(specification section 7.2).
 
 Each 72-bit link crossing is split as given below.
 

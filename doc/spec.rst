@@ -678,7 +678,9 @@ from them as given below.
 Ports          Outside      Derivation
 =============  ===========  ================================================
 slice ``l2_``  475 ps       the top's 445 ps and 30 ps of top wire, plus
-                            25 ps on outputs for the top's clock skew
+                            25 ps on outputs for the top's clock skew, and
+                            on inputs 25 ps and 35 ps of the top's clock
+                            spread (535 ps)
 link           70%          30% of the period inside each partition and 40%
                             (444 ps) for the top's wire
 dir cmd, done  50%          registered in the top at both ends
@@ -691,8 +693,18 @@ scan, shift    40%          as the top's ports in shift and capture
 =============  ===========  ================================================
 
 The minimum input delay is 0, except on the slice's ``l2_`` inputs, where it is
--25 ps for the same clock skew. That 25 ps is what the top's tree may leave
-between a slice's registers and its own (section 7.3).
+-46 ps: the same clock skew and 21 ps of the top's clock spread. The 25 ps
+is what the top's tree may leave between a slice's registers and its own,
+early or late (section 7.3). The spread comes from the flat run: an ``l2_``
+input is launched by a port delay from the top's reference register, which
+gets no reconvergence credit for the tree that it shares with the slice's
+registers, so the 5% early and late derates count over the top's part of
+the tree, which the slice's own run does not hold. On the routed top of run
+sd_2 that part was 339 ps at SS (the top's mean of 579.5 ps less the
+slice's 240.8 ps), which gives 34 ps, taken as 35 ps on the maximum. The
+21 ps on the minimum is that figure scaled to FF by the ratio of the top's
+insertion at FF and SS in release 1.0.1 (0.63), an estimate that the flat
+run checks.
 
 7.3 Clock trees
 ---------------
