@@ -179,14 +179,13 @@ dict for {sram entry} [lsort -stride 2 $srams] {
 # ----------------------------------------------------------------------------
 # Designed offsets of the top
 # ----------------------------------------------------------------------------
-# Crossbar stage 1 is clocked 20 ps at SS ahead of the common latency and
-# stage 2 as far behind (flow/cmc_top/post_cts.tcl), 8% of the latency
-# between them. The two stages' means are held at least 7% of the clock's
-# mean insertion apart at every corner. Each partition's registers, at its
-# clock pin's arrival plus the mean register insertion that its Liberty
-# view gives in a comment (write_abstract.tcl), are held within 25 ps of the
-# top's mean (review case C6), which the slices' -25 ps minimum input delay
-# assumes.
+# Crossbar stage 1 is clocked 30 ps at SS ahead of the common latency and
+# stage 2 as far behind (flow/cmc_top/post_cts.tcl). The two stages' means
+# are held at least 7% of the clock's mean insertion apart at every corner.
+# Each partition's registers, at its clock pin's arrival plus the mean
+# register insertion that its Liberty view gives in a comment
+# (write_abstract.tcl), are held within 25 ps of the top's mean (review case
+# C6), which the slices' l2_ budgets assume.
 proc insertion_from_liberty {master} {
   foreach file $::env([string toupper $::corner]_LIB_FILES) {
     if {![string match ${master}_* [file tail $file]]} {

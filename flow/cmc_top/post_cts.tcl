@@ -216,6 +216,7 @@ proc hang {iterm root target reach} {
 set direct_cell  ICGx5_ASAP7_75t_R
 set direct_limit 24
 set direct_gates 0
+set dummy_loads  0
 foreach inst [$block getInsts] {
   if {![string match u_cmd_queue.* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -239,15 +240,30 @@ foreach inst [$block getInsts] {
   foreach buffer $buffers {
     set net [[$buffer getFirstOutput] getNet]
     odb::dbInst_destroy $buffer
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
+    if {$net eq "NULL"} {
+      continue
     }
+
+    # The tree builder's dummy loads on the net go with it, since they
+    # would be left with no connection
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load in $buffers || [$load getSourceType] ne "TIMING"} {
+        continue
+      }
+      set load_output [$load getFirstOutput]
+      if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} {
+        odb::dbInst_destroy $load
+        incr dummy_loads
+      }
+    }
+    odb::dbNet_destroy $net
   }
   $inst swapMaster [[ord::get_db] findMaster $direct_cell]
   incr direct_gates
 }
 estimate_parasitics -placement
-utl::info FLW 979 "post_cts: $direct_gates command-queue gates drive their registers through no subtree"
+utl::info FLW 979 "post_cts: $direct_gates command-queue gates drive their registers through no subtree, $dummy_loads dummy loads removed"
 
 # ----------------------------------------------------------------------------
 # Clock gates and branches
@@ -411,12 +427,14 @@ proc common_latency {main offsets} {
 # the reference register left it about 30 ps short of hold at FF before
 # repair, while its setup had 175 ps to spare at SS (release 1.0.1). With
 # the hold repair's 8 ps margin, one delay cell of about 36 ps at FF fell
-# just short. Stage 1 is clocked 20 ps (at the slowest corner loaded) ahead
+# just short. Stage 1 is clocked 30 ps (at the slowest corner loaded) ahead
 # of the common latency, and stage 2, whose xbar_out_ paths had 247 ps of
 # setup and 66 ps of hold, as far behind it, so that the mean of the top's
 # registers stays in place and both stay inside the port-register window.
-# report_clock.tcl holds the two stages apart.
-set xbar_offset 20.0
+# report_clock.tcl holds the two stages at least 7% of the mean insertion
+# apart. With 20 ps each side the routed top of run sd_2 had them 29.4 ps
+# apart, 5.07% of its 579.5 ps, so the offset is 30 ps.
+set xbar_offset 30.0
 dict set offsets xbar_stage1 [expr {-$xbar_offset}]
 dict set offsets xbar_stage2 $xbar_offset
 set level [common_latency $main $offsets]
@@ -453,6 +471,27 @@ foreach pass {1 2} {
     estimate_parasitics -placement
   }
 }
+
+# Crossbar stages onto their offsets
+# A BUFx24 stage is about 25 ps, so the second pass can leave a branch up to
+# half a stage short of its target, which put stage 2 of the top on the sd_2
+# views 11.7 ps short and the stages 6.9% of the mean insertion apart. Each
+# crossbar branch is trimmed to within 4 ps by BUFx12f, which added 17 ps at
+# the stage 2 registers there at SS, the least of the buffers tried (BUFx4
+# added 30 ps, since it drives the branch root's large input slowly).
+foreach entry $main {
+  lassign $entry inst group insertion
+  if {![is_branch $inst] || ![string match xbar_stage* $group]} {
+    continue
+  }
+  set clock_pin [gate_input $inst]
+  set target    [expr {$level + [dict get $offsets $group] - $insertion}]
+  set stages    [delay_pin $clock_pin $target BUFx12f_ASAP7_75t_L 4.0]
+  utl::info FLW 977 [format "post_cts: %s trimmed, target %.1f ps, arrival %.1f ps, %d delay buffers" \
+    [$inst getName] $target [late_arrival [iterm_pin $clock_pin]] $stages]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Tree buffers that drove only a moved pin are left without loads
 set unloaded 1
@@ -640,7 +679,11 @@ utl::info FLW 985 "post_cts: $stages delay stages ahead of the top's tree"
 # mean of their clock's registers at SS. Those registers sit on port paths,
 # whose arrival must stay within 5% of the period of the mean. Every leaf
 # more than 25 ps early gets buffers of its own driver's cell at its driver
-# until it is within half a stage of the mean.
+# until it is within half a stage of the mean. A leaf of a group that is
+# clocked ahead of the common latency by design (crossbar stage 1) is
+# measured from the mean less its group's offset instead, so that the step
+# does not undo the offset: on the top of the sd_2 views it had delayed all
+# 15 leaves of stage 1 from 561-567 to 587-593 ps against a mean of 594.7 ps.
 proc pins_mean {pins} {
   set times {}
   foreach pin $pins {
@@ -672,14 +715,19 @@ foreach clock {clk reg_clk} {
   dict for {name pins} $leaves {
     set leaf_mean [pins_mean $pins]
     set driver [[$block findNet $name] getFirstOutput]
-    if {$leaf_mean > $mean - 25.0 || $driver eq "NULL" || [is_gate [$driver getInst]]} {
+    set group  [branch_group [[sta::sta_to_db_pin [lindex $pins 0]] getInst]]
+    set aim    $mean
+    if {[dict exists $offsets $group] && [dict get $offsets $group] < 0.0} {
+      set aim [expr {$mean + [dict get $offsets $group]}]
+    }
+    if {$leaf_mean > $aim - 25.0 || $driver eq "NULL" || [is_gate [$driver getInst]]} {
       continue
     }
     set leaf_cell [[[$driver getInst] getMaster] getName]
     set first [sta::sta_to_db_pin [lindex $pins 0]]
     set before $leaf_mean
     set count 0
-    while {$count < 4 && $leaf_mean < $mean - 12.5} {
+    while {$count < 4 && $leaf_mean < $aim - 12.5} {
       set net [$first getNet]
       lassign [box_centre [[$net getFirstOutput] getBBox]] x y
       insert_buffer -buffer_cell $leaf_cell -net [$net getName] \
