@@ -21,18 +21,18 @@ cmc_slice,bench_dir_requests_per_kcycle,1000
 cmc_slice,bench_inval_round_trip_cycles,6
 cmc_slice,bench_lookups_mixed_per_kcycle,730
 cmc_slice,bench_lookups_per_kcycle,1000
-cmc_slice,cell_area_um2,3596.2
+cmc_slice,cell_area_um2,3611.7
 cmc_slice,core_area_um2,13924.4
 cmc_slice,die_area_um2,14453
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,2
-cmc_slice,hold_slack_ns,0.006124
+cmc_slice,hold_slack_ns,0.006736
 cmc_slice,period_ns,1.111
-cmc_slice,power_mw,31.8863
-cmc_slice,setup_slack_ns,0.006142
+cmc_slice,power_mw,31.7912
+cmc_slice,setup_slack_ns,0.021066
 cmc_slice,synth_cells,22530
 cmc_slice,timed_endpoints,18462
-cmc_slice,wire_length_um,199141
+cmc_slice,wire_length_um,198731
 cmc_top,bench_cycles,9227
 cmc_top,bench_dir_requests_per_kcycle,1000
 cmc_top,bench_inval_round_trip_cycles,6
