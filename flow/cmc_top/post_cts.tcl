@@ -472,27 +472,6 @@ foreach pass {1 2} {
   }
 }
 
-# Crossbar stages onto their offsets
-# A BUFx24 stage is about 25 ps, so the second pass can leave a branch up to
-# half a stage short of its target, which put stage 2 of the top on the sd_2
-# views 11.7 ps short and the stages 6.9% of the mean insertion apart. Each
-# crossbar branch is trimmed to within 4 ps by BUFx12f, which added 17 ps at
-# the stage 2 registers there at SS, the least of the buffers tried (BUFx4
-# added 30 ps, since it drives the branch root's large input slowly).
-foreach entry $main {
-  lassign $entry inst group insertion
-  if {![is_branch $inst] || ![string match xbar_stage* $group]} {
-    continue
-  }
-  set clock_pin [gate_input $inst]
-  set target    [expr {$level + [dict get $offsets $group] - $insertion}]
-  set stages    [delay_pin $clock_pin $target BUFx12f_ASAP7_75t_L 4.0]
-  utl::info FLW 977 [format "post_cts: %s trimmed, target %.1f ps, arrival %.1f ps, %d delay buffers" \
-    [$inst getName] $target [late_arrival [iterm_pin $clock_pin]] $stages]
-}
-detailed_placement
-estimate_parasitics -placement
-
 # Tree buffers that drove only a moved pin are left without loads
 set unloaded 1
 set removed  0
@@ -769,6 +748,38 @@ for {set round 0} {$round < 2} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Crossbar stages apart
+# The branch pins are hung on the designed offsets before the delay stages
+# ahead of the top's tree, which the two branches do not share alike, and a
+# BUFx24 step is about 25 ps. On the top of run sd_3 the stages' registers
+# came out 36.3 ps apart at SS of the 60 ps designed. The separation is
+# therefore measured at the registers once every other clock pin is in place,
+# and stage 2 is delayed until it is within 4 ps of the design. BUFx12f is
+# the step, since it added the least at the stage's registers of the buffers
+# tried (17 ps at SS, against 25 ps for BUFx24 and 30 ps for BUFx4, which
+# drives the branch root's large input slowly).
+proc stage_mean {stage} {
+  set times {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match $stage.* [get_full_name [get_cells -of_objects $pin]]]} {
+      set time [late_arrival $pin]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set stage2_pin [gate_input [$block findInst clkbranch_xbar_stage2]]
+set before     [expr {[stage_mean u_xbar_stage2] - [stage_mean u_xbar_stage1]}]
+set target     [expr {[late_arrival [iterm_pin $stage2_pin]] + 2.0 * $xbar_offset - $before}]
+set stages     [delay_pin $stage2_pin $target BUFx12f_ASAP7_75t_L 4.0]
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 977 [format "post_cts: crossbar stages %.1f ps apart, %d delay buffers on stage 2, then %.1f ps" \
+  $before $stages [expr {[stage_mean u_xbar_stage2] - [stage_mean u_xbar_stage1]}]]
 
 # Each hung pin's arrival against its target, once every pin has its place
 # and every new buffer a legal site
