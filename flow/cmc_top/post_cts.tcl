@@ -724,38 +724,14 @@ foreach entry $delayed {
     {*}$entry]
 }
 
-# Partitions onto their aims, once the top's tree has every buffer: tree
-# buffers to within half their stage, then a small buffer to within half of
-# its own. Legalising the buffers moves them a few um, so the pins are
-# measured again after it, and a pin that legalisation left more than the
-# fine tolerance early is trimmed once more (a late one stays: delay is only
-# ever added).
-set fine_cell BUFx4_ASAP7_75t_L
-detailed_placement
-estimate_parasitics -placement
-for {set round 0} {$round < 2} {incr round} {
-  set top_mean [mean_arrival [tree_registers $root 1]]
-  foreach partition $partitions {
-    lassign $partition name root_net insertion
-    set clock_pin [[$block findInst $name] findITerm clk]
-    set target [expr {$top_mean + [partition_offset $name] - $insertion}]
-    set coarse [delay_pin $clock_pin $target $cell]
-    set fine   [delay_pin $clock_pin $target $fine_cell 4.0]
-    utl::info FLW 978 [format "post_cts: round %d, %s, aim %+.1f ps, %d + %d delay buffers, registers %+.1f ps from the top's mean" \
-      $round $name [partition_offset $name] $coarse $fine \
-      [expr {[late_arrival [sta::find_pin $name/clk]] + $insertion - $top_mean}]]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 # Crossbar stages apart
 # The branch pins are hung on the designed offsets before the delay stages
 # ahead of the top's tree, which the two branches do not share alike, and a
 # BUFx24 step is about 25 ps. On the top of run sd_3 the stages' registers
-# came out 36.3 ps apart at SS of the 60 ps designed. The separation is
-# therefore measured at the registers once every other clock pin is in place,
-# and stage 2 is delayed until it is within 4 ps of the design. BUFx12f is
+# came out 19.4 ps apart at SS of the 60 ps designed. The separation is
+# therefore measured at the registers once the top's own tree is complete,
+# and stage 2 is delayed until it is within 4 ps of the design. This comes
+# before the partitions are aligned, since it moves the top's mean. BUFx12f is
 # the step, since it added the least at the stage's registers of the buffers
 # tried (17 ps at SS, against 25 ps for BUFx24 and 30 ps for BUFx4, which
 # drives the branch root's large input slowly).
@@ -780,6 +756,31 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 977 [format "post_cts: crossbar stages %.1f ps apart, %d delay buffers on stage 2, then %.1f ps" \
   $before $stages [expr {[stage_mean u_xbar_stage2] - [stage_mean u_xbar_stage1]}]]
+
+# Partitions onto their aims, once the top's tree has every buffer: tree
+# buffers to within half their stage, then a small buffer to within half of
+# its own. Legalising the buffers moves them a few um, so the pins are
+# measured again after it, and a pin that legalisation left more than the
+# fine tolerance early is trimmed once more (a late one stays: delay is only
+# ever added).
+set fine_cell BUFx4_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
+for {set round 0} {$round < 2} {incr round} {
+  set top_mean [mean_arrival [tree_registers $root 1]]
+  foreach partition $partitions {
+    lassign $partition name root_net insertion
+    set clock_pin [[$block findInst $name] findITerm clk]
+    set target [expr {$top_mean + [partition_offset $name] - $insertion}]
+    set coarse [delay_pin $clock_pin $target $cell]
+    set fine   [delay_pin $clock_pin $target $fine_cell 4.0]
+    utl::info FLW 978 [format "post_cts: round %d, %s, aim %+.1f ps, %d + %d delay buffers, registers %+.1f ps from the top's mean" \
+      $round $name [partition_offset $name] $coarse $fine \
+      [expr {[late_arrival [sta::find_pin $name/clk]] + $insertion - $top_mean}]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Each hung pin's arrival against its target, once every pin has its place
 # and every new buffer a legal site
