@@ -47,7 +47,8 @@ top_inputs_place     = flow/cmc_top/scan.tcl flow/common/scan_stitch.tcl flow/co
 top_inputs_cts       = flow/cmc_top/pre_cts.tcl flow/cmc_top/post_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl \
                        flow/common/cts_repair.tcl flow/common/hold_repair.tcl
 top_inputs_route     = flow/cmc_top/pre_grt.tcl flow/common/hold_repair.tcl
-top_inputs_eco       = flow/cmc_top/eco_route.tcl flow/cmc_top/eco_checks.tcl flow/common/hold_repair.tcl
+top_inputs_eco       = flow/cmc_top/eco_route.tcl flow/cmc_top/eco_checks.tcl flow/common/hold_repair.tcl \
+                       flow/common/eco_access.tcl
 top_inputs_final     = flow/cmc_top/layer_rc.tcl flow/cmc_top/floating_loads.tcl flow/cmc_top/final_corners.tcl
 
 # ORFS also follows some of the project's files by date (the SDC, the pin

@@ -13,6 +13,7 @@ set_dont_use {DFF* SDF* DHL* DLL*}
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] eco_checks.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common hold_repair.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common eco_access.tcl]
 
 # Functional mode as sign-off reads it. The flow leaves scan_en free, whose
 # paths exist only at the functional period, so they are left out here.
@@ -537,7 +538,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # A round of Vt swaps alone leaves every wire in place
   if {$cleared} {
     set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    route_with_access $drc_report [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1] 3
     eco_check_markers $drc_report
   }
 }
