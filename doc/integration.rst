@@ -291,15 +291,15 @@ In shift every port of a partition has 4,000 ps outside. The reference
 arrival that turns these budgets into delays from the partition's clock
 pin differs by corner. It is listed in the header of each plain SDC
 (cmc_slice_func_slow.sdc and so on). Its late and early arrivals in the
-views of runs 14 and 13 are given below.
+views of run sd_3 are given below.
 
 =========  ==========================================  =====================
 Level      Reference arrival at SS / TT / FF           Source
 =========  ==========================================  =====================
-cmc_slice  late 298.2 / 223.2 / 182.4 ps,              header of
-           early 253.3 / 191.2 / 156.9 ps              cmc_slice_func_*.sdc
-cmc_dir    late 288.8 / 218.9 / 181.2 ps,              header of
-           early 249.0 / 188.9 / 155.7 ps              cmc_dir_func_*.sdc
+cmc_slice  late 310.3 / 232.6 / 190.4 ps,              header of
+           early 268.4 / 200.9 / 164.4 ps              cmc_slice_func_*.sdc
+cmc_dir    late 287.9 / 218.8 / 182.9 ps,              header of
+           early 247.5 / 188.7 / 154.3 ps              cmc_dir_func_*.sdc
 =========  ==========================================  =====================
 
 7.2 Derivation

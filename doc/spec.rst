@@ -772,13 +772,15 @@ tree, behind delay buffers where no net comes late enough, so that its
 registers meet one common latency, that of the branch whose registers come
 last as built, less its offset. Every pin is hung twice, the second time
 once the long wires have their repeaters. The crossbar stages are clocked
-apart: stage 1 20 ps (at SS) ahead of the common latency, for its hold on
-the ``xbar_in_`` pins, and stage 2 20 ps behind it, so that the mean stays in
-place. Both stay inside the port-register window. The top's clock report
-checks that they stand at least 7% of the mean insertion apart, and the
-routed top of run sd_2 misses it: 29.4 ps apart at SS, 5.07% of a mean
-insertion of 579.5 ps, which the delay stages that align the partitions
-raised (runs/slice_defects.rst section 6). The queues' branch and the queues' gates stand later than
+apart: stage 1 30 ps (at SS) ahead of the common latency, for its hold on
+the ``xbar_in_`` pins, and stage 2 30 ps behind it, so that the mean stays in
+place. Both stay inside the port-register window. The delay stages ahead of
+the top's tree do not move the two branches alike, so once they are in
+place the stages' separation is measured at their registers and stage 2 is
+delayed by BUFx12f cells onto the designed 60 ps, before the partitions are
+aligned to the top's mean. The early-leaf step measures a stage 1 leaf from
+the mean less that offset. The top's clock report checks that the stages
+stand at least 7% of the mean insertion apart. The queues' branch and the queues' gates stand later than
 that latency by half the mean insertion of those gates, at most 13.9 ps (a
 quarter of the port-register limit), so that the enables from fe_cmd_valid
 and the data from fe_cmd_data lose the same share of their budget. The top's
@@ -793,9 +795,9 @@ the tree builder puts below each of them and sizes the gate to ICGx5, which
 then drives its registers itself. One gate of 57 registers had led them by
 119 to 127 ps at SS through its two buffer levels, and a fence for each
 entry's registers shortened that by at most 5 ps (runs/hold_recovery.rst).
-The tree builder's dummy loads on the removed subtrees are left with no
-connection, and the final stage removes every cell with no signal
-connection before the final database is written.
+The tree builder's dummy loads on the removed subtrees are removed with
+them, and the final stage also removes any cell with no signal connection
+before the final database is written.
 
 7.4 Power
 ---------

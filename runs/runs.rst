@@ -75,6 +75,9 @@ sd_2   cmc_dir    sign-off    +1.4 ps    0           +9.4 ps   0         0    4,
 sd_2   cmc_top    ECO         +5.4 ps    0           +5.1 ps   0         0    0 slew pins        slice_defects.rst
 sd_2   cmc_top    sign-off    +6.3 ps    0           +6.2 ps   0         0    11,930 cells       slice_defects.rst
 sd_2   assembly   flat        -28.6 ps   -1.150 ns   +4.4 ps   -         -    111,785 cells      slice_defects.rst
+sd_3   cmc_slice  global rt.  +0.3 ps    0           -         0         -    -                  slice_defects.rst
+sd_3   cmc_slice  sign-off    +21.1 ps   0           +6.7 ps   0         0    3,612 um2, 51.7%   slice_defects.rst
+sd_3   cmc_dir    sign-off    +1.4 ps    0           +9.4 ps   0         0    4,545 um2, 53.4%   slice_defects.rst
 =====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with

@@ -416,3 +416,89 @@ of 1,148 to 1,150 in the directory and 4 of 446 to 448 in the top.
 
 Not run on sd_2: the remaining reports (layout, IR at the sensor), the
 hand-off and a build in a fresh clone.
+
+7 The slice under the new l2_ budget (run sd_3)
+===============================================
+
+The slice's ``l2_`` inputs now have 535 ps outside at most and -46 ps at
+least (commit 3a47b92, specification section 7.2). Every level was built
+again from empty work folders on a replaced machine (run sd_3), the slice
+with ``make slice-views`` at 6 threads and the directory with ``make
+dir-views`` at 8, side by side, and the top at 12 on their views.
+
+7.1 Slice and directory
+-----------------------
+
+The slice's figures below are the flow's own, with its extraction, unless
+sign-off is named.
+
+===========================  ====================  ====================
+Figure                       sd_3                  sd_2
+===========================  ====================  ====================
+l2_ input delay, max / min   535 / -46 ps          475 / -25 ps
+Global route, setup SS       +0.29 ps              +0.70 ps
+Detailed route               60 min, 6 passes      106 min, 8 passes
+Routed, setup SS / hold FF   +20.8 / +6.8 ps       +6.6 / +6.1 ps
+Post-route ECO               no round              no round
+Sign-off, setup SS / hold FF +21.1 / +6.7 ps       +6.1 / +6.1 ps
+Placed cells, utilisation    23,983, 51.7%         23,791, 51.6%
+Static IR                    0.42%                 -
+===========================  ====================  ====================
+
+``signoff run signoff/cmc_slice.toml --record`` failed only on the pending
+row of the old slice's setup miss, under which nothing failed any more. The
+row was removed, and its figures were committed (commit 906a75a). ``signoff
+run signoff/cmc_slice.toml --release`` at that commit ended ``SIGNOFF PASS``
+with 30 checks. The five worst setup paths at SS in its report all start
+at ``rst_n`` (+21.1 to +21.5 ps).
+
+The directory's inputs are unchanged since run sd_2, and its run repeated
+sd_2's figures at every stage read: +1.275 ps at global route, 6 detailed
+route passes (411, 156, 68, 9, 9, 0 violations), -2.7 ps routed with 15 slew
+pins, and one ECO round of 9 cells.
+
+``make scan-shift-slice scan-shift-dir`` passed every chain of the routed
+netlists (4 of 1,046 to 1,048 flops in the slice, 4 of 1,148 to 1,150 in
+the directory), and ``make reset-xcheck-rtl reset-xcheck-netlist`` passed
+at every level's RTL and on both partitions' routed netlists.
+
+7.2 The top's tree stage
+------------------------
+
+The routed top of sd_2 missed the crossbar stage separation (5.07% of the
+mean insertion at SS against 7%). A top built to its tree stage on the
+committed sd_2 views, at 2 threads, showed two causes in its log. The
+early-leaf step, which delays leaves more than 25 ps before their clock's
+mean, delayed all 15 leaves of stage 1 from 561-567 to 587-593 ps (mean
+594.7 ps) and so undid stage 1's designed lead (2.55% at SS). Measured from
+the mean less their group's offset, no leaf was delayed (6.93%), and stage 2
+was then left 11.7 ps short of its target, within the half BUFx24 step that
+the hang allows. On the sd_3 top, the delay stages ahead of the top's tree
+moved stage 1's branch pin 233 ps and stage 2's 197 ps, so that a trim at
+the branch pins before them still left the stages' registers 36.3 ps apart
+(5.89%). A probe on that database timed one buffer at stage 2's branch
+root: BUFx12f added 17 ps at its registers, BUFx16f 20 ps, BUFx24 25 ps and
+BUFx4 30 ps.
+
+The tree stage now measures the two stages' register means once the top's
+own tree is complete and delays stage 2 with BUFx12f until they stand
+within 4 ps of the designed 60 ps, before the partitions are aligned
+(commits 1821b90, 9b510c4, 41d694e). With the trim after the alignment the
+top's mean moved 5.4 ps and left slices 0 and 3 at -30.4 and -31.4 ps at
+SS, which is why it comes first. The sd_3 tree stage, on the sd_3 slice
+views, ``make report-clock-top CLOCK_STAGE=4_cts``:
+
+===========================  ==========  ==========  ==========
+Item                         SS          TT          FF
+===========================  ==========  ==========  ==========
+Stages apart, % of mean      8.55        8.21        7.85
+Partitions from the mean     -19.0 to    -1.9 to     +6.0 to
+                             +5.5 ps     +10.5 ps    +18.8 ps
+Queue gate lead, ps          62.3-75.4   44.8-54.2   33.9-40.9
+===========================  ==========  ==========  ==========
+
+The stage trim put two BUFx12f on stage 2 (19.4 to 53.2 ps apart at SS).
+The top's global route ended with no overflow. Its ECO's detailed route
+stopped at DRT-1231 on the scan input of a command-queue register whose net
+it had not touched, and now recovers as the partitions' ECO does (commit
+c016fc2).
