@@ -22,6 +22,8 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 
 set eco_rounds   3
+# Markers stopped falling after 8 passes on the sd_3 top
+set eco_route_passes 12
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set hold_target  5
 set plain_buffer BUFx2_ASAP7_75t_R
@@ -538,7 +540,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # A round of Vt swaps alone leaves every wire in place
   if {$cleared} {
     set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    route_with_access $drc_report [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1] 3
+    route_with_access $drc_report [list -droute_end_iter $eco_route_passes -verbose 1] 4
     eco_check_markers $drc_report
   }
 }
