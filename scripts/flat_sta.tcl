@@ -454,6 +454,31 @@ foreach {name value} [list setup_wns $setup_wns hold_wns $hold_wns] {
 }
 item setup_tns_${tag}_ps [format %.1f $setup_tns] 0 [expr {$setup_tns >= 0.0 && abs($setup_wns) <= 1e6}]
 
+# Slice l2_ channels
+# The slices' l2_ budgets count from the top's reference register, which
+# the flat run times with no reconvergence credit, so the worst path through
+# each direction of those pins is given on its own. The slack items above
+# judge them; a direction without a timed path fails here.
+if {$mode eq "func"} {
+  puts [format "CHANNEL %-6s %-5s %10s  %-60s %s" direction check slack_ps endpoint startpoint]
+  foreach direction {input output} {
+    set pins [get_pins -quiet -filter "direction == $direction" u_slice*/l2_*]
+    foreach {check delay} {setup max hold min} {
+      set paths {}
+      if {[llength $pins]} {
+        set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+      }
+      if {![llength $paths] || abs([get_property [lindex $paths 0] slack]) > 1e6} {
+        item l2_${direction}_${check}_$tag none "a timed path" 0
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "CHANNEL %-6s %-5s %10.1f  %-60s %s" $direction $check [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+  }
+}
+
 # Ten worst setup paths, in full to the report file and by endpoint here
 set ends [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9]
 if {[llength $ends] == 0} {
