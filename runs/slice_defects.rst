@@ -502,3 +502,18 @@ The top's global route ended with no overflow. Its ECO's detailed route
 stopped at DRT-1231 on the scan input of a command-queue register whose net
 it had not touched, and now recovers as the partitions' ECO does (commit
 c016fc2).
+
+Before its ECO the routed top read setup -58.1 ps at SS (TNS -128.1 ps),
+hold +8.7 ps at FF and 18 slew pins. The ECO's first round swapped 23
+cells to SLVT (-16.9 ps at SS before routing) and split 6 nets. Its route
+then ran 64 passes and stopped at 121 markers (Metal Spacing, Short and
+end-of-line rules around the issue counter's gate, reg_clk's gates and the
+two halves of a split net), a count that fell no more after the 8th pass
+(2,277, 1,616, 1,584, 166, 146, 134, 141, 124, then 121). The ECO now routes
+12 passes at a time and, where markers remain, removes the wires of every
+signal and clock net that they name and routes again, at most four times
+(commit 7957adc). In its run the second route ended at 124 markers, 96 nets
+lost their wires, and the third route was in its first passes (622 markers
+after the first) when this record was written. The top's sign-off, its
+clock report on the routed database, flat timing, the interfaces and
+layout reports and the hand-off were not run on sd_3.
