@@ -512,8 +512,12 @@ two halves of a split net), a count that fell no more after the 8th pass
 (2,277, 1,616, 1,584, 166, 146, 134, 141, 124, then 121). The ECO now routes
 12 passes at a time and, where markers remain, removes the wires of every
 signal and clock net that they name and routes again, at most four times
-(commit 7957adc). In its run the second route ended at 124 markers, 96 nets
-lost their wires, and the third route was in its first passes (622 markers
-after the first) when this record was written. The top's sign-off, its
+(commit 7957adc). In its run the second and third routes both ended at 124
+markers, each time after 96 nets had lost their wires, and the fourth was
+running when this record was written, so the rip-up does not converge. In
+the first run's report the markers lay at x 104 to 124 um and y 74 to
+145 um, around reg_clk's gates in u_regs and the issue counter's gate, and
+not at the ECO's new cells (x 216 to 243 um). The Vt swap leaves clock
+gates alone. Their cause has not been found. The top's sign-off, its
 clock report on the routed database, flat timing, the interfaces and
 layout reports and the hand-off were not run on sd_3.
