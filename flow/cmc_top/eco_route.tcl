@@ -22,8 +22,8 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 
 set eco_rounds   3
-# Markers stopped falling after 8 passes on the sd_3 top
-set eco_route_passes 12
+# The router's own default, as in the route stage
+set eco_route_passes 64
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set hold_target  5
 set plain_buffer BUFx2_ASAP7_75t_R
@@ -537,10 +537,19 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   note "round $round: wires of $cleared nets removed"
   global_route -end_incremental
 
-  # A round of Vt swaps alone leaves every wire in place
+  # A round of Vt swaps alone leaves every wire in place. Otherwise every
+  # signal and clock net is routed again along its guide. Routing only the
+  # touched nets left markers that no pass removed, twice: the run-13 slice
+  # (336, metal spacing between clock nets and the rails on M1 and M2) and
+  # the sd_3 top (121 after 64 passes, around reg_clk's gates and the issue
+  # counter's gate, none at the ECO's new cells; removing the wires of the
+  # 96 nets that they named and routing again ended at 124 twice). Their
+  # cause was not found. A full route from the guides is the route stage's
+  # own task, which ended with no marker on both.
   if {$cleared} {
+    note "round $round: wires of all [clear_all_wires] signal and clock nets removed for a full route"
     set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-    route_with_access $drc_report [list -droute_end_iter $eco_route_passes -verbose 1] 4
+    route_with_access $drc_report [list -droute_end_iter $eco_route_passes -verbose 1] 2
     eco_check_markers $drc_report
   }
 }

@@ -45,48 +45,30 @@ proc nets_over_box {box layers skip} {
   return $found
 }
 
-# Signal nets named in a detailed-route marker report, directly or through
-# a cell
-proc nets_in_report {report} {
-  set block [ord::get_db_block]
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
-    if {$kind eq "net"} {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
-    } else {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-          }
-        }
-      }
+# Removes the wires of every routed signal and clock net, so that the next
+# detailed route lays every net again along its global-route guides, as the
+# route stage did. Special nets (the grid) keep their wires. Returns the
+# number of nets cleared.
+proc clear_all_wires {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  set signal {}
-  foreach net [lsort -unique $nets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend signal $net
-    }
-  }
-  return $signal
+  return $cleared
 }
 
 # Detailed route of the nets that lost their wires. It can stop with
 # DRT-1231 on a pin of a net that was not touched, whose access point moved
 # with a new neighbour. That net and the nets over its cell then lose their
 # wires too, since they are what leave the pin no access point, and the
-# route runs again. Markers that the passes no longer reduce (121 on the
-# sd_3 top, unchanged over 40 passes) are treated the same way: every signal
-# net that they name loses its wires and the route runs again. At most tries
-# routes are run in all.
+# route runs again, at most tries times in all. Markers that a route leaves
+# are for the caller's marker check.
 proc route_with_access {drc_report route_args tries} {
   for {set try 1} {1} {incr try} {
     file delete $drc_report
@@ -94,17 +76,7 @@ proc route_with_access {drc_report route_args tries} {
     set failed [catch {detailed_route -output_drc $drc_report {*}$route_args} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      set nets [nets_in_report $drc_report]
-      if {![llength $nets] || $try >= $tries} {
-        return
-      }
-      foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      note "route $try left markers, wires of [llength $nets] nets named in them removed"
-      continue
+      return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![llength $pins] || $try >= $tries} {
