@@ -51,7 +51,7 @@ define report_expect_failure
 endef
 
 .PHONY: reports report-layout report-clock report-ir-sensor flat-sta flat-views ir-partition-power \
-        report-layout-bad report-clock-bad report-ir-sensor-bad flat-sta-bad flat-reference-bad reports-bad
+        report-layout-bad report-clock-bad report-ir-sensor-bad flat-sta-bad flat-channel-bad flat-reference-bad reports-bad
 
 # ----------------------------------------------------------------------------
 # Hold buffers by cause
@@ -246,6 +246,9 @@ flat-sta: flat-views
 flat-sta-bad: flat-views $(call flat_reference,func,slow)
 	$(call report_expect_failure,bad_flat,$(call flat_sta,func,slow,FLAT_PATCH=$(abspath $(REPORT_CASES)/bad_flat.tcl)))
 
+flat-channel-bad: flat-views $(call flat_reference,func,slow)
+	$(call report_expect_failure,bad_flat_channel,$(call flat_sta,func,slow,FLAT_PATCH=$(abspath $(REPORT_CASES)/bad_flat_channel.tcl)))
+
 flat-reference-bad: flat-views $(call flat_reference,func,slow)
 	$(call report_expect_failure,bad_flat_reference,$(call flat_sta,func,slow,FLAT_PATCH=$(abspath $(REPORT_CASES)/bad_flat_reference.tcl)))
 
@@ -284,6 +287,6 @@ reports:
 	done; exit $$status
 
 reports-bad:
-	@status=0; for target in report-layout-bad report-clock-bad flat-sta-bad flat-reference-bad report-ir-sensor-bad report-interfaces-bad; do \
+	@status=0; for target in report-layout-bad report-clock-bad flat-sta-bad flat-channel-bad flat-reference-bad report-ir-sensor-bad report-interfaces-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
