@@ -30,6 +30,7 @@ set plain_buffer BUFx2_ASAP7_75t_R
 set fanout_group 32
 set fanout_buffer BUFx12f_ASAP7_75t_R
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+set long_wire    60.0
 set spef         $::env(OBJECTS_DIR)/5_4_eco.spef
 set summary      [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 
@@ -381,6 +382,37 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     set iterm [$block findITerm $name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $nets} {
       lappend nets [[$iterm getNet] getName]
+    }
+  }
+
+  # A two-pin net whose wire alone takes more than long_wire ps at SS on a
+  # path that still misses setup after the Vt swap is split the same way.
+  # On the sd_3 top after its first round, the only endpoint under the
+  # margin (-18.0 ps) was u_slice3/scan_in[1]: the port scan_in[13]'s
+  # BUFx12f drove 72.6 fF of wire to it, 260.7 ps with a slew of 784 ps,
+  # and no cell on the path was left to swap.
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  foreach path $paths {
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin   [get_property $point pin]
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {[llength $previous] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lassign $previous driver arrival
+        set net [$iterm getNet]
+        set wire [expr {[get_property $point arrival] - $arrival}]
+        if {[$driver getNet] eq $net && [$iterm isInputSignal] && $wire > $long_wire
+            && [$net getName] ni $nets} {
+          lappend nets [$net getName]
+          note [format "long wire %s, %.1f ps from %s to %s" [$net getName] $wire \
+            [[$driver getInst] getName] [get_full_name $pin]]
+        }
+      }
+      set previous {}
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        set previous [list $iterm [get_property $point arrival]]
+      }
     }
   }
   foreach net_name $nets {
