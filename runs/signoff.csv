@@ -38,15 +38,15 @@ cmc_top,bench_dir_requests_per_kcycle,1000
 cmc_top,bench_inval_round_trip_cycles,6
 cmc_top,bench_lookups_mixed_per_kcycle,730
 cmc_top,bench_lookups_per_kcycle,1000
-cmc_top,cell_area_um2,1844.82
+cmc_top,cell_area_um2,1855.47
 cmc_top,core_area_um2,129564
 cmc_top,die_area_um2,130353
 cmc_top,excepted_endpoints,0
 cmc_top,exceptions,4
-cmc_top,hold_slack_ns,0.006176
+cmc_top,hold_slack_ns,0.005915
 cmc_top,period_ns,1.111
-cmc_top,power_mw,172.423
-cmc_top,setup_slack_ns,0.006336
+cmc_top,power_mw,172.15
+cmc_top,setup_slack_ns,0.010584
 cmc_top,synth_cells,4429
 cmc_top,timed_endpoints,19800
-cmc_top,wire_length_um,410422
+cmc_top,wire_length_um,412191
