@@ -521,3 +521,113 @@ not at the ECO's new cells (x 216 to 243 um). The Vt swap leaves clock
 gates alone. Their cause has not been found. The top's sign-off, its
 clock report on the routed database, flat timing, the interfaces and
 layout reports and the hand-off were not run on sd_3.
+
+7.3 The sd_3 top's ECO, routed again in full
+---------------------------------------------
+
+The machine was replaced again before the next session, so every level was
+built once more from empty work folders at commit 18bfeed's flow (slice 6,
+directory 8, top 12 threads). The slice and the directory repeated sd_3:
+their LEF and all three Liberty views equal the committed ones byte for
+byte. The top repeated sd_3 up to its ECO: the same tree stage, the same
+routed reading before the ECO (-58.1 ps at SS, TNS -128.1 ps, hold +8.7 ps
+at FF, 18 slew pins) and the same first round (23 cells to SLVT, 6 splits).
+
+A round that moves wires now removes the wires of every signal and clock
+net and routes all of them again along their guides, the route stage's
+own task, in place of routing only the touched nets (commit da11bf0). The
+rip-up retry of commit 7957adc is gone. Its first full route (15,187 nets)
+ended with no marker after about 45 minutes (4,340 markers after the first
+pass, 0 after the 13th). The ECO then read, ``5_4_eco.rpt``::
+
+    round1   slow  setup WNS    -18.1 ps, TNS     -18.1 ps, hold    17.0 ps
+    round1   fast  setup WNS    195.6 ps, TNS       0.0 ps, hold     8.0 ps
+    round1   slew violations 47
+    round2   slow  setup WNS    -18.0 ps, TNS     -18.0 ps, hold    19.0 ps
+    round2   fast  setup WNS    195.7 ps, TNS       0.0 ps, hold     6.9 ps
+    round2   slew violations 0
+
+The 47 slew pins of round 1 were scan-enable pins of the command queue's
+part 0, behind one of the two BUFx12f groups of a split scan-enable net;
+repair_design added one buffer in round 2 and a second full route cleared
+them. The one endpoint under the margin was ``u_slice3/scan_in[1]``
+(-18.0 ps at SS): a probe of the routed top showed the port scan_in[13]'s
+BUFx12f driving 72.6 fF of wire to it, 260.7 ps of wire delay and a slew
+of 784 ps, with no cell on the path left to swap. ``make flat-sta`` on that
+top (this record's eco1 build) failed functional setup only there, and by
+more, since the slow edge reaches the slice's first scan register:
+
+=========================  ==========  ==========  ==========
+Flat, func                 SS          TT          FF
+=========================  ==========  ==========  ==========
+Setup WNS                  -298.2 ps   -115.2 ps   +12.4 ps
+Failing endpoints          1           1           0
+Hold WNS                   +23.6 ps    +17.2 ps    +6.9 ps
+=========================  ==========  ==========  ==========
+
+Every other endpoint of func at SS kept +1.4 ps or more (the directory's
+bank 3 read into u_decide), and shift and capture passed at every corner.
+The CHANNEL lines of that run, through the slices' ``l2_`` pins, func:
+
+===============  ===========  ===========  ===========
+Direction        SS           TT           FF
+===============  ===========  ===========  ===========
+Input setup      +22.7 ps     +220.4 ps    +316.6 ps
+Input hold       +136.7 ps    +77.8 ps     +44.7 ps
+Output setup     +412.0 ps    +479.2 ps    +515.5 ps
+Output hold      +73.2 ps     +51.4 ps     +36.7 ps
+===============  ===========  ===========  ===========
+
+So the 535 / -46 ps budget of the slice's ``l2_`` inputs holds in flat
+timing with +22.7 ps at SS, and the ``l2_`` outputs keep more than 400 ps
+of setup at every corner. ``make flat-channel-bad`` (every path through
+the ``l2_`` inputs made false) failed as it must::
+
+    FAIL l2_input_setup_func_slow none a timed path
+    FAIL l2_input_hold_func_slow none a timed path
+    bad_flat_channel: every planted fault was caught
+
+``make report-clock-top CLOCK_STAGE=6_final`` on the eco1 top: crossbar
+stages 9.15%, 8.71% and 8.25% apart at SS, TT and FF (all over 7%), but
+the slices' registers stood -30.7 to -37.3 ps from the top's mean at SS,
+outside the 25 ps that the report allows (-13.6 to -20.4 ps at TT and
+-4.6 to -11.7 ps at FF pass; the directory +14.6 ps at SS). At the tree
+stage, with estimated parasitics, they stood at -19.0 ps at worst.
+
+The ECO now also splits a two-pin net whose wire alone takes over 60 ps
+at SS on a path that still misses setup after the Vt swap (commit
+58ee952). Its run, eco2, follows.
+
+In eco2 the first round added the split of net5816 (a BUFx12f_SL at
+274.2, 75.1 um) to round 1's cells, and the one full route that followed
+ended with no marker. The ECO read setup +9.2 ps at SS, hold +5.9 ps at FF
+and no slew pin, and stopped after that round. On that top:
+
+- ``signoff run signoff/cmc_top.toml --record``: SIGNOFF PASS, 30 checks,
+  setup +10.6 ps, hold +5.9 ps, 172.15 mW (runs/signoff.csv, commit
+  0644827).
+- ``make flat-sta``: every mode passes at SS, TT and FF. Functional setup
+  +1.4 ps at SS (the directory's bank 3 read into u_decide), +160.0 ps at
+  TT, +234.9 ps at FF; hold +24.2, +17.7 and +5.9 ps; the reference
+  register within 0.00 ps of the top's own run in every session. CHANNEL,
+  func: ``l2_`` input setup +20.4 / +218.1 / +314.0 ps and hold +139.4 /
+  +80.3 / +47.6 ps at SS / TT / FF; ``l2_`` output setup +414.6 / +481.7 /
+  +518.4 ps and hold +70.8 / +49.1 / +34.1 ps.
+- ``make report-clock-top`` (6_final): stages 9.28%, 8.91% and 8.48%
+  apart; the slices -33.4 to -40.0 ps from the mean at SS (FAIL, listed
+  as top_partition_alignment), -16.0 to -22.9 ps at TT and -6.9 to
+  -14.0 ps at FF; the directory +14.6, +10.8 and +8.4 ps.
+- ``make report-interfaces``: 544 of 544 crossbar bits with two stages;
+  func SS sensor setup +1,928.7 / +1,738.1 ps, hold +63.7 / +32.1 ps;
+  ``xbar_in_`` +153.3 / +63.8 ps, ``xbar_out_`` +197.4 / +140.8 ps.
+- ``make report-layout``: slice 51.3%, 1.601:1, SLVT 9.6%; directory
+  52.8% (FAIL against 53 to 55%, listed as dir_utilization), 1.000:1, SLVT
+  11.3%; top SLVT 2.0%, channels 11.718 to 11.880 um.
+- ``make report-ir-sensor``: 0.248% on VDD and 0.412% on VSS at the
+  sensor's pins.
+- The slice and the directory: ``signoff run ... --release`` at commit
+  05ab0bb, SIGNOFF PASS, 30 checks each.
+
+Not run on this top: report-hold-{slice,dir,top}, scan-shift-top,
+reset-xcheck-netlist-top, ``make handoff`` and a fresh-clone ``make
+signoff``.
