@@ -78,6 +78,10 @@ sd_2   assembly   flat        -28.6 ps   -1.150 ns   +4.4 ps   -         -    11
 sd_3   cmc_slice  global rt.  +0.3 ps    0           -         0         -    -                  slice_defects.rst
 sd_3   cmc_slice  sign-off    +21.1 ps   0           +6.7 ps   0         0    3,612 um2, 51.7%   slice_defects.rst
 sd_3   cmc_dir    sign-off    +1.4 ps    0           +9.4 ps   0         0    4,545 um2, 53.4%   slice_defects.rst
+sd_3   cmc_top    ECO         -18.0 ps   -0.018 ns   +6.9 ps   0         0    0 slew pins        slice_defects.rst
+sd_3   cmc_top    ECO         +9.2 ps    0           +5.9 ps   0         0    0 slew pins        slice_defects.rst
+sd_3   cmc_top    sign-off    +10.6 ps   0           +5.9 ps   0         0    12,049 cells       slice_defects.rst
+sd_3   assembly   flat        +1.4 ps    0           +5.9 ps   -         -    111,785 cells      slice_defects.rst
 =====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -184,6 +188,18 @@ The top's rows are its post-route ECO's own extracted reading, its
 ``make flat-sta`` on the 6_final views of every level (runs/slice_defects.rst
 section 6). runs/pictures/cmc_top_sd_2.png is the routed top
 (flow/cmc_top/picture.tcl on its 6_final).
+
+Runs sd_3 build every level again from empty work folders with the
+slice's ``l2_`` inputs at 535 ps outside and -46 ps inside
+(runs/slice_defects.rst section 7). The slice's and the directory's rows
+are ``signoff run signoff/LEVEL.toml --release`` at commit 05ab0bb. The
+top's first ECO row is the build eco1, whose ECO routed every net again
+and left u_slice3/scan_in[1] 18.0 ps short at SS; the second is eco2,
+whose ECO also splits long two-pin wires on failing paths. The top's
+sign-off row is ``signoff run signoff/cmc_top.toml --record`` on eco2
+(commit 0644827, which ``--release`` repeated), and the flat row is
+``make flat-sta`` on the 6_final views of every level of eco2 (section
+7.3).
 
 Release 1.0.1 builds every level in a fresh clone with the split flow
 (runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,
