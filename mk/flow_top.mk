@@ -39,7 +39,9 @@ top_views_final  = $(foreach name,$(filter-out $(PARTITION_GDS_MISSING),cmc_slic
 # ORFS follows its own inputs by date but not the hook scripts or the views.
 # A stage whose scripts or views changed is cleaned, so that it and every
 # later stage run again.
-top_inputs_synth     = flow/cmc_top/config.mk $(TOP_CONFIG) constraints/cmc_top.sdc
+top_inputs_synth     = flow/cmc_top/config.mk $(TOP_CONFIG) constraints/cmc_top.sdc \
+                       rtl/common/cmc_pkg.sv rtl/common/cmc_icg.sv rtl/common/cmc_sync2.sv \
+                       $(sort $(wildcard rtl/top/*.sv))
 top_inputs_floorplan = flow/cmc_top/geometry.tcl flow/cmc_top/floorplan.tcl flow/cmc_top/pins.tcl \
                        flow/cmc_top/macros.tcl flow/cmc_top/pdn.tcl flow/cmc_top/pdn_check.tcl \
                        flow/common/edge_pins.tcl flow/common/scan_swap.tcl
@@ -67,14 +69,32 @@ top_number_eco       = 5
 top_number_final     = 6
 top_first_synth      = clock_period.txt
 
-# $(1) stage, $(2) ORFS clean target
+# The floorplan also follows the synthesised netlist's content, without its
+# source lines, so that a new netlist with the same logic keeps the later
+# stages, as for the partitions.
+top_results_floorplan = grep -v '^ *(\* src = ' $(TOP_RESULTS)/1_2_yosys.v | sha256sum
+
+# A stage that is rebuilt takes every later stage's results with it, since
+# the touch below would otherwise keep them (a tree stage rebuilt alone was
+# followed by the old route, ECO and final stages). Synthesis is the
+# exception, as the floorplan follows the netlist's content.
+top_clean_synth     = clean_synth
+top_clean_floorplan = clean_floorplan clean_place clean_cts clean_route clean_finish
+top_clean_place     = clean_place clean_cts clean_route clean_finish
+top_clean_cts       = clean_cts clean_route clean_finish
+top_clean_route     = clean_route clean_finish
+top_clean_eco       = do-5_route clean_finish
+top_clean_final     = clean_finish
+
+# $(1) stage
 define top_stage_checksum
 	@mkdir -p $(TOP_WORK)/checksums
 	@( echo "$(TOP_DONT_USE) $(abspath $(PARTITION_VIEWS)) $(PARTITION_GDS_MISSING)"; \
-	   sha256sum $(top_inputs_$(1)) $(top_views_$(1)) $(FLOW_OPENROAD) /dev/null ) > $(TOP_WORK)/checksums/$(1).new
+	   sha256sum $(top_inputs_$(1)) $(top_views_$(1)) $(FLOW_OPENROAD) /dev/null; \
+	   $(top_results_$(1)) ) > $(TOP_WORK)/checksums/$(1).new
 	@if ! cmp -s $(TOP_WORK)/checksums/$(1).new $(TOP_WORK)/checksums/$(1); then \
 	  echo "cmc_top: inputs of $(1) changed, rebuilding it"; \
-	  $(top_orfs) $(2) >/dev/null; \
+	  $(top_orfs) $(top_clean_$(1)) >/dev/null; \
 	else \
 	  { $(foreach first,$(top_first_$(1)),ls -d $(TOP_RESULTS)/$(first) 2>/dev/null;) \
 	    for number in $$(seq $(top_number_$(1)) 6); do \
@@ -100,15 +120,15 @@ top-synth: slice-abstract dir-abstract
 endif
 
 top-synth:
-	$(call top_stage_checksum,synth,clean_synth)
+	$(call top_stage_checksum,synth)
 	$(top_orfs) synth
 
 top-floorplan: top-synth
-	$(call top_stage_checksum,floorplan,clean_floorplan)
+	$(call top_stage_checksum,floorplan)
 	$(top_orfs) floorplan
 
 top-place: top-floorplan
-	$(call top_stage_checksum,place,clean_place)
+	$(call top_stage_checksum,place)
 	$(top_orfs) place
 
 # The tree step's own report is written before the post-CTS hook, so the
@@ -118,7 +138,7 @@ top-place: top-floorplan
 # cts_repair.tcl then repairs that copy in a process of its own, and a
 # 4_cts.odb that differs from 4_1_cts.odb is taken as repaired.
 top-cts: top-place
-	$(call top_stage_checksum,cts,clean_cts)
+	$(call top_stage_checksum,cts)
 	$(top_orfs) cts
 	@if cmp -s $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb; then \
 	  echo "cmc_top: timing repair of the tree stage in a process of its own"; \
@@ -128,7 +148,7 @@ top-cts: top-place
 
 # Global and detailed routing, antenna repair and filler cells
 top-route: top-cts
-	$(call top_stage_checksum,route,clean_route)
+	$(call top_stage_checksum,route)
 	$(top_orfs) route
 
 # Post-route ECO on the routed and filled database. Its result, 5_4_eco.odb,
@@ -136,7 +156,7 @@ top-route: top-cts
 # 5_route.odb is not its result, as after a new route stage, and a changed
 # script first restores 5_route.odb from the route stage.
 top-eco: top-route
-	$(call top_stage_checksum,eco,do-5_route clean_finish)
+	$(call top_stage_checksum,eco)
 	@if ! cmp -s $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; then \
 	  rm -f $(TOP_RESULTS)/5_4_eco.odb; \
 	  $(top_orfs) run RUN_SCRIPT=$(abspath flow/cmc_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
@@ -149,7 +169,7 @@ top-eco: top-route
 # database, since ORFS merges the GDS again, with a new time stamp, at every
 # call (see flow_partitions.mk)
 top-final: top-eco
-	$(call top_stage_checksum,final,clean_finish)
+	$(call top_stage_checksum,final)
 	@if [ -s $(TOP_RESULTS)/6_final.gds ] && [ $(TOP_RESULTS)/6_final.odb -nt $(TOP_RESULTS)/5_route.odb ] && \
 	    [ $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.odb ]; then \
 	  echo "cmc_top: final stage up to date"; \
