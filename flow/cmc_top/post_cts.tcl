@@ -609,16 +609,7 @@ estimate_parasitics -placement
 # earlier (trial top on the sd_2 slice views after its tree stage,
 # scripts/report_clock.tcl at SS and FF). Each is aimed at about half its
 # move the other way, so that review case C6's 25 ps holds at SS, TT and FF.
-# The aims are read here with placement parasitics, which routing does not
-# repeat for the slices: on the routed top of run sd_3 (eco2,
-# make report-clock-top) the slices' registers stood -33.4, -40.0, -39.7 and
-# -33.4 ps from the top's mean at SS, 23.4 to 30.0 ps earlier than their
-# -10 ps aim (hung_clock_pins.rpt of that run read them within 8.6 ps of it),
-# and -6.9 to -14.0 ps at FF, 26.5 ps later than at SS. The slices' aim is
-# moved 25 ps later to +15 ps, which puts them near -12 ps at SS and, with
-# the FF share of the delay buffers that this adds, near +5 ps at FF. The
-# directory, +14.6 ps at SS and +8.4 ps at FF as routed, keeps its aim.
-set ::partition_offsets {cmc_slice 15.0 cmc_dir 4.0}
+set ::partition_offsets {cmc_slice -10.0 cmc_dir 4.0}
 
 proc partition_offset {name} {
   set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
