@@ -446,12 +446,12 @@ The unit has full scan with muxed scan flops and 24 chains, each from
 =========  =======  ===========================  ==============================
 Chains     Level    Length (flops)               Source
 =========  =======  ===========================  ==============================
-0 to 3     slice 0  1,034 / 1,034 / 1,034 /      release 1.0.1, scan_chains.txt
-                    1,032
+0 to 3     slice 0  1,048 / 1,048 / 1,048 /      sd_3, scan_chains.txt
+                    1,046
 4 to 7     slice 1  as slice 0                   same netlist
 8 to 11    slice 2  as slice 0                   same netlist
 12 to 15   slice 3  as slice 0                   same netlist
-16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      release 1.0.1, scan_chains.txt
+16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      sd_3, scan_chains.txt
                     1,148
 20 to 23   cmc_top  448 / 448 / 448 / 447        release 1.0.1, the top's
                                                  scan_chains.txt
@@ -582,8 +582,8 @@ their drops add. The split and the measured drops are given below.
 =====================  ==========  ====================  ===================
 Level                  Share       VDD / VSS             Run
 =====================  ==========  ====================  ===================
-cmc_slice              1.0%        0.32% / 0.36%         release 1.0.1 sign-off
-cmc_dir                1.0%        0.60% / 0.53%         release 1.0.1 sign-off
+cmc_slice              1.0%        0.42% / 0.39%         sd_3 sign-off
+cmc_dir                1.0%        0.62% / 0.53%         sd_3 sign-off
 cmc_top                2.0%        1.07% / 1.34%         release 1.0.1 sign-off
 Sensor pins            2.0%        0.253% / 0.419%       release 1.0.1,
                                                          report-ir-sensor

@@ -631,3 +631,54 @@ and no slew pin, and stopped after that round. On that top:
 Not run on this top: report-hold-{slice,dir,top}, scan-shift-top,
 reset-xcheck-netlist-top, ``make handoff`` and a fresh-clone ``make
 signoff``.
+
+7.4 The slices' clock aim on the sd_3 top (run al_1)
+----------------------------------------------------
+
+On the routed sd_3 top (eco2) the slices' registers stood -33.4, -40.0,
+-39.7 and -33.4 ps from the top's mean at SS (``make report-clock-top``),
+against the 25 ps of review case C6, while the tree stage had put them at
+-4.9, -17.5, -18.6 and -6.1 ps against their aim of -10 ps (FLW-0978 lines
+of 4_1_cts.log). A probe of eco2 timed the arrival at each cell of the
+slices' branch at SS with the tree stage's parasitics (placement
+estimate, clock wires at M5's resistance) on 4_cts.odb and with the
+extracted SPEF on 6_final.odb. At u_slice0/clk the estimate read 345.0 ps
+and the extraction 301.7 ps; u_dir/clk, behind a chain of delay buffers
+next to the port, read 371.1 and 364.9 ps. Most of the 43.3 ps is on the
+two long wires ahead of the slices' trunk buffer:
+
+========================================  ==========  ==========
+Stage on the branch, SS                   Estimate    Extracted
+========================================  ==========  ==========
+clkbuf_partitions to wire11075 (136 um)   63.8 ps     46.0 ps
+wire11075 to clkbuf_slices (130 um)       77.6 ps     66.8 ps
+clkbuf_slices to u_slice0/clk             159.2 ps    146.2 ps
+========================================  ==========  ==========
+
+The first of those nets, clk_partitions11064, is routed 60.5 um on M5,
+56.0 um on M6 and 14.8 um on M7, whose resistance is lower than the M5
+figure of the estimate. The route stage and the ECO's full route gave the
+branch the same wires (``report_wire_length -detailed_route`` on
+5_2_route.odb and 6_final.odb), so the move comes from routing, not from
+the ECO. The top's mean came about 15 ps earlier too (u_slice0 moved
+43.4 ps at its pin and 28.5 ps against the mean). On the sd_2 top
+the slices had moved by at most 4.3 ps between the same two stages, so
+the size of the move depends on the layers that the router gives these
+nets.
+
+The slices' aim is now 15 ps after the top's mean at SS (commit
+a36b801), 25 ps later, so that with sd_3's move they land near -12 ps at
+SS. Rebuilt from its tree stage on the same placement, the top's tree
+stage put one delay stage fewer ahead of the top's tree (7 in place of 8)
+and the slices at +20.8, +8.2, +7.1 and +19.6 ps, the directory at
++4.8 ps.
+
+The first rebuild (commit a36b801) stopped short: the top's flow rebuilt
+the tree stage and then found the checksums of the route, ECO and final
+stages unchanged, touched their old results into date and wrote the views
+of eco2 again. The top's flow now cleans every later stage with a rebuilt
+one, as the partitions' flow does, and its synthesis and floorplan follow
+the RTL and the netlist's content (commit 2642d9f). The checksums of
+synthesis and floorplan were written afresh for the new recipe, since
+neither input had changed, and that of the route stage was removed, so
+the route, ECO and final stages ran again on the new tree (run al_1).
