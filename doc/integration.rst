@@ -19,14 +19,17 @@ east. Ports, formats and registers are given in the interface document
 (doc/interface.rst), and the design itself in the specification
 (doc/spec.rst).
 
-Every level of release 1.0.1 is signed off on the views given here, each
-``SIGNOFF PASS`` with the release bars, after a build in a fresh clone
-(runs/release_1.0.1.rst). The slice and the directory of the release equal
-those of release 1.0 and of runs 14 and 13, and the top was built on their
-views. Flat timing of the routed assembly passes in every mode at SS, TT and
-FF. Figures marked with a run come from that run's record in runs/
-(runs/release_1.0.1.rst, runs/release_1.0.rst, runs/slice_closure.rst,
-runs/partition_rebuild.rst, runs/top_closure.rst and runs/flat_run14.rst).
+The views given here are those of run sd_3: every level built from empty
+work folders, the slice under its ``l2_`` input budget of 535 ps outside
+and -46 ps inside (section 7), and the top on the partitions' views with
+its post-route ECO (runs/slice_defects.rst section 7). Each level ends
+``SIGNOFF PASS`` under ``signoff run signoff/LEVEL.toml --release`` at the
+commit that README section 1 names, and flat timing of the routed
+assembly passes in every mode at SS, TT and FF (``make flat-sta``). This
+design has not been built in a fresh clone; release 1.0.1
+(runs/release_1.0.1.rst) was the last design that was. Figures marked with
+a run come from that run's record in runs/ (sd_3: runs/slice_defects.rst
+section 7).
 
 2 Hand-off views
 ================
@@ -110,7 +113,7 @@ the built ones (signoff/LEVEL.rebuilt.toml).
 
 The levels' outlines are given below. The partitions' dies are those of
 their configurations. The top's die and every position follow from them by
-flow/cmc_top/geometry.tcl. The routed top of release 1.0.1 has these figures
+flow/cmc_top/geometry.tcl. The routed top of run sd_3 has these figures
 (``make report-layout-top``).
 
 ===========  ====================  ====================  ===================
@@ -225,15 +228,15 @@ insertion delay, so that the partitions' registers align with the top's.
 The top's clock figures are given below.
 
 ====================================  ======================  ==============================
-Figure                                Release 1.0.1           Source
+Figure                                Run sd_3                Source
 ====================================  ======================  ==============================
-Clock insertion of clk, SS            456.9 to 496.0 ps       ``make report-clock-top``
-Clock insertion of clk, FF            291.1 to 315.3 ps       ``make report-clock-top``
-Reference arrival of the budgets      448.4 ps SS,            ``make flat-sta``, REFERENCE
-(clk)                                 284.1 ps FF             lines of the top
-Port registers from the mean, SS      20.5 ps (limit          sign-off, clocks check
+Clock insertion of clk, SS            557.7 to 659.8 ps       ``make report-clock-top``
+Clock insertion of clk, FF            354.4 to 429.8 ps       ``make report-clock-top``
+Reference arrival of the budgets      567.8 ps SS,            ``make flat-sta``, REFERENCE
+(clk)                                 363.7 ps FF             lines of the top
+Port registers from the mean, SS      44.6 ps (limit          sign-off, clocks check
                                       55.55 ps)
-Global skew of clk, SS / FF           39.1 / 24.2 ps          ``make report-clock-top``
+Global skew of clk, SS / FF           102.1 / 75.4 ps         ``make report-clock-top``
 ====================================  ======================  ==============================
 
 6 Port budgets of the top
@@ -318,29 +321,36 @@ branch is mostly wire and its tree shrinks less than the top's cells, while
 the directory, behind a chain of delay buffers, moves slightly earlier. The
 aims put each partition near the middle of its span across the corners.
 
-The figures below are those of the routed top on the partitions' sd_2
-views (``make report-clock-top`` on 6_final, with its extracted parasitics,
-run sd_2): each partition's registers against the top's mean, late rising
-arrival.
+The figures below are those of the routed top of run sd_3
+(``make report-clock-top`` on 6_final, with its extracted parasitics):
+each partition's registers against the top's mean, late rising arrival.
 
 =========  ==========  ==========  ==========
 Partition  SS          TT          FF
 =========  ==========  ==========  ==========
-u_slice0   -4.8 ps     +9.4 ps     +16.8 ps
-u_slice1   -10.9 ps    +3.1 ps     +10.3 ps
-u_slice2   -12.5 ps    +1.3 ps     +8.4 ps
-u_slice3   -5.1 ps     +8.8 ps     +16.1 ps
-u_dir      +16.6 ps    +12.2 ps    +9.9 ps
+u_slice0   -33.4 ps    -16.0 ps    -6.9 ps
+u_slice1   -40.0 ps    -22.9 ps    -14.0 ps
+u_slice2   -39.7 ps    -22.6 ps    -13.9 ps
+u_slice3   -33.4 ps    -16.0 ps    -6.9 ps
+u_dir      +14.6 ps    +10.8 ps    +8.4 ps
 =========  ==========  ==========  ==========
 
-With the tree stage's estimated parasitics the same top read the directory
-at +2.6 ps at SS; the routed wire moved it 14 ps later, so its margin is
-8.4 ps at SS. The slices moved by at most 4.3 ps.
-
-The top's clock report (``make report-clock-top``) holds every partition
-within 25 ps at SS, TT and FF on the routed top. Because the two trees align, a
-budget of the top carries over to the partition with only the top's wire
-and its residual skew added.
+At SS the slices miss the 25 ps, and the item stands in signoff/pending
+(top_partition_alignment). The tree stage, with the clock wires estimated
+at M5's resistance, had put them at -4.9 to -18.6 ps; the routed branch
+ahead of the slices' trunk buffer, partly on M6 and M7, came 43 ps faster
+at u_slice0/clk than that estimate (runs/slice_defects.rst section 7.4).
+A top built with the slices aimed 15 ps after the mean (run al_1) had
+every partition within 25 ps at SS, TT and FF after its route stage, but
+its post-route ECO did not finish, so it is not the top given here. Flat
+timing (``make flat-sta``), which times the real skew between the trees,
+passes in every mode with these offsets. Its CHANNEL lines for the
+slices' ``l2_`` paths read, in func mode, input setup +20.4 ps at SS and
+hold +47.6 ps at FF, output setup +414.6 ps at SS and hold +34.1 ps at FF
+(run sd_3). A budget of the top carries over to a
+partition with the top's wire and the offset above added, which the
+window of 25 ps in the slice's ``l2_`` budgets covers at TT and FF but not
+at SS; at SS the flat run is the check.
 
 The L2 channels get the top's 445 ps and 30 ps for the top's wire, which
 runs straight down the same M5 track through the 4.32 um north margin to
@@ -453,7 +463,7 @@ Chains     Level    Length (flops)               Source
 12 to 15   slice 3  as slice 0                   same netlist
 16 to 19   cmc_dir  1,150 / 1,150 / 1,150 /      sd_3, scan_chains.txt
                     1,148
-20 to 23   cmc_top  448 / 448 / 448 / 447        release 1.0.1, the top's
+20 to 23   cmc_top  448 / 448 / 448 / 446        sd_3, the top's
                                                  scan_chains.txt
 =========  =======  ===========================  ==============================
 
@@ -493,11 +503,11 @@ strap clear of the sensor's north pin edge. The power assumed for it is
 0.5 mW. The static drop at its pins is at most 2% of the supply.
 
 ==================================  ====================  ==================
-Figure                              Release 1.0.1         Source
+Figure                              Run sd_3              Source
 ==================================  ====================  ==================
-Drop at the sensor's pins, VDD      0.253%                ``make
+Drop at the sensor's pins, VDD      0.248%                ``make
                                                           report-ir-sensor``
-Drop at the sensor's pins, VSS      0.419%                ``make
+Drop at the sensor's pins, VSS      0.412%                ``make
                                                           report-ir-sensor``
 ==================================  ====================  ==================
 
@@ -510,9 +520,10 @@ Its Liberty views give 0 ps as the earliest output change, so that hold is
 checked against the earliest possible change. The sensor hangs on the
 reg_clk tree next to its readout. The port must close in every mode at SS
 and FF. ``make report-interfaces`` reports its slack for each mode and
-corner in build/reports/interfaces_CORNER_MODE.log. In release 1.0.1 the
-worst in func mode were +1,909.2 ps (input) and +1,740.4 ps (output) of
-setup at SS, and +16.1 ps (input) and +13.6 ps (output) of hold at FF.
+corner in build/reports/interfaces_CORNER_MODE.log. On the top of run
+sd_3 the worst in func mode were +1,928.7 ps (input) and +1,738.1 ps
+(output) of setup at SS, and +16.4 ps (input) and +10.4 ps (output) of
+hold at FF.
 ``make check-sensor-views`` holds the sensor's LEF, its three Liberty
 files and its simulation model (sim/thermal_sensor.sv) to the figures
 above: 20 x 16 um, signal pins on the north edge, M1 to M5 blocked,
@@ -584,8 +595,8 @@ Level                  Share       VDD / VSS             Run
 =====================  ==========  ====================  ===================
 cmc_slice              1.0%        0.42% / 0.39%         sd_3 sign-off
 cmc_dir                1.0%        0.62% / 0.53%         sd_3 sign-off
-cmc_top                2.0%        1.07% / 1.34%         release 1.0.1 sign-off
-Sensor pins            2.0%        0.253% / 0.419%       release 1.0.1,
+cmc_top                2.0%        1.07% / 1.34%         sd_3 sign-off
+Sensor pins            2.0%        0.248% / 0.412%       sd_3,
                                                          report-ir-sensor
 =====================  ==========  ====================  ===================
 
@@ -600,13 +611,15 @@ fakeram7_256x32.
 The limitations known at this commit are listed below, each with its
 reason.
 
-1. The command queue's entry gates lead their registers by 119 to 127 ps
-   at SS, because each gate clocks 57 registers spread over about 80 um.
-   The enables from ``fe_cmd_valid`` lose that time. Sign-off and flat
-   timing pass with it, and it stands in signoff/pending
-   (top_clock_tree). Flat setup at SS is met by 2.0 ps, on a path inside
-   the directory (``u_dir/u_decide.x[78]``), which the directory's own
-   sign-off also meets by 2.0 ps.
+1. The command queue's clock gates lead their registers by 63.7 ps on
+   average and 84.7 ps at most at SS (29 gates, ``make report-clock-top``
+   on run sd_3), and the enables from ``fe_cmd_valid`` lose that time.
+   Sign-off and flat timing pass with it: flat setup at FF is +234.9 ps
+   on such an enable. Flat setup at SS is met by 1.4 ps, on a path inside
+   the directory (``u_dir/u_decide.x[16]`` from bank 3), which the
+   directory's own sign-off meets by 1.4 ps too. The slices' registers
+   stand 33.4 to 40.0 ps before the top's mean at SS (section 7.2,
+   signoff/pending top_partition_alignment).
 2. Every figure that rests on an SRAM is an estimate. The fakeram views are
    typical-only and abstract, so they carry a 10% derate, and their cells
    are empty in every GDS. Integration has no SRAM layout to check.
@@ -632,18 +645,18 @@ reason.
 10. The testbench applies the resets alone or together, released in the
     same cycle. A release of one while the other is still asserted follows
     from the specification's rules but is not simulated.
-11. Hold buffers are 31% of the top's own cells (4,901 of 15,825 in
-    release 1.0.1, ``make report-hold-top``), and 3,583 of them are on port
-    inputs: 2,099 on ``xbar_in_data``, 129 on ``xbar_in_ctrl``, 830 on
-    ``l2_N_fill_data``, 201 on ``l2_N_req_data`` and 286 on
-    ``fe_cmd_data``. They follow from the minimum input delay of 0
-    (section 6), which takes the outside launch as arriving with the
-    reference clock. The crossbar's stage-1 registers stand beside their
-    pins, so about four buffers a bit make up the hold time and the 8 ps
-    uncertainty at FF. A minimum external delay from the integrator would
-    let a later layout leave most of them out. The flow at this commit
-    repairs hold with delay cells and clocks the crossbar's stages apart,
-    for release 1.1 (runs/hold_recovery.rst), which has not been built.
+11. Hold buffers and delay cells are 7.1% of the top's own cells (860 of
+    12,049 on the top of run sd_3, ``make report-hold-top``), 4.8% of the
+    slice's (1,163 of 23,983) and 4.3% of the directory's (1,304 of
+    30,065). 679 of the top's are on port inputs: 512 on
+    ``xbar_in_data``, 32 on ``xbar_in_ctrl`` and 130 on ``fe_cmd_data``.
+    They follow from the minimum input delay of 0 (section 6), which takes
+    the outside launch as arriving with the reference clock, and the
+    crossbar's stage-1 registers stand beside their pins, so about one
+    delay cell a bit makes up the hold time and the 8 ps uncertainty at
+    FF. A minimum external delay from the integrator would let a later
+    layout leave them out. The slice's 588 on port inputs are mostly on
+    ``l2_fill_data`` (373) and ``down_flit`` (122).
 12. A clean build of release 1.0's commit does not reliably repeat its
     top (section 2): it gives release 1.0's top or run 14's. Release 1.0.1
     builds the top with its tree-stage repair in a process of its own, and

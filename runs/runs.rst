@@ -82,6 +82,8 @@ sd_3   cmc_top    ECO         -18.0 ps   -0.018 ns   +6.9 ps   0         0    0 
 sd_3   cmc_top    ECO         +9.2 ps    0           +5.9 ps   0         0    0 slew pins        slice_defects.rst
 sd_3   cmc_top    sign-off    +10.6 ps   0           +5.9 ps   0         0    12,049 cells       slice_defects.rst
 sd_3   assembly   flat        +1.4 ps    0           +5.9 ps   -         -    111,785 cells      slice_defects.rst
+al_1   cmc_top    routed      -71.7 ps   -0.098 ns   +2.4 ps   0         0    2 slew pins        slice_defects.rst
+al_1   cmc_top    ECO         -          -           -         -         1    stopped            slice_defects.rst
 =====  =========  ==========  =========  ==========  ========  ========  ===  =================  ======================
 
 The slice and directory rows come from ``make slice-place dir-place`` with
@@ -199,7 +201,14 @@ whose ECO also splits long two-pin wires on failing paths. The top's
 sign-off row is ``signoff run signoff/cmc_top.toml --record`` on eco2
 (commit 0644827, which ``--release`` repeated), and the flat row is
 ``make flat-sta`` on the 6_final views of every level of eco2 (section
-7.3).
+7.3). runs/pictures/cmc_top_sd_3.png is the routed eco2 top
+(flow/cmc_top/picture.tcl on its 6_final).
+
+Run al_1 builds the sd_3 top again from its tree stage with the slices
+aimed 15 ps after the top's mean (commit a36b801). Its routed row is the
+post-route ECO's reading before its first round; the ECO's full route
+ended with one marker and the run has no final stage (runs/slice_defects.rst
+section 7.4).
 
 Release 1.0.1 builds every level in a fresh clone with the split flow
 (runs/release_1.0.1.rst). The slice and the directory equal release 1.0's,

@@ -628,9 +628,27 @@ and no slew pin, and stopped after that round. On that top:
 - The slice and the directory: ``signoff run ... --release`` at commit
   05ab0bb, SIGNOFF PASS, 30 checks each.
 
-Not run on this top: report-hold-{slice,dir,top}, scan-shift-top,
-reset-xcheck-netlist-top, ``make handoff`` and a fresh-clone ``make
-signoff``.
+In the session after, on the same eco2 top and sd_3 partitions:
+
+- ``make report-hold-slice``, ``report-hold-dir`` and ``report-hold-top``:
+  1,163 hold buffers and delay cells in the slice (4.8% of 23,983 logic
+  cells; 588 on port inputs, 373 of them on ``l2_fill_data``), 1,304 in
+  the directory (4.3% of 30,065) and 860 in the top (7.1% of 12,049; 679
+  on port inputs, 512 of them on ``xbar_in_data``).
+- ``make scan-shift-slice scan-shift-dir``, and the recipe of
+  ``scan-shift-top`` (``python3 scripts/scan_shift.py cmc_top``, run by
+  hand while sign-off ran, so that make would not write the partitions'
+  views again): every chain shifts as listed, 1,048 / 1,048 / 1,048 /
+  1,046 flops in each slice, 1,150 / 1,150 / 1,150 / 1,148 in the
+  directory and 448 / 448 / 448 / 446 in the top.
+- ``make reset-xcheck-netlist`` and the recipe of
+  ``reset-xcheck-netlist-top`` on the 6_final netlists: 6, 10 and 25
+  control outputs known for 600 cycles after a 16-cycle reset.
+- ``make handoff-sdc-cmc_slice handoff-sdc-cmc_dir``: the 12 plain SDCs of
+  the partitions agree with the levels' own SDCs at every port endpoint
+  (worst difference 0.001 ps).
+
+A fresh-clone ``make signoff`` was not run.
 
 7.4 The slices' clock aim on the sd_3 top (run al_1)
 ----------------------------------------------------
@@ -682,3 +700,51 @@ the RTL and the netlist's content (commit 2642d9f). The checksums of
 synthesis and floorplan were written afresh for the new recipe, since
 neither input had changed, and that of the route stage was removed, so
 the route, ECO and final stages ran again on the new tree (run al_1).
+
+Run al_1's route stage ended with no marker. ``make report-clock-top
+CLOCK_STAGE=5_route`` (extracted in its own session) on that database,
+before the ECO, put every partition inside the 25 ps:
+
+==========  ==========  ==========  ==========
+Partition   SS          TT          FF
+==========  ==========  ==========  ==========
+u_slice0    +3.6 ps     +14.2 ps    +19.3 ps
+u_slice1    -2.0 ps     +8.2 ps     +13.0 ps
+u_slice2    -5.4 ps     +4.7 ps     +9.4 ps
+u_slice3    -1.6 ps     +9.2 ps     +14.4 ps
+u_dir       +18.8 ps    +14.7 ps    +12.2 ps
+==========  ==========  ==========  ==========
+
+The slices moved 10.2 to 21.2 ps earlier from the tree stage to the route,
+against 21.1 to 28.5 ps in eco2. The crossbar stages stood 8.98%, 8.57%
+and 8.11% apart, and the command queue's gates led their registers by
+61.2 / 79.3 ps (mean / most) at SS.
+
+Its ECO read setup -71.7 ps at SS, TNS -98.4 ps, hold +2.4 ps at FF and 2
+slew pins before its first round. The round swapped 15 cells to SLVT
+(+14.1 ps in the round's own reading), split net12237 and net12233 with
+BUFx16f_ASAP7_75t_R and added 2 hold buffers, and the full route of all
+15,215 signal and clock nets ended after 64 passes (1 h 03 min) with one
+marker, which no pass removed::
+
+    violation type: Metal Spacing
+        srcs: inst:u_dir net:net10260
+        bbox = (273.5100, 23.5980) - (273.5230, 23.6160) on Layer M2
+
+x = 273.51 um is the directory's east edge. net10260 runs from the
+long-wire buffer wire10262 at the south edge (205.2, 0.8 um) to place8401
+(286.3, 34.0 um), up the 1.08 um strip between the directory and the
+tap cells east of it. The ECO stops on any marker (FLW-1004) before it
+writes its database, so al_1 has no final stage. Its tree-stage and
+routed databases are kept outside the repository for the next run.
+
+The slices' aim of commit a36b801 was reverted (commit c620ba1), so that
+the flow at the release commit builds the top whose views are committed
+(eco2). The aim is sound by al_1's route stage; what stands open is a
+post-route ECO that ends without the marker, either by a route of the
+marked net again or by keeping M2 out of the strip along the partitions'
+edges. A probe of the second (an ECO copy outside the repository that
+put 0.1 um M2 blockages along every block's edges for the full route, on
+al_1's routed database) ended with 3 markers instead, one of them metal
+spacing on M4 at the directory's west edge (net10788), so the blockage
+alone is no fix.
